@@ -1,0 +1,23 @@
+// Simulation model of the 256x256 single-port macro, with the pins of its LEF
+module fakeram7_256x256 (
+  output reg [255:0] rd_out,
+  input [7:0] addr_in,
+  input we_in,
+  input [255:0] wd_in,
+  input clk,
+  input ce_in
+);
+
+  reg [255:0] mem [0:255];
+
+  // A write cycle returns the old word
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
