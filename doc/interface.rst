@@ -139,7 +139,9 @@ The hash of position p is::
 with the bank in ``h[1:0]`` and the row in ``h[8:2]``. Each of the 512 buckets
 holds four 16-bit position stamps, slot 0 the newest. Inserting p shifts the
 bucket: slot 3 is lost, slots 0 to 2 move down, and p goes into slot 0. Banks
-start from any content after reset. A stamp is only a hint, so old content costs
+are cleared to stamp 0 by the lane in the first 128 cycles after a core reset,
+and are never cleared again: a new stream finds the stamps of the streams that
+used the lane before it. A stamp is only a hint, so old content costs
 compression and never correctness.
 
 Position p is inserted when bytes p+1 and p+2 are present when p enters stage H
@@ -336,7 +338,11 @@ entry. A spill or fill that was cut is sent again, from its header, once the
 fabric reset has ended.
 
 After either reset ends, a transfer is accepted in the first cycle in which the
-synchronized reset is released.
+synchronized reset is released: ``in_ready`` is high for a configuration beat,
+and ``fill_ready`` and the spill port's handshake work at once. A data beat that
+opens a segment waits for its lane like any segment start, and a lane takes its
+first start item 128 cycles after the core reset ends, once its banks are
+cleared.
 
 Ports of match_lane
 -------------------

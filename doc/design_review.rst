@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case,
+and the plan was changed as stated. Rows R1 to R14 are the review's findings.
+Rows D1 onward were found while the specification, the reference model and the
+RTL were written, and follow the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Lanes 0 to 3 hold open segments of streams A to D. The port carries E0 and then A1 with ``in_last``. E0 waits for a free lane, which only A1 can free, and A1 is behind E0.
+     - high
+     - When no lane is free, the parser ends the segment of the lane fed least recently (internal flush). That stream resumes later by restore.
+     - bench: five and eight interleaved streams
+   * - R2
+     - Entry waiting for byte p+31: a source sending one beat every 16 cycles gives a latency spread of 8, and a 10,000-cycle pause holds 31 tokens.
+     - high
+     - Position p enters exactly 23 cycles after its byte is due. A byte that has not arrived compares unequal, and a position without bytes p+1 and p+2 is not inserted.
+     - bench: paced, bubbled and paused sources
+   * - R3
+     - The window macros have no write mask. A segment ending at byte count 10,003 would overwrite bytes still at distances 4,092 to 4,096, and a later match at distance 4,096 would be wrong.
+     - high
+     - The window is written only in whole words. At checkpoint the write buffer is merged into its ring word, and at restore the buffer's lower bytes are reloaded from it.
+     - bench: segment end at 8n+3, then a match at distance 4,096
+   * - R4
+     - Credit applied at the feed: with 48 of 64 FIFO entries full and ``in_last`` arriving, up to 46 literal tokens meet 16 free entries, and 30 are lost.
+     - high
+     - The credit is applied where positions enter stage H. The lookahead holds instead.
+     - bench: ``out_ready`` low across a segment end of literal data
+   * - R5
+     - After 20 cycles of ``out_ready`` low on literal data, each lane's slot carries one token a cycle, so the backlog never drains.
+     - medium
+     - After back-pressure, entry stays held until the token FIFO is empty.
+     - bench: back-pressure burst on random data
+   * - R6
+     - Store full of idle streams: restoring the least recently used one would first need a spill, and the switch would take 1,460 to 2,120 cycles.
+     - high
+     - Swap in place: the store writes the old stream's checkpoint word k into the slot right after reading word k. Busy slots are never chosen.
+     - bench: store full, restore of the least recently used stream
+   * - R7
+     - A ends in lane 0 and its next beat arrives during the checkpoint. Either lane 0, which now holds E, gets A's bytes, or lane 2 restores A from words not yet written. Under back-pressure A's new tokens could pass its old ones.
+     - high
+     - A "moving out of lane i" state: the stream takes no lane until its last checkpoint word is written and its end token has left the egress port.
+     - protocol model; bench: stream moved between lanes under back-pressure
+   * - R8
+     - ``in_ready`` as a synchronously reset flop accepts a beat at the first edge of the reset. A core reset 100 beats into a fill leaves chip memory owing 156 beats, which the next fill would take as its own.
+     - high
+     - Ready and valid outputs are gated by the asynchronously asserting synchronized reset. On a core reset alone the fabric side pads a cut spill and discards the rest of a fill. On a fabric reset alone the core repeats the cut command.
+     - bench: each reset alone mid-ingress, mid-spill and mid-fill, with a transfer in the first cycle after it ends
+   * - R9
+     - Sign-off's utilisation_pct counts macros, and reads about 74% where the plan claims 52%.
+     - high as reported
+     - Partition utilization is defined as standard-cell area over the core less the macros and their halos. Both figures are recorded.
+     - utilization script on every placed lane, runs/
+   * - R10
+     - 50 ps of hold on about 4,700 macro inputs would need 9,400 to 23,600 buffers, missing from the budgets.
+     - medium
+     - The macros' clock pins hang one tree level above their drivers, about 60 ps early. The remaining buffers are budgeted in the lane area.
+     - hold buffer count after clock tree synthesis and routing (not yet run)
+   * - R11
+     - Rehash at one word per 8 cycles loads the banks fully and drops about 4.5% of the inserts.
+     - medium
+     - One word per 10 cycles (80% load), 16-entry queues, and the drop count reported.
+     - bench: workload figures rehash_drops and restore_cycles
+   * - R12
+     - The latency count left out the top's and the column's registers, so byte 7 of a beat would leave 63 cycles after its beat.
+     - medium
+     - A table per stage from the cycle a byte is due, 48 cycles in all.
+     - bench: latency_cycles in every run
+   * - R13
+     - M7 is vertical, so partition crossings can only use M6, and all eight feed and token buses cross a partition, not four.
+     - low
+     - The crossings run on M6, each bus registered once at the store column. M7 carries the clock arms, the spill and fill runs and power.
+     - global route congestion on M6 at the first top placement (not yet run)
+   * - R14
+     - Lane 0 switches to E. E's beats fill lane 0's staging, the next beat for E holds ``in_ready`` low, and lanes 1 to 3 starve for the whole switch.
+     - medium, not fully fixed
+     - Two staged beats per lane, and segments of 16 KB or more asked of the integrator. Staging a whole switch would need about 1,300 bytes of flops per lane, so it is not done.
+     - bench: workload figure port_held_cycles
+   * - D1
+     - The head banks power up with any content. Stale stamps are harmless to correctness, but they make the tokens depend on power-up state, so no model can predict them and a four-state simulation carries unknowns into the distances.
+     - medium
+     - Each lane clears its banks to stamp 0 in the 128 cycles after a core reset, and takes no start item before that.
+     - every vector run of the bench
+   * - D2
+     - "Due at the beat's acceptance plus its place in the beat" makes the latency depend on how far the port runs ahead. With two beats staged, a beat accepted behind another one has its bytes due 8 cycles before the lane can take them.
+     - medium
+     - A byte is due at the later of its beat's acceptance plus its place and the previous byte's due cycle plus one. The first beat of a segment is accepted only when its lane can take it at once.
+     - bench: latency_spread_cycles in every run
+   * - D3
+     - The oldest partial ring entry of a restored window holds both the newest bytes and the oldest ones, and hashing the oldest needs bytes from the next entry, which arrives 127 words later.
+     - low
+     - The rehash skips the positions of that entry's old part, up to 31 positions at distances 4,065 to 4,096. This costs compression only.
+     - reference model and bench vector runs with restores
+   * - D4
+     - The drop count of the rehash was meant for a status register, but the ports have no read path, so a user could not see it.
+     - low
+     - The count goes out in the end token of the segment that the restore started.
+     - bench: workload figure rehash_drops
+   * - D5
+     - After a back-pressure burst, a source that keeps the lane busy leaves the lookahead backlog in place, so the bytes it sends afterwards stay late by the burst's length. Holding entry until the FIFO is empty does not drain it.
+     - medium
+     - None in the design: those bytes wait behind contention, which the latency limit excludes. The latency returns to its fixed value once the source leaves the lane idle for the backlog's length.
+     - bench: back-pressure run, latency counted after the backlog has drained
