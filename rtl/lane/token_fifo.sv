@@ -1,0 +1,82 @@
+// Token FIFO and the entry credit
+//
+// Positions may enter stage H only while the free entries exceed the items in
+// the stages, so a token always finds room. Once the port has held a token back,
+// entry stays held until the FIFO is empty, because the port drains exactly one
+// token a cycle and a backlog would otherwise never clear on literal data.
+module token_fifo (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         write_valid,
+  input  logic [31:0]  write_data,
+  input  logic [4:0]   items_in_flight,
+  output logic         entry_allowed,
+
+  output logic         token_valid,
+  input  logic         token_ready,
+  output logic [31:0]  token_data
+);
+
+  localparam int DEPTH = 64;
+
+  logic [5:0]  write_pointer;
+  logic [5:0]  read_pointer;
+  logic [6:0]  count;
+  logic [6:0]  free_count;
+  logic        held;
+  logic        empty;
+  logic        read;
+  logic [DEPTH-1:0][31:0] entries;
+
+  assign empty = (count == 7'd0);
+  assign token_valid = rst_n && !empty;
+  assign read = token_valid && token_ready;
+  assign free_count = 7'(DEPTH) - count;
+  assign entry_allowed = (!held || empty) && (free_count > {2'd0, items_in_flight});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      held <= 1'b0;
+    end else begin
+      if (write_valid) begin
+        write_pointer <= write_pointer + 6'd1;
+      end
+      if (read) begin
+        read_pointer <= read_pointer + 6'd1;
+      end
+      count <= count + 7'(write_valid) - 7'(read);
+      if (token_valid && !token_ready) begin
+        held <= 1'b1;
+      end else if (empty) begin
+        held <= 1'b0;
+      end
+    end
+  end
+
+  // Storage
+  for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
+    logic entry_clk;
+    logic [31:0] value;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(write_valid && (write_pointer == 6'(e))),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= write_data;
+    end
+
+    assign entries[e] = value;
+  end
+
+  assign token_data = entries[read_pointer];
+
+endmodule
