@@ -376,8 +376,10 @@ A start item (``feed_kind`` 3) opens a segment. Its fields are the tag in bits
 5:0, checkpoint the held stream in bit 6, restore the new stream in bit 7, keep
 the held stream's position and history in bit 8, MAX_LENGTH in bits 14:9 and
 MAX_DISTANCE in bits 27:15. With neither restore nor keep the segment starts at
-position 0 with no history. A flush item ends the open segment without a byte,
-and a byte item of kind 1 ends it after the byte.
+position 0 with no history. A flush item ends the open segment without a byte.
+Its ``feed_data[0]`` is 1 when the parser ends the segment on its own (an
+internal flush) and 0 for an ``in_last`` beat without bytes, and goes to bit 23
+of the end token. A byte item of kind 1 ends the segment after the byte.
 
 The lane takes a start item only once its previous segment has drained, and
 completes the checkpoint and restore before it takes the first byte. For a

@@ -70,10 +70,12 @@ compare units together, and is 4.
 
 The register files and buffers are sized as follows.
 
-* The lookahead holds 40 bytes: a position waits 23 cycles after its byte
+* The lookahead needs about 40 bytes: a position waits 23 cycles after its byte
   arrives, and its compares reach 31 bytes ahead, up to 11 cycles after entry.
-  That needs 23 + 11 + 1 bytes plus the two bytes of the lane input register and
-  three of margin for the feed's ready latency.
+  The lane keeps the lookahead and the window's write buffer in one 64-byte
+  ring, of which 26 bytes are the write buffer, so ``feed_ready`` falls when 38
+  bytes wait. A busy lane holds about 24 bytes ahead of entry, so the margin
+  only matters while entry is held.
 * The token FIFO holds 64 tokens. The credit must cover the 15 stages and the 2
   cycles of token path, and the rest rides out egress stalls without holding
   entry.
