@@ -84,10 +84,14 @@ beat accepted before the segment's first data beat, and keeps them to its end.
 A write in the middle of a segment therefore takes effect at the next segment
 of each stream.
 
-STREAM_RESET marks the stream. Its next segment that starts after the write (in
+After STREAM_RESET, the stream's next segment that starts after the write (in
 port order) starts at position 0 with a history length of 0, whether the stream
-was in a lane, in the store or in chip memory, and its stored context is
-discarded. An open segment of the marked stream runs on unchanged.
+was in a lane, in the store or in chip memory. A context in a store slot or in
+chip memory is discarded at once and its slot becomes free. A stream in a lane
+or moving out of one is marked instead, and the mark is acted on at its next
+segment start, when it loses its lane (it is then not checkpointed), or when
+its move ends (its slot then becomes free). An open segment of the marked
+stream runs on unchanged.
 
 Tokens
 ------
@@ -277,9 +281,20 @@ memory          chip memory holds the context
 filling k       slot k is being loaded from chip memory
 =============== ===================================================================
 
-A stream in ``moving i`` takes no lane until lane i has written its last
-checkpoint word and the stream's end token has left the egress port. This keeps
-its bytes and tokens in order.
+A stream that loses lane i goes to ``moving i``, also when it is not
+checkpointed because of a STREAM_RESET mark. It takes no lane until lane i has
+written its last checkpoint word and the stream's end token has left the egress
+port, which keeps its bytes and tokens in order. It then goes to ``slot k``, or
+to ``none`` when it was not checkpointed. ``moving i`` also names the slot that
+takes the checkpoint, and that slot stays busy until the move ends, so it is
+never chosen for a spill while the end token waits at the egress port.
+
+The new stream of a switch goes to ``lane i`` when the switch starts, or, when
+it comes from chip memory, once its fill has written the last word. A switch
+that only checkpoints (the new stream is fresh) takes a free slot, or else
+spills the idle slot written longest ago and writes the checkpoint once the
+spill is complete. A switch that only restores frees the slot after its last
+word has been read.
 
 Store slots
 -----------
@@ -311,7 +326,9 @@ header beat (``spill_header`` high) in which ``spill_data[1:0]`` is the command
 A spill is the header and 256 data beats. Data beat j carries half ``j mod 2``
 of slot word ``j / 2`` (the lower half first), for words 0 to 127. A fill is a
 header alone. Chip memory answers it on the fill port with 256 beats in the same
-order, ``fill_last`` on the last one. Chip memory must complete the commands in
+order, ``fill_last`` on the last one. A spill is complete only once its last
+beat has left the spill port (the fabric side reports this to the core). Until
+then its slot stays busy, and a fill header that follows it is not sent. Chip memory must complete the commands in
 the order given, so a fill that follows a spill of the same stream returns the
 spilled data. The stream's position and history length stay in the directory
 while it is in chip memory.
@@ -328,14 +345,15 @@ logic behind it is in reset.
 
 A core reset alone clears every stream context: all streams return to ``none``,
 all slots are free and all lanes are empty. The fabric side first closes the
-command in flight. It pads a cut spill with zero beats up to its 256 data beats,
+command in flight, that is every command whose header it has taken. It pads a cut spill with zero beats up to its 256 data beats,
 and takes the remaining beats of a fill up to ``fill_last`` and discards them.
 Only then does the core side see the link again.
 
-A fabric reset alone resets the chip-memory side of the link, and the fabric
-halves of the spill and fill FIFOs. The core keeps every slot and directory
-entry. A spill or fill that was cut is sent again, from its header, once the
-fabric reset has ended.
+A fabric reset alone resets the chip-memory side of the link and empties both
+halves of the spill and fill FIFOs, so no beat of a cut fill is later taken as
+data of the repeated one. The core keeps every slot and directory entry. A
+spill or fill that was cut, or whose completion had not been reported, is sent
+again, from its header, once the fabric reset has ended.
 
 After either reset ends, a transfer is accepted in the first cycle in which the
 synchronized reset is released: ``in_ready`` is high for a configuration beat,
