@@ -195,10 +195,12 @@ and taking and discarding the rest of a fill up to ``fill_last``, and only then
 hands the FIFO halves back to the core. Chip memory therefore never sees a short
 command, and the first fill after the reset gets its own data.
 
-A fabric reset alone resets the chip-memory side of the link and the fabric
+A fabric reset alone resets the chip-memory side of the link and empties both
 halves of the FIFOs. The core keeps every slot and directory entry, holds the
 slot of a cut spill or fill reserved, and sends the command again from its
-header once the fabric reset has ended.
+header once the fabric reset has ended. A spill counts as complete only when
+the fabric side reports that its last beat has left the port, so a spill that
+a fabric reset cuts after its last beat entered the FIFO is repeated too.
 
 Layers, power and manufacturability rules
 -----------------------------------------
