@@ -1,0 +1,317 @@
+Floorplan
+=========
+
+The match engine has two layout levels. The lane (``match_lane``) is hardened
+once and placed four times in the top (``match_engine``), around a column in
+the middle of the die that holds the context store. The floorplans follow the
+data flow of the plan: bytes come in from the west, positions run through the
+head banks and the window copies of each lane, and tokens leave to the east.
+The scripts under ``flow/`` find every macro by its master and its place in the
+hierarchy, so the floorplan follows the netlist as the RTL grows.
+
+Lane
+----
+
+Arrangement
+~~~~~~~~~~~
+
+In its own (R0) orientation the lane has all of its pins on the east edge,
+which is the inner edge that faces the store column. The macros line the west
+edge and the north and south edges, and the logic fills the channels between
+them and the strip along the inner edge.
+
+.. code-block:: text
+
+    north
+    +------+    +------+  +------+    +------+  +------+    +------+  +---------+
+    |bank 0|    |bank 2|  |way 0 |    |way 0 |  |way 1 |    |way 1 |  | lane    |
+    |  MY  |hash|  R0  |  |  MY  |A, C|  R0  |  |  MY  |A, C|  R0  |  | input,  |
+    +------+ and+------+  +------+    +------+  +------+    +------+  | match   |
+           bypass           distance, window write assembly           | select, | pins
+    +------+    +------+  +------+    +------+  +------+    +------+  | token   | (east)
+    |bank 1|    |bank 3|  |way 2 |A, C|way 2 |  |way 3 |A, C|way 3 |  | FIFO,   |
+    |  MY  |    |  R0  |  |  MY  |    |  R0  |  |  MY  |    |  R0  |  | restore |
+    +------+    +------+  +------+    +------+  +------+    +------+  +---------+
+    south
+
+The four head banks sit in the west corners, two columns of two, with their
+pin edges facing each other across the hash and bypass logic. The bucket
+read-modify-write (stage B) is the loop that sets the clock, so the bank read
+data, the bypass multiplexer and the write data stay inside that 10.8 um
+channel. Each window copy is a pair of 256x64 macros whose pin edges face each
+other across the align and compare logic of its way (stages W to C4). Ways 0
+and 1 hang from the north edge and ways 2 and 3 stand on the south edge. The
+band between the two rows carries the distance stage, the window write
+assembly and the wires from the banks to the windows. The lane input,
+lookahead, match select, token FIFO and the restore and checkpoint registers
+fill the strip along the inner edge, next to the pins they serve.
+
+The fakeram pins are all on one edge on M4, which is horizontal, so no macro is
+turned by 90 degrees. A macro in R0 has its pins on the west edge and one in MY
+on the east edge. The scripts place the first macro of each pair (in name
+order) in MY and the second in R0.
+
+Sizes
+~~~~~
+
+Partition utilization is the standard-cell area over the core less the macro
+footprints and their halos. Sign-off's ``utilisation_pct`` counts cells, taps
+and macros over the whole core, so it always reads higher and is recorded
+beside it.
+
+=============================== ====================== =================================
+Item                            Value                  Derivation
+=============================== ====================== =================================
+Die                             155.52 x 97.20 um      2,880 sites by 360 rows
+Core                            154.44 x 96.12 um      two rows of margin on every side
+Core area                       14,845 um2
+Macros                          6,742 um2              4 x 8.36 x 33.6 plus 8 x 16.72 x 42
+Halo                            1.62 um                6 rows, 30 sites
+Halo area within the core       1,744 um2              measured by the floorplan check
+Room for cells                  6,359 um2              core less macros and halos
+Cells at 52%                    3,307 um2
+Bank channel                    10.8 um                200 sites
+Compare channel                 10.8 um                200 sites
+Bank cluster to first copy      5.4 um
+Copy to copy                    3.24 um                two halos, back to back
+Inner strip                     about 28 um
+=============================== ====================== =================================
+
+At 52% the same 6,359 um2 holds 3,307 um2 of cells, and the plan's
+estimate of about 2,900 um2 reads 46% partition and about 65% sign-off
+utilization. The lane netlist at its first placements held about 5,000 um2 of
+cells after the scan swap and repair, which is 79% by the partition
+definition (80% sign-off). A lane of the same height needs a die about 190 um
+wide to bring that back to 52%. The outline is fixed at RTL freeze from the
+measured size, and the floorplan check fails until then.
+
+Pins
+~~~~
+
+The lane has 490 signal pins, all on M4 along the inner edge, which has 2,025
+M4 tracks. ``core_clk`` is placed first, at the middle of the edge, so that the
+top's H-tree arms are equal, and the other pins are placed by the tool along
+the same edge. The supply pins are the M5 straps.
+
+Power grid
+~~~~~~~~~~
+
+The lane routes on M1 to M5 and leaves M6 and above to the top.
+
+=========== ======= ======== ============================================
+Layer       Width   Pitch    Use
+=========== ======= ======== ============================================
+M1, M2      0.018   0.54     rails along the rows
+M5          0.12    6.144    VDD and VSS straps 3.072 apart, the supply pins
+=========== ======= ======== ============================================
+
+The straps run over the macros, which block only M1 to M4, and meet each
+macro's M4 supply bars through M4-M5 vias. The strap pitch is a multiple of
+0.768 um, the smallest length that is a whole number of M5 tracks (0.048) and
+of reserved M7 periods (0.256). Every strap therefore has the same phase
+against the reserved tracks, and the top only has to choose each lane's
+position once for all of them (see below).
+
+Of the 3% static drop per rail, the lane has 1% (6.3 mV at 0.63 V), measured
+from the points where the top's via stacks land on its straps. Those points lie
+on a 6.144 by 10.8 um grid (strap pitch by the top's M8 pitch). With an
+estimated 64 mW per lane (34 mW of macros and about 30 mW of cells) each point
+feeds about 0.45 mA, and our hand estimate of the rail and strap drop between
+points is well under 0.1 mV, so the lane share is set by the vias and the
+macros' own bars. The figure is an estimate resting on the macros' typical
+power. It is measured by sign-off's ir check on the routed lane.
+
+Top
+---
+
+Arrangement
+~~~~~~~~~~~
+
+.. code-block:: text
+
+    north: spill_*, fill_*, fabric_clk
+    +------+-----------------+----------------------+-----------------+------+
+    |      |  lane 1 (MX)    |  spill/fill FIFOs    |  lane 3 (R180)  |      |
+    |parser|         inner ->| +------+  +------+   |<- inner         |merge |
+    |      |                 | |store1|  |store3|   |                 |      |
+    | in_* |   12 um channel | |  R0  |  |  MY  |   |   12 um channel |out_* |
+    |      |                 | +------+  +------+   |                 |      |
+    |      |  lane 0 (R0)    | |store0|  |store2|   |  lane 2 (MY)    |      |
+    |      |         inner ->| |  R0  |  |  MY  |   |<- inner         |      |
+    +------+-----------------+----------------------+-----------------+------+
+    south: core_clk at the middle, core_rst_n, fabric_rst_n, scan_*
+
+The outline is exactly twice as wide as tall. The store column is centred on
+the die, so the four lane clock pins are equally far from the die centre. The
+four 256x256 macros stand in a 2 by 2 block at the south end of the column,
+their pin edges turned outward to the restore registers at the column's sides,
+which feed the two lanes on that side. The spill and fill FIFOs take the
+column's north end, under their north pins. The parser takes the strip along
+the west edge and the merge the strip along the east edge.
+
+The lanes are ordered by name and placed R0 (south-west), MX (north-west), MY
+(south-east) and R180 (north-east), so every inner edge faces the column.
+
+Sizes
+~~~~~
+
+=============================== ====================== =================================
+Item                            Value                  Derivation
+=============================== ====================== =================================
+Die                             449.82 x 224.91 um     8,330 sites by 833 rows
+Core margin                     1.08 um                four rows
+Store column                    85.74 um wide          2 x 33.25 macros, two halos,
+                                                       2 x 8 um of restore registers
+Lane to column                  8.86 to 8.97 um        planned 9, limits 6 to 12
+Lane to lane                    11.976 um              planned 12, limit 12
+Parser and merge strips         about 16.5 um
+Store macros                    4 x 33.25 x 84 um      south end of the column
+=============================== ====================== =================================
+
+Each lane is placed from its planned corner and then moved, by at most a few
+tenths of a micron and only toward the column or the die's middle, to the
+first position where two conditions hold. Every lane M5 strap, mirrored as the
+orientation requires, keeps its whole width off the reserved M7 tracks (the
+window is 0.104 um of every 0.256 um), and the lane's pins fall on the top's
+M4 tracks. That is why the channels read slightly under their plan. Because
+the moves only ever narrow a channel, none grows past its limit.
+
+Pins
+~~~~
+
+============== ======= ======================================================
+Edge           Layer   Ports
+============== ======= ======================================================
+west           M4      in_valid, in_ready, in_data, in_tag, in_bytes, in_last, in_config
+east           M4      out_valid, out_ready, out_data
+north          M5      spill_*, fill_*, fabric_clk
+south          M5      core_clk (at the middle), core_rst_n, fabric_rst_n, scan_en, scan_in, scan_out
+============== ======= ======================================================
+
+North and south pins use M5 rather than M7, so no pin can land on a reserved
+M7 track.
+
+Power grid
+~~~~~~~~~~
+
+============ ======= ======== =====================================================
+Layer        Width   Pitch    Use
+============ ======= ======== =====================================================
+M1, M2       0.018   0.54     rails along the top's own rows
+M5           0.12    6.144    straps over the top's own cells and the store macros
+M8           2.0     10.8     horizontal bus straps, VDD and VSS 5.4 apart
+M9           2.0     12.5     vertical straps under the bumps, VDD and VSS 6.25 apart
+============ ======= ======== =====================================================
+
+The top's signals stop at M7, so M8 and M9 carry only power. Via stacks from
+M8 land on the lanes' M5 straps, which are the lane supply pins, and on the
+top's own M5 straps. The offset of the top's straps is searched in the same
+way as the lane positions, so all stacks pass M7 between reserved tracks. The
+store macros take the top's M5 straps on their M4 bars.
+
+The top has 2% of the static drop per rail, fed at bumps on a 50 um pitch for
+each rail. With about 300 mW in all (four lanes, 28 mW of store macros and the
+top's own logic) on 0.1 mm2, the density is near 3 W/mm2, which is high for
+M9. The kit allows at most 2 um a strap on M8 and M9, so both layers take that
+width and M9 repeats every 12.5 um, four straps of each rail between bumps.
+This is an estimate. The drop is
+measured by sign-off's ir check with the bumps as sources, which has not been
+run yet.
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the south edge. Its trunk runs north on
+M7 up the column to the die centre, then east and west on M6 to the column's
+sides, and north and south on M7 to the four lane clock pins, each at the
+middle of a lane's inner edge. The four arms are equal because the column is
+centred and the lanes are mirrored. Inside a lane the trunk runs on M4 and M5
+from the pin.
+
+===================================== ==========
+Budget                                Time
+===================================== ==========
+port to lane clock pin                200 ps
+lane pin to lane registers            320 ps
+top registers against the lanes' mean within 30 ps
+insertion delay, limit                595 ps
+skew across the hierarchy, limit      100 ps
+===================================== ==========
+
+The SRAM clock pins are taken off the register tree and hung on the net one
+level above the nearest leaf buffer, which clocks them about 60 ps early and
+clears most of their 50 ps hold requirement at no setup cost. The figures at
+placement use ideal clocks, and so do the lane's timing views that the top
+reads at its placement.
+
+``fabric_clk`` enters on the north edge and clocks only the fabric halves of
+the spill and fill FIFOs at the column's north end, so it needs no H-tree.
+
+Manufacturability rules
+-----------------------
+
+``scripts/dfm_rules.py`` reads the installed kit at build time and writes the
+settings that the flow sources. It only ever adds to what the kit asks.
+
+============================ ==================================================================
+Rule                         How we read and apply it
+============================ ==================================================================
+Padding                      A cell with six or more signal pins (supplies not counted, 50 of
+                             the 212 cells of each threshold flavor) gets one site (0.054 um) of
+                             padding on each side. The padding is set before global placement
+                             and before every legalization.
+Reserved M7 tracks           The tracks are those of the flow's M7 grid (first track 0.016 um
+                             from the die's west edge, pitch 0.064 um), numbered from 0 at that
+                             edge. Tracks 3, 7, 11 and so on (0.208 um plus multiples of 0.256
+                             um) become routing blockages of the track's width over the whole
+                             top outline. Lanes route no M7 at all.
+Clock trunk layers           A clock net is traced from the clock ports through buffers,
+                             inverters and clock gates. A trunk net is one whose loads include
+                             no clock pin of a register or a clock gate. Nets that feed only
+                             macro clock pins or the lanes' clock pins are trunk nets. Trunk
+                             nets route on M4 and M5 in the lane and on M6 and M7 at the top.
+M6 left to the top           The lane routes signals on M2 to M5, and its abstract blocks only
+                             the layers it uses.
+============================ ==================================================================
+
+The rule check, ``scripts/rule_check.py``, reads a level's LEF and DEF and
+reports three counts, each of which must be zero.
+
+=================================== ====================================================================
+Count                               What counts
+=================================== ====================================================================
+trunk_wire_off_layers               wire segments of trunk nets outside their layers; vias, and wire that
+                                    lies within the outline of a cell the net connects, are not counted
+padded_cells_with_neighbour         padded cells with another cell or a macro less than one site away
+                                    in their row
+shapes_on_reserved_tracks           wires, vias, supply wires and pins on the reserved layer whose
+                                    extent overlaps a reserved track's width
+=================================== ====================================================================
+
+``make rule-check-cases`` writes one bad input for each count from the placed
+lane (a padded cell moved against its neighbour, an M7 wire on a reserved
+track, and a buffer that makes a trunk net routed on M2) and requires the check
+to fail on each for the right count.
+
+Scan
+----
+
+Synthesis maps every flop to DFFHQN. After the floorplan each one is swapped
+for the SDFH of the same drive and flavor, which also has only a QN output, so
+every chain inverts at each stage. Flops with an asynchronous reset (the reset
+synchronizers) have no scan twin and are left out. After the first global
+placement the flops of each clock domain are sorted west to east, cut into
+chains of equal length (one vertical strip each) and stitched south to north.
+A chain that would end on a synchronizer's first stage swaps its last two
+flops. The placed netlist is written after stitching for equivalence
+checking.
+
+========== ========== ================ ===========
+Level      Clock      Ports            Chains
+========== ========== ================ ===========
+lane       core_clk   scan_in[15:0]    16
+top        core_clk   scan_in[79:64]   16
+top        fabric_clk scan_in[83:80]   4
+========== ========== ================ ===========
+
+No chain may exceed 400 flops, so a lane can hold at most 6,400 scan flops.

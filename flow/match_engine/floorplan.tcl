@@ -1,0 +1,149 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/match_engine/setup.tcl
+
+# Kit, lane views and netlist
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef [macro_lefs] {
+  read_lef $lef
+}
+read_corner slow
+read_verilog $::env(NETLIST)
+link_design $design
+read_timing_setup
+
+# Outline, twice as wide as tall
+set die_width [expr {$die_sites * $site_width}]
+set die_height [expr {$die_rows * $row_height}]
+set margin [expr {4 * $row_height}]
+set core_left $margin
+set core_bottom $margin
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+reserved_tracks
+
+# Centres of a lane's M5 supply straps in its own frame
+proc strap_centres {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set centres {}
+  foreach supply {VDD VSS} {
+    foreach mpin [[$master findMTerm $supply] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq $::strap_layer} {
+          lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        }
+      }
+    }
+  }
+  return $centres
+}
+
+# Lanes
+# Each lane moves from its planned corner toward the column and the die's
+# middle, to the nearest place where every supply strap, and so every via stack
+# that the grid lands on it, keeps off the reserved M7 tracks and its pins sit
+# on the top's M4 tracks. The channels therefore never grow past their plan.
+set lanes [find_macros $lane_master *]
+puts "floorplan: [llength $lanes] lanes"
+set store [find_macros $store_master $store_pattern]
+puts "floorplan: [llength $store] store macros"
+
+set column_centre [expr {$die_width / 2}]
+lassign [master_size $store_master] store_width store_height
+set column_width [expr {2 * $store_side + 2 * $store_width + 2 * $halo}]
+lassign [master_size $lane_master] lane_width lane_height
+set lane_block [[ord::get_db] findMaster $lane_master]
+set centres [strap_centres $lane_block]
+set clock_pin [lindex [[$lane_block findMTerm core_clk] getMPins] 0]
+set clock_box [lindex [$clock_pin getGeometry] 0]
+set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2.0 / $dbu}]
+set m4_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $edge_pin_layer]]
+set m4_first [expr {double([lindex [$m4_grid getGridY] 0]) / $dbu}]
+set m4_pitch [expr {double([lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]) / $dbu}]
+
+proc place_lane {inst x y orient mirrored_x mirrored_y} {
+  for {set step 0} {$step < 256} {incr step} {
+    set trial [expr {$x + $step * 0.001 * ($mirrored_x ? -1 : 1)}]
+    set clear 1
+    foreach centre $::centres {
+      set top_x [expr {$mirrored_x ? $trial + $::lane_width - $centre : $trial + $centre}]
+      if {![clear_of_reserved $top_x [expr {$::strap_width / 2}]]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      break
+    }
+  }
+  if {!$clear} {
+    error "floorplan: no place for [$inst getName] keeps its straps off the reserved tracks"
+  }
+  set pin_y [expr {$mirrored_y ? $y + $::lane_height - $::clock_y : $y + $::clock_y}]
+  set shift [expr {fmod($pin_y - $::m4_first, $::m4_pitch)}]
+  if {$y + $::lane_height / 2 < $::die_height / 2} {
+    set y [expr {$y + fmod($::m4_pitch - $shift, $::m4_pitch)}]
+  } else {
+    set y [expr {$y - $shift}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $trial $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+set west_x [expr {$column_centre - $column_width / 2 - $column_gap - $lane_width}]
+set east_x [expr {$column_centre + $column_width / 2 + $column_gap}]
+set south_y [expr {$die_height / 2 - $lane_gap / 2 - $lane_height}]
+set north_y [expr {$die_height / 2 + $lane_gap / 2}]
+foreach inst $lanes x [list $west_x $west_x $east_x $east_x] y [list $south_y $north_y $south_y $north_y] \
+    orient {R0 MX MY R180} {
+  if {$inst eq ""} {
+    continue
+  }
+  place_lane $inst $x $y $orient [expr {$orient in {MY R180}}] [expr {$orient in {MX R180}}]
+}
+
+# Store column: a 2 by 2 block of macros, pins facing the restore registers
+# at its sides, spill and fill FIFOs left to the north end
+set store_west [expr {$column_centre - $halo - $store_width}]
+set store_east [expr {$column_centre + $halo}]
+foreach inst $store x [list $store_west $store_west $store_east $store_east] \
+    y [list $south_y [expr {$south_y + $store_height + 2 * $halo}] $south_y [expr {$south_y + $store_height + 2 * $halo}]] \
+    orient {R0 R0 MY MY} {
+  if {$inst eq ""} {
+    continue
+  }
+  put_macro $inst $x $y $orient
+}
+
+check_macros
+
+# Rows, keep-outs and taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Pins by edge, the core clock at the middle of the south edge
+place_pin -pin_name core_clk -layer $north_south_pin_layer -location [list $column_centre 0] -force_to_die_boundary
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+set_io_pin_constraint -pin_names [port_names {in_*}] -region left:*
+set_io_pin_constraint -pin_names [port_names {out_*}] -region right:*
+set_io_pin_constraint -pin_names [port_names {spill_* fill_* fabric_clk}] -region top:*
+set_io_pin_constraint -pin_names [port_names {core_rst_n fabric_rst_n scan_*}] -region bottom:*
+place_pins -hor_layers $edge_pin_layer -ver_layers $north_south_pin_layer
+
+source $::env(SCRIPTS_DIR)/scan_swap.tcl
+swap_scan_flops
+
+write_settings {halo lane_gap column_gap store_side signal_layers edge_pin_layer north_south_pin_layer dfm_trunk_layers scan_chain_limit}
+save_stage 1_floorplan

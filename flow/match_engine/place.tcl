@@ -1,0 +1,20 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/match_engine/setup.tcl
+load_stage 3_global_place
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# Electrical repair, then legal places
+repair_design
+legalize
+
+# Setup repair at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+legalize
+global_connect
+check_supplies
+
+report_figures 4_place
+write_verilog $build_dir/4_place.v
+save_stage 4_place

@@ -1,0 +1,20 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/match_lane/setup.tcl
+
+# One corner per session; with several loaded, every view takes the slow
+# clock-to-output
+set corner $::env(VIEW_CORNER)
+set views $::env(LANE_VIEWS)
+file mkdir $views
+read_corner $corner
+read_db $build_dir/4_place.odb
+read_timing_setup
+estimate_parasitics -placement
+
+write_timing_model -library_name match_lane_$corner -cell_name match_lane $views/match_lane_$corner.lib
+
+# The abstract blocks M1 to M5 where the lane uses them and leaves M6 and up
+# to the top
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/match_lane.lef
+}
