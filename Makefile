@@ -1,0 +1,96 @@
+# Ningaui-CMP match engine
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+BUILD := build
+comma := ,
+space := $(empty) $(empty)
+
+# RTL of each level, packages first
+rtl_order = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
+LANE_LIB := rtl/lib/clock_gate.sv rtl/lib/sram_128x64_1r1w.sv rtl/lib/sram_256x64.sv
+LANE_RTL := $(call rtl_order,rtl/match_pkg.sv $(LANE_LIB) $(sort $(wildcard rtl/lane/*.sv)))
+TOP_RTL := $(call rtl_order,rtl/match_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/lane/*.sv rtl/top/*.sv)))
+
+# Content stamps
+# A stage depends on the stamp of its inputs, which is rewritten only when their content or the given words
+# change, so a stage reruns on new content and never on a file date alone.
+# $(1) input files, $(2) words that also count (versions, settings)
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+-include tools/pnr.mk
+-include flow/flow.mk
+-include model/cases.mk
+-include tb/bench.mk
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+ifeq ($(wildcard model/cases.mk),)
+.PHONY: cases
+cases:
+	@echo "cases: model/cases.mk is missing"; exit 1
+endif
+
+ifeq ($(wildcard tb/bench.mk),)
+.PHONY: bench
+bench:
+	@echo "bench: tb/bench.mk is missing"; exit 1
+endif
+
+# Continuous integration, a target a step
+# The layout targets and files below are the flow's, and flow/flow.mk may set them to its own names.
+SIGNOFF_RUN := signoff run -j $(TOOL_THREADS)
+LANE_PLACE_TARGET ?= lane-global-place
+LANE_PLACED_NETLIST ?= $(BUILD)/match_lane/flow/3_global_place.v
+LANE_PLACED_DEF ?= $(BUILD)/match_lane/flow/3_global_place.def
+TARGETS_CHECK_TARGET ?= check-targets
+
+CI_STEPS := ci-lock ci-lane-bench ci-top-bench ci-tests ci-lane-place ci-lane-equiv ci-lane-early ci-top-early \
+	ci-targets
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	bash .ci/run
+
+ci-lock:
+	signoff lock
+
+ci-lane-bench:
+	$(SIGNOFF_RUN) signoff/match_lane.toml --only lock,design,bench --out $(BUILD)/signoff/match_lane.bench
+
+ci-top-bench:
+	$(SIGNOFF_RUN) signoff/match_engine.toml --only lock,design,bench --out $(BUILD)/signoff/match_engine.bench
+
+# pytest exits 5 when it finds no test, which counts as a failure here.
+ci-tests:
+	python3 -m pytest -q -p no:cacheprovider tests; status=$$?; \
+		if [ $$status -eq 5 ]; then echo "no test was collected under tests/"; fi; exit $$status
+
+ci-lane-place:
+	$(MAKE) $(LANE_PLACE_TARGET)
+
+ci-lane-equiv:
+	$(MAKE) equiv-lane
+
+ci-lane-early:
+	$(SIGNOFF_RUN) signoff/match_lane.toml --early $(LANE_PLACED_DEF) --out $(BUILD)/signoff/match_lane.early
+
+ci-top-early: synth-top
+	$(SIGNOFF_RUN) signoff/match_engine.toml --early $(TOP_SYNTH)/match_engine.v --out $(BUILD)/signoff/match_engine.early
+
+ci-targets:
+	$(MAKE) $(TARGETS_CHECK_TARGET)
