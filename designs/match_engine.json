@@ -13,7 +13,17 @@
     "files": ["tb/cells/*.sv", "tb/*.sv"],
     "inc": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=paced",
+      "+test=interleave5",
+      "+test=interleave8",
+      "+test=partial_word",
+      "+test=store_full",
+      "+test=config_mid",
+      "+test=distances",
+      "+test=spill_fill",
+      "+test=backpressure",
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",

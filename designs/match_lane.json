@@ -15,7 +15,17 @@
     "inc": [],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=paced",
+      "+test=interleave5",
+      "+test=interleave8",
+      "+test=partial_word",
+      "+test=store_full",
+      "+test=config_mid",
+      "+test=distances",
+      "+test=spill_fill",
+      "+test=backpressure",
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",
