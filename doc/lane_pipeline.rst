@@ -10,8 +10,11 @@ specification (section Token rules) exactly, and what we had to decide where the
 specification leaves a choice.
 
 All cycle numbers below count from the cycle E in which p is in stage H. A byte
-taken at the feed port in cycle f is in the byte ring from cycle f + 1, and its
-position enters at E = f + 24 unless the credit holds it.
+taken at the feed port in cycle f sits in the input register in cycle f + 1, is
+in the byte ring from cycle f + 2, and its position enters at E = f + 25 unless
+the credit holds it. The input register delays every byte by the same cycle, so
+the byte presence rule of the interface specification, which only compares feed
+cycles of one segment, holds unchanged.
 
 Stages
 ------
@@ -26,13 +29,13 @@ W         E+3      two words from each used copy, or a copy's write
 A         E+4      words taken from the copy or the ring, aligned to the candidate
 C         E+5      eight bytes compared with bytes p to p+7 that are present
 S         E+6      best way, greedy decision, start of a continuation
-7 to 13   E+7...   token stages, which carry the continuation (below)
-T         E+14     token written into the token FIFO
+7 to 12   E+7...   token stages, which carry the continuation (below)
+T         E+13     token written into the token FIFO
 ========= ======== ===================================================================
 
-With the FIFO empty, the token is offered at the token port in cycle E+15, which
+With the FIFO empty, the token is offered at the token port in cycle E+14, which
 is f + 39. The end token of a segment is an item of its own. For a last byte it
-enters one cycle after that byte's position, and for a flush item 24 cycles after
+enters one cycle after that byte's position, and for a flush item 25 cycles after
 the item was taken, but never before the positions of its segment.
 
 A continuation takes the read slots of the three cycles after S and uses the best
@@ -49,7 +52,7 @@ k   Read (W)  Align (A)  Compare (C) Bytes
 The positions whose slots these are entered at E+4 to E+6 and are at most p+6,
 so a match of eight or more covers them and their own compare results are never
 used. The final length is known in cycle E+12 and patches the token as it moves
-to stage 13. A position p+8 reaches S at E+14 at the earliest, so the greedy
+into stage T. A position p+8 reaches S at E+14 at the earliest, so the greedy
 decision always sees the final length. We start a continuation only when
 MAX_LENGTH is above 8, since the result would be capped anyway.
 
@@ -57,7 +60,7 @@ Byte ring, lookahead and write buffer
 -------------------------------------
 
 The lane keeps the newest bytes of the stream in a 64-byte ring, written at
-position modulo 64 in the cycle the byte is taken. The same ring serves as the
+position modulo 64 from the input register. The same ring serves as the
 lookahead for positions still to enter and as the write buffer for words that
 not every window copy has taken yet. Reads are by word: stage H reads two words
 around p, stage A gets three consecutive words, stage C eight bytes from any
@@ -75,7 +78,7 @@ newer. That leaves 64 - 26 = 38 bytes of lookahead, and feed_ready is low while
 remaining 14 absorb the feed while entry is held. The write buffer is the part
 of the ring behind p_H, at most 26 bytes.
 
-A byte taken in the cycle before stage A would miss the ring words that A
+A byte written in the cycle before stage A would miss the ring words that A
 takes a cycle early, so that byte is kept aside and patched into them. It can
 matter: a candidate byte at or after p has to be present at A whenever byte p+j
 is present at C.
@@ -128,19 +131,24 @@ candidate of copy 3 in word n-1 read at 8n+4 or 8n+5 is taken from the ring.
 Token FIFO and credit
 ---------------------
 
-The FIFO holds 64 tokens. Let in-flight be the number of items (positions and
-end items, covered or not) in stages B to T, that is, the items that entered in
-the previous 14 cycles. A position may enter in a cycle only if the free entries
-exceed in-flight, so every token finds room. A cycle in which token_valid is high
-and token_ready low sets the hold, and while the hold is set a position enters
-only in a cycle in which the FIFO is empty. The FIFO being empty clears the hold.
+The FIFO holds 64 tokens. The oldest one sits in the output register at the
+pin and the others in 63 entries of storage behind it. A token from stage T goes
+straight into the output register when the storage is empty, so the port sees
+exactly what a plain 64-entry FIFO would give. Let in-flight be the number of
+items (positions and end items, covered or not) in stages B to T, that is, the
+items that entered in the previous 13 cycles. A position may enter in a cycle
+only if the free entries exceed in-flight, so every token finds room. A cycle in
+which token_valid is high and token_ready low sets the hold, and while the hold
+is set a position enters only in a cycle in which the FIFO is empty. The FIFO
+being empty clears the hold.
 
 Checkpoint and restore
 ----------------------
 
 A start item is taken only once the previous segment has drained (no item
 waiting or in the stages and every copy written). The sequence below assumes
-that the store and the checkpoint port are always ready.
+that the store and the checkpoint port are always ready. It was worked out
+before the pin registers, which add three cycles to it in all (below).
 
 ========== ===================================================================
 Cycle      Action
@@ -161,8 +169,12 @@ Cycle      Action
 1304       first byte taken
 ========== ===================================================================
 
-The lane's part of a switch is therefore 1,304 cycles, against the
-specification's restore bound of 1,500 for the whole switch.
+Restore words are registered at the pin, so restore_ready opens one pace step
+early and each word is handled in the cycle where the pace allows it, which
+keeps one word every 10 cycles. From the start item at the port to the first
+byte taken, the lane's part of a switch measures 1,307 cycles in the lane's own
+testbench, against the specification's restore bound of 1,500 for the whole
+switch.
 
 The merge in cycle 4 replaces the bytes below the held position's offset in its
 partial word (window word P_held[11:3]) with the ring's bytes. The upper bytes of
@@ -170,7 +182,7 @@ that word are still the bytes 4,096 back. When the restored stream's last entry
 (P / 32) is taken, its partial word is loaded into the ring, so the lower bytes
 of word P[15:3] come back as the newest bytes of the stream. Every copy then
 holds every word below P[15:3]. A checkpoint alone reads entries 0 to 127 at six
-cycles an entry and takes 771 cycles. With neither restore nor keep the segment
+cycles an entry and takes 772 cycles. With neither restore nor keep the segment
 starts at position 0 with no history.
 
 Restore word k is hashed once word k+1 has arrived, because its last group needs
@@ -183,6 +195,42 @@ oldest, and the inserts of those entries are counted as dropped. The steps stall
 (pops included) while the next word is late, so the tokens never depend on when
 the words arrive. The group, bank and row of the next step are formed a cycle
 ahead.
+
+Pin registers
+-------------
+
+The port budgets of the lane assume a register at every pin, so each output is
+driven by a flop, and only the reset gate follows the ready and valid flops.
+feed_ready and restore_ready are loaded from the next state of the logic behind
+them. The token port behaves exactly as before the registers were added, cycle
+for cycle. The feed, checkpoint and restore handshakes of a switch move by the
+cycles given above and below.
+
+====================================== ======================================================
+Pin                                    Register
+====================================== ======================================================
+feed_ready                             ready flop, from the next segment state and lookahead
+feed_valid, feed_kind, feed_data       input register, 31 flops loaded on a take
+token_valid, token_data                output register of the token FIFO
+token_ready                            load enable of the output register and the storage pop
+restore_ready                          flop, from the next control state and pace
+restore_valid, restore_data            restore word register, 257 flops loaded on a take
+checkpoint_valid, checkpoint_data      offer flop and beat register (as before)
+checkpoint_ready                       next control state
+====================================== ======================================================
+
+The two ready inputs cannot be taken into a flop first, because the lane has to
+move its output register in the same edge as the transfer. Each drives only the
+load enables of the registers behind its port and the next state, a few gates
+inside the 632 ps that the 250 ps budget leaves.
+
+An item taken at the feed port is handled a cycle later, so feed_ready counts a
+byte in the input register towards the lookahead limit, and drops for one cycle
+after any other kind of item. In steady flow this never holds a byte back. The
+extra cycle at the input is won back by the token stages, which end one cycle
+earlier because the continuation patch already lands in the last of them. The
+lane's feed-to-token offset is therefore still 39 cycles, and the engine's
+latency stays at 48.
 
 Rules the specification leaves open
 -----------------------------------
@@ -197,7 +245,8 @@ Rules the specification leaves open
 * The drop count of an end token counts inserts, not queue entries. It is 0 for
   a segment that did not start with a restore.
 * Rehash group g runs in step 10 * (g / 8) + g mod 8 of the restore.
-* The lookahead holds at most 38 bytes (above).
+* The lookahead holds at most 38 bytes (above), counting a byte in the input
+  register.
 * Entry after back-pressure resumes in the first cycle in which the FIFO is
   empty.
 * Under held entry the tokens follow the physical rule of the interface
@@ -208,7 +257,10 @@ Sizes
 -----
 
 The figures come from a trial synthesis of match_lane alone at the slow corner,
-with the macros' typical Liberty, so they are estimates.
+with the macros' typical Liberty, so they are estimates. That synthesis came
+before the pin registers, which add about 170 flops: 32 at the feed port, 130
+net at the restore port (the registered word replaces the held upper half), and 7
+at the token port, where the output register replaces one storage entry.
 
 ================= ======== ==================================================
 Unit              Flops    Main content

@@ -54,6 +54,8 @@ module candidate_compare (
   logic [12:0] a_distance;
   logic [15:0] a_start;
   logic [1:0]  a_ring_index;
+  logic [63:0] ring_low;
+  logic [63:0] ring_high;
   logic [63:0] low_data;
   logic [63:0] high_data;
   logic [15:0][7:0] pair;
@@ -108,8 +110,29 @@ module candidate_compare (
   end
 
   // Stage A
-  assign low_data = a_low_window ? (a_low_odd ? odd_data : even_data) : align_words[a_ring_index];
-  assign high_data = a_high_window ? (a_low_odd ? even_data : odd_data) : align_words[a_ring_index + 2'd1];
+  // Ring words 0 to 2 are all there is, and the high word of index 3 wraps to
+  // word 0. The ring only serves a low word at index 3 or a high word at index 2
+  // for a position that a continuing match covers, so those two just read a word
+  // in range and their result is never used.
+  always_comb begin
+    case (a_ring_index)
+      2'd0: begin
+        ring_low = align_words[0];
+        ring_high = align_words[1];
+      end
+      2'd1: begin
+        ring_low = align_words[1];
+        ring_high = align_words[2];
+      end
+      default: begin
+        ring_low = align_words[2];
+        ring_high = align_words[0];
+      end
+    endcase
+  end
+
+  assign low_data = a_low_window ? (a_low_odd ? odd_data : even_data) : ring_low;
+  assign high_data = a_high_window ? (a_low_odd ? even_data : odd_data) : ring_high;
   assign pair = {high_data, low_data};
 
   always_ff @(posedge clk) begin

@@ -6,7 +6,9 @@
 // before restore word e is written into every copy and handed to the rehash
 // unit. The partial word at the held stream's end is merged from the byte ring
 // into its checkpoint word, and the restored stream's partial word is loaded
-// back into the ring. The segment opens when the rehash has finished.
+// back into the ring. The segment opens when the rehash has finished. Start
+// items and restore words arrive through the pin registers a cycle after they are
+// taken.
 module lane_control
   import match_pkg::*;
 (
@@ -15,11 +17,9 @@ module lane_control
   input  logic              scan_en,
 
   input  logic              banks_ready,
-  output logic              start_ready,
+  output logic              idle_next,
   input  logic              start_taken,
   input  logic [27:0]       start_fields,
-  input  logic              segment_open,
-  input  logic              drained,
   input  logic [15:0]       held_position,
   input  logic [12:0]       held_history,
 
@@ -58,6 +58,7 @@ module lane_control
   output logic [15:0]       rehash_position,
   output logic [12:0]       rehash_history,
   output logic              rehash_word_valid,
+  output logic [255:0]      rehash_word,
   input  logic              rehash_busy,
   input  logic [11:0]       rehash_drops
 );
@@ -77,6 +78,10 @@ module lane_control
   } state_t;
 
   state_t state;
+  state_t state_next;
+  logic [3:0]  pace_next;
+  logic        restore_ready_next;
+  logic        restore_open;
   logic        checkpoint_offer;
   logic        do_checkpoint;
   logic        do_restore;
@@ -93,15 +98,117 @@ module lane_control
   logic [3:0]  pace;
   logic        restore_take;
   logic        header_take;
-  logic        upper_clk;
-  logic [127:0] restore_upper;
+  logic        restore_take_port;
+  logic        word_valid;
+  logic        word_clk;
+  logic [255:0] word;
 
   assign entry = first_entry + word_count;
-  assign header_take = (state == RESTORE_HEADER) && restore_valid;
-  assign restore_take = (state == RESTORE_WAIT) && restore_valid && (pace == 4'd0);
+  assign header_take = (state == RESTORE_HEADER) && word_valid;
+  assign restore_take = (state == RESTORE_WAIT) && word_valid && (pace == 4'd0);
   assign checkpoint_valid = rst_n && checkpoint_offer;
-  assign start_ready = (state == IDLE) && !segment_open && drained;
-  assign restore_ready = rst_n && (((state == RESTORE_HEADER) || ((state == RESTORE_WAIT) && (pace == 4'd0))));
+  assign restore_ready = rst_n && restore_open;
+
+  // Next state
+  always_comb begin
+    state_next = state;
+    case (state)
+      CLEARING: begin
+        if (banks_ready) begin
+          state_next = IDLE;
+        end
+      end
+      IDLE: begin
+        if (start_taken) begin
+          if (start_fields[6]) begin
+            state_next = CHECKPOINT_HEADER;
+          end else if (start_fields[7]) begin
+            state_next = RESTORE_HEADER;
+          end else begin
+            state_next = BEGIN;
+          end
+        end
+      end
+      CHECKPOINT_HEADER: begin
+        if (checkpoint_ready) begin
+          state_next = do_restore ? RESTORE_HEADER : CHECKPOINT_READ;
+        end
+      end
+      RESTORE_HEADER: begin
+        if (word_valid) begin
+          state_next = do_checkpoint ? CHECKPOINT_READ : RESTORE_WAIT;
+        end
+      end
+      CHECKPOINT_READ: begin
+        state_next = CHECKPOINT_CAPTURE;
+      end
+      CHECKPOINT_CAPTURE: begin
+        state_next = CHECKPOINT_SEND;
+      end
+      CHECKPOINT_SEND: begin
+        if (checkpoint_ready) begin
+          if (!half) begin
+            state_next = CHECKPOINT_READ;
+          end else if (do_restore) begin
+            state_next = RESTORE_WAIT;
+          end else begin
+            state_next = (word_count == 7'd127) ? BEGIN : CHECKPOINT_READ;
+          end
+        end
+      end
+      RESTORE_WAIT: begin
+        if (restore_take) begin
+          state_next = RESTORE_WRITE;
+        end
+      end
+      RESTORE_WRITE: begin
+        if (word_count == 7'd127) begin
+          state_next = REHASH_WAIT;
+        end else begin
+          state_next = do_checkpoint ? CHECKPOINT_READ : RESTORE_WAIT;
+        end
+      end
+      REHASH_WAIT: begin
+        if (!rehash_busy && !rehash_start) begin
+          state_next = BEGIN;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  assign pace_next = restore_take ? 4'd9 : ((pace != 4'd0) ? (pace - 4'd1) : 4'd0);
+  assign idle_next = (state_next == IDLE);
+
+  // Restore words are registered at the pin and handled in the next cycle, so
+  // the ready is formed from the next state and opens one pace step early, which
+  // keeps one word every 10 cycles. It drops for the cycle after a take, while
+  // that word waits in the register.
+  assign restore_ready_next = (state_next == RESTORE_HEADER) || ((state_next == RESTORE_WAIT) && (pace_next <= 4'd1));
+  assign restore_take_port = restore_valid && restore_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restore_open <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      restore_open <= restore_ready_next && !restore_take_port;
+      word_valid <= restore_take_port;
+    end
+  end
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(restore_take_port),
+    .scan_en(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= restore_data;
+  end
 
   // Sequence
   always_ff @(posedge clk) begin
@@ -112,85 +219,37 @@ module lane_control
       pace <= '0;
       checkpoint_offer <= 1'b0;
     end else begin
-      if (pace != 4'd0) begin
-        pace <= pace - 4'd1;
-      end
+      state <= state_next;
+      pace <= pace_next;
       case (state)
-        CLEARING: begin
-          if (banks_ready) begin
-            state <= IDLE;
-          end
-        end
         IDLE: begin
           word_count <= '0;
           half <= 1'b0;
-          if (start_taken) begin
-            if (start_fields[6]) begin
-              state <= CHECKPOINT_HEADER;
-              checkpoint_offer <= 1'b1;
-            end else if (start_fields[7]) begin
-              state <= RESTORE_HEADER;
-            end else begin
-              state <= BEGIN;
-            end
+          if (start_taken && start_fields[6]) begin
+            checkpoint_offer <= 1'b1;
           end
         end
         CHECKPOINT_HEADER: begin
           if (checkpoint_ready) begin
             checkpoint_offer <= 1'b0;
-            state <= do_restore ? RESTORE_HEADER : CHECKPOINT_READ;
           end
-        end
-        RESTORE_HEADER: begin
-          if (restore_valid) begin
-            state <= do_checkpoint ? CHECKPOINT_READ : RESTORE_WAIT;
-          end
-        end
-        CHECKPOINT_READ: begin
-          state <= CHECKPOINT_CAPTURE;
         end
         CHECKPOINT_CAPTURE: begin
           checkpoint_offer <= 1'b1;
-          state <= CHECKPOINT_SEND;
         end
         CHECKPOINT_SEND: begin
           if (checkpoint_ready) begin
             checkpoint_offer <= 1'b0;
             half <= !half;
-            if (!half) begin
-              state <= CHECKPOINT_READ;
-            end else if (do_restore) begin
-              state <= RESTORE_WAIT;
-            end else begin
+            if (half && !do_restore) begin
               word_count <= word_count + 7'd1;
-              state <= (word_count == 7'd127) ? BEGIN : CHECKPOINT_READ;
             end
-          end
-        end
-        RESTORE_WAIT: begin
-          if (restore_take) begin
-            pace <= 4'd9;
-            state <= RESTORE_WRITE;
           end
         end
         RESTORE_WRITE: begin
           word_count <= word_count + 7'd1;
-          if (word_count == 7'd127) begin
-            state <= REHASH_WAIT;
-          end else begin
-            state <= do_checkpoint ? CHECKPOINT_READ : RESTORE_WAIT;
-          end
-        end
-        REHASH_WAIT: begin
-          if (!rehash_busy && !rehash_start) begin
-            state <= BEGIN;
-          end
-        end
-        BEGIN: begin
-          state <= IDLE;
         end
         default: begin
-          state <= IDLE;
         end
       endcase
     end
@@ -207,15 +266,16 @@ module lane_control
       next_max_distance <= start_fields[27:15];
       first_entry <= '0;
     end else if (header_take) begin
-      restored_position <= restore_data[15:0];
-      restored_history <= restore_data[28:16];
-      first_entry <= restore_data[11:5] + 7'd1;
+      restored_position <= word[15:0];
+      restored_history <= word[28:16];
+      first_entry <= word[11:5] + 7'd1;
     end
   end
 
   assign rehash_start = header_take;
-  assign rehash_position = restore_data[15:0];
-  assign rehash_history = restore_data[28:16];
+  assign rehash_position = word[15:0];
+  assign rehash_history = word[28:16];
+  assign rehash_word = word;
   assign rehash_word_valid = restore_take;
 
   // Segment settings
@@ -247,24 +307,13 @@ module lane_control
   assign control_enable = checkpoint_step ? 4'b0001 : ((restore_take || (state == RESTORE_WRITE)) ? 4'b1111 : 4'b0000);
   assign control_write = restore_take || (state == RESTORE_WRITE);
   assign control_row = (state == RESTORE_WRITE) ? {entry, 1'b1} : (restore_take ? {entry, 1'b0} : read_row);
-  assign control_even_data = (state == RESTORE_WRITE) ? restore_upper[63:0] : restore_data[63:0];
-  assign control_odd_data = (state == RESTORE_WRITE) ? restore_upper[127:64] : restore_data[127:64];
-
-  clock_gate u_upper_gate (
-    .clk(clk),
-    .enable(restore_take),
-    .scan_en(scan_en),
-    .gated_clk(upper_clk)
-  );
-
-  always_ff @(posedge upper_clk) begin
-    restore_upper <= restore_data[255:128];
-  end
+  assign control_even_data = (state == RESTORE_WRITE) ? word[191:128] : word[63:0];
+  assign control_odd_data = (state == RESTORE_WRITE) ? word[255:192] : word[127:64];
 
   // Partial word of the restored stream back into the ring
   assign load_valid = restore_take && (entry == restored_position[11:5]);
   assign load_word = restored_position[5:3];
-  assign load_data = restore_data[64*restored_position[4:3] +: 64];
+  assign load_data = word[64*restored_position[4:3] +: 64];
 
   // Checkpoint beats, with the held stream's partial word merged from the ring
   logic [63:0] merged_even;

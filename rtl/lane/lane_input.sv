@@ -1,10 +1,11 @@
-// Lane input: feed handshake, byte ring, entry timer and position entry
+// Lane input: feed register, byte ring, entry timer and position entry
 //
-// Every byte is written into a 64-byte ring at its position modulo 64 when it is
-// taken, and serves there as lookahead and as the window's write buffer. Each
-// taken item starts a 24-cycle timer, after which its position may enter stage H
-// if the token credit allows, so positions held back by the credit wait here in
-// order. The ring is read by word for the hash, align, compare and window writes.
+// Feed items are registered at the pin and handled in the next cycle. Every byte
+// is then written into a 64-byte ring at its position modulo 64, and serves there
+// as lookahead and as the window's write buffer. Each item starts a 24-cycle
+// timer, after which its position may enter stage H if the token credit allows,
+// so positions held back by the credit wait here in order. The ring is read by
+// word for the hash, align, compare and window writes.
 
 module lane_input
   import match_pkg::*;
@@ -16,9 +17,11 @@ module lane_input
   input  logic              feed_valid,
   output logic              feed_ready,
   input  logic [1:0]        feed_kind,
-  input  logic [7:0]        feed_byte,
+  input  logic [27:0]       feed_data,
+  output logic [27:0]       item_data,
 
-  input  logic              start_ready,
+  input  logic              idle_next,
+  input  logic              drained_next,
   output logic              start_taken,
 
   input  logic              segment_begin,
@@ -61,6 +64,12 @@ module lane_input
   logic [15:0] arrived_position;
   logic [5:0]  lookahead_count;
   logic        take;
+  logic        item_valid;
+  logic [1:0]  item_kind;
+  logic [7:0]  item_byte;
+  logic        ready;
+  logic        open_next;
+  logic [5:0]  lookahead_next;
   logic        take_byte;
   logic        take_end;
   logic        last_pending;
@@ -73,11 +82,29 @@ module lane_input
   logic [7:0][7:0][7:0] ring;
 
   // Handshake
-  assign feed_ready = rst_n && (segment_open ? (lookahead_count < 6'(LOOKAHEAD_LIMIT)) : start_ready);
+  assign feed_ready = rst_n && ready;
   assign take = feed_valid && feed_ready;
-  assign take_byte = take && segment_open && ((feed_kind == FEED_BYTE) || (feed_kind == FEED_LAST));
-  assign take_end = take && segment_open && (feed_kind == FEED_FLUSH);
-  assign start_taken = take && !segment_open && (feed_kind == FEED_START);
+
+  // Items are registered at the pin and handled from the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      item_valid <= 1'b0;
+    end else begin
+      item_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      item_kind <= feed_kind;
+      item_data <= feed_data;
+    end
+  end
+
+  assign item_byte = item_data[7:0];
+  assign take_byte = item_valid && segment_open && ((item_kind == FEED_BYTE) || (item_kind == FEED_LAST));
+  assign take_end = item_valid && segment_open && (item_kind == FEED_FLUSH);
+  assign start_taken = item_valid && !segment_open && (item_kind == FEED_START);
 
   // Segment state
   always_ff @(posedge clk) begin
@@ -87,23 +114,41 @@ module lane_input
       end_internal <= 1'b0;
       arrived_position <= '0;
     end else begin
-      last_pending <= take && segment_open && (feed_kind == FEED_LAST);
+      last_pending <= item_valid && segment_open && (item_kind == FEED_LAST);
       if (segment_begin) begin
         segment_open <= 1'b1;
         arrived_position <= begin_position;
-      end else if (take && segment_open) begin
-        if (feed_kind != FEED_BYTE) begin
+      end else if (item_valid && segment_open) begin
+        if (item_kind != FEED_BYTE) begin
           segment_open <= 1'b0;
         end
-        if (feed_kind == FEED_FLUSH) begin
-          end_internal <= feed_byte[0];
-        end else if (feed_kind == FEED_LAST) begin
+        if (item_kind == FEED_FLUSH) begin
+          end_internal <= item_byte[0];
+        end else if (item_kind == FEED_LAST) begin
           end_internal <= 1'b0;
         end
         if (take_byte) begin
           arrived_position <= arrived_position + 16'd1;
         end
       end
+    end
+  end
+
+  // feed_ready is registered at the pin, so it is formed from the next state. An
+  // item taken now is still in the input register then, so a byte counts towards
+  // the lookahead and any other kind closes the port for a cycle.
+  assign open_next = segment_begin || (segment_open && !(item_valid && (item_kind != FEED_BYTE)));
+  assign lookahead_next = segment_begin ? 6'd0 : (lookahead_count + 6'(take_byte) - 6'(enter_valid && !enter_end));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else if (take && (feed_kind != FEED_BYTE)) begin
+      ready <= 1'b0;
+    end else if (open_next) begin
+      ready <= (lookahead_next + 6'(take)) < 6'(LOOKAHEAD_LIMIT);
+    end else begin
+      ready <= idle_next && drained_next;
     end
   end
 
@@ -141,7 +186,7 @@ module lane_input
     end else begin
       eligible_count <= eligible_count + 6'(byte_due) - 6'(enter_valid && !enter_end);
       end_waiting <= (end_waiting || end_due) && !(enter_valid && enter_end);
-      lookahead_count <= lookahead_count + 6'(take_byte) - 6'(enter_valid && !enter_end);
+      lookahead_count <= lookahead_next;
       if (enter_valid && !enter_end) begin
         next_position <= next_position + 16'd1;
         if (!next_history[12]) begin
@@ -151,7 +196,7 @@ module lane_input
     end
   end
 
-  assign items_pending = (timer_byte != '0) || (timer_end != '0) || last_pending || (eligible_count != 6'd0) || end_waiting;
+  assign items_pending = item_valid || (timer_byte != '0) || (timer_end != '0) || last_pending || (eligible_count != 6'd0) || end_waiting;
 
   // Byte ring
   for (genvar w = 0; w < 8; w++) begin : gen_ring_word
@@ -170,7 +215,7 @@ module lane_input
       );
 
       always_ff @(posedge ring_clk) begin
-        value <= load_valid ? load_data[8*b +: 8] : feed_byte;
+        value <= load_valid ? load_data[8*b +: 8] : item_byte;
       end
 
       assign ring[w][b] = value;
@@ -206,7 +251,7 @@ module lane_input
     end
     patch_valid <= take_byte && (patch_word < 3'd3);
     patch_index <= {patch_word[1:0], arrived_position[2:0]};
-    patch_byte <= feed_byte;
+    patch_byte <= item_byte;
   end
 
   always_comb begin

@@ -1,11 +1,12 @@
 // One lane partition: hashing, head banks, window copies, compare and token FIFO
 //
-// A byte taken at the feed port enters stage H 24 cycles later as position p,
-// unless the token credit holds it. Stage H hashes p to a bucket, B shifts p
-// into the bucket and keeps the four stamps it held, D to C compare each way's
-// candidate in its own window copy, S decides the token and T writes it into
-// the token FIFO 14 cycles after H. Between segments the lane control swaps
-// streams through the checkpoint and restore ports.
+// Every lane pin is registered. A byte taken at the feed port waits a cycle in
+// the input register and enters stage H 24 cycles after that as position p,
+// unless the token credit holds it. Stage H hashes p to a bucket, B shifts p into
+// the bucket and keeps the four stamps it held, D to C compare each way's
+// candidate in its own window copy, S decides the token and T writes it into the
+// token FIFO 13 cycles after H. Between segments the lane control swaps streams
+// through the checkpoint and restore ports.
 module match_lane
   import match_pkg::*;
 (
@@ -40,7 +41,9 @@ module match_lane
   assign scan_out = '0;
 
   // Control and segment state
-  logic              start_ready;
+  logic [27:0]       item_data;
+  logic              idle_next;
+  logic              drained_next;
   logic              start_taken;
   logic              segment_begin;
   logic [15:0]       begin_position;
@@ -54,7 +57,6 @@ module match_lane
   logic [5:0]        max_length;
   logic [12:0]       max_distance;
   logic [11:0]       segment_drops;
-  logic              drained;
 
   logic              control_active;
   logic [3:0]        control_enable;
@@ -71,6 +73,7 @@ module match_lane
   logic [15:0]       rehash_position;
   logic [12:0]       rehash_history;
   logic              rehash_word_valid;
+  logic [255:0]      rehash_word;
   logic              rehash_busy;
   logic [11:0]       rehash_drops;
   logic [3:0]        rehash_access_valid;
@@ -137,8 +140,10 @@ module match_lane
     .feed_valid(feed_valid),
     .feed_ready(feed_ready),
     .feed_kind(feed_kind),
-    .feed_byte(feed_data[7:0]),
-    .start_ready(start_ready),
+    .feed_data(feed_data),
+    .item_data(item_data),
+    .idle_next(idle_next),
+    .drained_next(drained_next),
     .start_taken(start_taken),
     .segment_begin(segment_begin),
     .begin_position(begin_position),
@@ -416,21 +421,17 @@ module match_lane
     .token_data(token_data)
   );
 
-  // One cycle late, which only delays the start item
-  always_ff @(posedge core_clk) begin
-    drained <= !segment_open && !items_pending && (items_in_flight == 5'd0) && !select_active && written_complete;
-  end
+  // Drained in the next cycle, for the registered feed_ready
+  assign drained_next = !segment_open && !items_pending && (items_in_flight == 5'd0) && !select_active && written_complete;
 
   lane_control u_lane_control (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .banks_ready(banks_clear_done),
-    .start_ready(start_ready),
+    .idle_next(idle_next),
     .start_taken(start_taken),
-    .start_fields(feed_data),
-    .segment_open(segment_open),
-    .drained(drained),
+    .start_fields(item_data),
     .held_position(next_position),
     .held_history(next_history),
     .segment_begin(segment_begin),
@@ -463,6 +464,7 @@ module match_lane
     .rehash_position(rehash_position),
     .rehash_history(rehash_history),
     .rehash_word_valid(rehash_word_valid),
+    .rehash_word(rehash_word),
     .rehash_busy(rehash_busy),
     .rehash_drops(rehash_drops)
   );
@@ -475,7 +477,7 @@ module match_lane
     .start_position(rehash_position),
     .start_history(rehash_history),
     .word_valid(rehash_word_valid),
-    .word_data(restore_data),
+    .word_data(rehash_word),
     .busy(rehash_busy),
     .access_valid(rehash_access_valid),
     .access_row(rehash_access_row),

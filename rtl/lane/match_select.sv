@@ -6,7 +6,7 @@
 // match and anything shorter a literal. When the best way found eight bytes the
 // lane continues with that way alone, reading in the slots of the next three
 // cycles and comparing eight more bytes in each, and the final length patches
-// the token four stages later. Tokens leave stage T fifteen stages after entry.
+// the token four stages later. Tokens leave stage T fourteen stages after entry.
 module match_select
   import match_pkg::*;
 (
@@ -39,7 +39,7 @@ module match_select
   output logic                   active
 );
 
-  localparam int TOKEN_STAGES = 8;
+  localparam int TOKEN_STAGES = 7;
 
   // Best way, by comparing every pair at once
   logic [WAYS-1:0][16:0] rank_key;

@@ -3,7 +3,9 @@
 // Positions may enter stage H only while the free entries exceed the items in
 // the stages, so a token always finds room. Once the port has held a token back,
 // entry stays held until the FIFO is empty, because the port drains exactly one
-// token a cycle and a backlog would otherwise never clear on literal data.
+// token a cycle and a backlog would otherwise never clear on literal data. The
+// oldest token sits in the output register at the pin, and the others wait in
+// storage behind it.
 module token_fifo (
   input  logic         clk,
   input  logic         rst_n,
@@ -20,36 +22,56 @@ module token_fifo (
 );
 
   localparam int DEPTH = 64;
+  localparam int STORAGE = DEPTH - 1;
 
   logic [5:0]  write_pointer;
   logic [5:0]  read_pointer;
   logic [6:0]  count;
+  logic [5:0]  stored;
   logic [6:0]  free_count;
   logic        held;
   logic        empty;
   logic        read;
-  logic [DEPTH-1:0][31:0] entries;
+  logic        output_valid;
+  logic        output_load;
+  logic        bypass;
+  logic        push;
+  logic        pop;
+  logic [STORAGE-1:0][31:0] entries;
+  logic [31:0] head;
 
   assign empty = (count == 7'd0);
-  assign token_valid = rst_n && !empty;
+  assign token_valid = rst_n && output_valid;
   assign read = token_valid && token_ready;
   assign free_count = 7'(DEPTH) - count;
   assign entry_allowed = (!held || empty) && (free_count > {2'd0, items_in_flight});
+
+  // The output register takes the oldest token, straight from stage T when the storage is empty
+  assign output_load = !output_valid || read;
+  assign pop = output_load && (stored != 6'd0);
+  assign bypass = output_load && (stored == 6'd0) && write_valid;
+  assign push = write_valid && !bypass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      stored <= '0;
+      output_valid <= 1'b0;
       held <= 1'b0;
     end else begin
-      if (write_valid) begin
-        write_pointer <= write_pointer + 6'd1;
+      if (push) begin
+        write_pointer <= (write_pointer == 6'(STORAGE - 1)) ? 6'd0 : (write_pointer + 6'd1);
       end
-      if (read) begin
-        read_pointer <= read_pointer + 6'd1;
+      if (pop) begin
+        read_pointer <= (read_pointer == 6'(STORAGE - 1)) ? 6'd0 : (read_pointer + 6'd1);
       end
       count <= count + 7'(write_valid) - 7'(read);
+      stored <= stored + 6'(push) - 6'(pop);
+      if (output_load) begin
+        output_valid <= pop || bypass;
+      end
       if (token_valid && !token_ready) begin
         held <= 1'b1;
       end else if (empty) begin
@@ -58,14 +80,32 @@ module token_fifo (
     end
   end
 
+  // Storage head, written out so that no pointer value reads past the storage
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < STORAGE; e++) begin
+      if (read_pointer == 6'(e)) begin
+        head = entries[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      token_data <= head;
+    end else if (bypass) begin
+      token_data <= write_data;
+    end
+  end
+
   // Storage
-  for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
+  for (genvar e = 0; e < STORAGE; e++) begin : gen_entry
     logic entry_clk;
     logic [31:0] value;
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(write_valid && (write_pointer == 6'(e))),
+      .enable(push && (write_pointer == 6'(e))),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -76,7 +116,5 @@ module token_fifo (
 
     assign entries[e] = value;
   end
-
-  assign token_data = entries[read_pointer];
 
 endmodule
