@@ -104,9 +104,9 @@ interface document) to the cycle its token leaves.
 Step                                                Cycles
 =================================================== ======
 in\_ register, parser decode and stream-to-lane lookup 3
-feed register at the store column, lane input register 2
-entry timer                                          23
-stages H to T                                        15
+feed register at the store column, lane pin register  2
+lane input register and entry timer                  24
+stages H to T                                        14
 token FIFO, token register at the column              2
 merge and egress register                             3
 total from due to ``out_valid``                      48
