@@ -1,0 +1,487 @@
+Top level design
+================
+
+``match_engine`` holds the ingress parser, the context store, the spill and fill
+link, the token merge and the register stages at the store column, around the
+four ``match_lane`` partitions. Everything runs on ``core_clk`` except the fabric
+half of the spill and fill link. This note describes the top as built and is
+meant to be read beside the interface specification, whose terms it uses.
+
+Units
+-----
+
+================ =================== ====================================================
+Module           Instance            Function
+================ =================== ====================================================
+ingress_parser   u_parser            port handshake, configuration, placement, byte feed
+feed_stage       u_feed_reg0 to 3    feed bus register at the column, lane status
+pipe_stage       u_token_reg0 to 3   token bus register at the column
+context_store    u_store             four 256x256 macros, slot table, stream directory
+restore_stage    u_restore_reg_west  restore bus register for lanes 0 and 1
+restore_stage    u_restore_reg_east  restore bus register for lanes 2 and 3
+spill_fill       u_spill_fill        spill and fill FIFOs, link handshake, reset closing
+token_merge      u_merge             east edge input registers, beat register, egress
+reset_sync       u_core_reset_sync   core reset synchronizer
+reset_sync       u_fabric_reset_sync fabric reset synchronizer
+================ =================== ====================================================
+
+``pipe_stage`` is a two-entry register. Its ready to the near side is a flop
+output, and the ready from the far side only moves a read pointer, so a late or
+distant ready drives two or three flops and no data enables. The parser's output
+registers, the feed and token column stages and the merge's input registers use
+it. With data flowing every cycle it holds one entry and adds one cycle.
+
+Ingress parser
+--------------
+
+Port handshake
+~~~~~~~~~~~~~~
+
+``in_ready`` is a register. It is loaded from the beat that is waiting on the
+port and cleared by every transfer, because the beat behind it has not been seen
+yet. A beat is therefore on the port for at least one cycle before it is taken,
+and the port takes at most one beat every two cycles. We cannot do better with a
+registered ``in_ready``: a beat taken without a look could open a segment whose
+lane is not ready, which the specification forbids, and a combinational
+``in_ready`` from ``in_tag`` does not fit the 162 ps left between the two 360 ps
+port budgets (synthesis put the compare and OR at about 300 ps).
+
+The beat is taken in the next cycle when one of these holds:
+
+* it is a configuration beat,
+* it has no bytes and no ``in_last`` (it has no effect and is dropped),
+* its tag is that of a lane with an open segment, and that lane holds fewer than
+  two beats,
+* it opens a segment and the start controller has granted it a lane.
+
+The lane and kind of the beat are registered with ``in_ready``, so the transfer
+itself needs no decode of the port. The ready register has no reset. During reset
+it follows the port, so a configuration beat offered while the reset is asserted
+is taken in the first cycle after the synchronized release.
+
+Note that at one 8-byte beat every two cycles the port carries 4 bytes a cycle,
+which is exactly the demand of four lanes. A source that interleaves four streams
+in full beats keeps every lane at one byte a cycle (the smoke bench measured 1.00
+per lane in steady state), but the port has no spare bandwidth to catch up after a
+gap.
+
+Staging and byte feed
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has two beat registers: the cut register, whose data shifts down one
+byte per item so that the byte going out is always bits 7:0, and the next
+register behind it. A beat from the in\_ register goes straight into the cut
+register when that is empty or gives out its last byte in the same cycle,
+otherwise into the next register. A lane holds at most two beats counting the one
+in the in\_ register. ``pending`` counts the staged beats, and the port decision
+adds the beat in the in\_ register.
+
+The cut register feeds the byte register, which feeds the output register that
+drives the long bus to the column. Start and flush items from the start
+controller enter at the byte register, only when nothing taken for that lane is
+still being cut, so they never overtake bytes.
+
+With the lane ready, a byte moves one register a cycle. For a beat taken at edge
+``a``:
+
+======================= ====================== ==========================
+Register                Loaded at edge         Holds
+======================= ====================== ==========================
+in\_ register           a                      the beat
+cut register            a + 1                  the beat
+byte register           a + 2 + i              byte i
+parser output register  a + 3 + i              byte i
+column feed register    a + 4 + i              byte i
+lane input register     a + 5 + i              byte i
+======================= ====================== ==========================
+
+When the lane is still busy with earlier bytes of the segment, byte i follows the
+previous byte one cycle later instead, which is the ``max`` in the definition of
+due. Byte q is therefore in the column feed register, on the lane's feed port,
+from edge ``due(q) + 4``, and the lane takes it at edge ``due(q) + 5``. Back-pressure
+from the lane breaks this only while the lane holds its entry, which the
+specification allows.
+
+Feed items
+~~~~~~~~~~
+
+The parser sends the item kinds of the specification. A segment end is counted
+towards the store's end token count when its ``in_last`` beat leaves the in\_
+register or when the flush is issued, not when the item reaches the lane. A lane
+is therefore never switched before the store has counted its last segment.
+
+Configuration
+~~~~~~~~~~~~~
+
+Configuration beats go through the in\_ register in port order with the data
+beats. MAX_LENGTH and MAX_DISTANCE are clamped on write and copied into each start
+item when it is issued. The start controller issues a start only when the in\_
+register is empty, so every configuration beat taken before the segment's first
+data beat has been applied.
+
+STREAM_RESET sets one of 64 mark bits in the parser and is passed on to the store
+(``mark_valid``). The parser's bit decides the start items: a marked stream that
+comes back to its own free lane starts fresh instead of keeping its context, a
+marked stream that loses its lane is not checkpointed, and a marked stream that
+needs a switch is sent to the store as fresh. The bit is cleared when the marked
+stream's next start item is issued. The store drops a stored context at once, as
+described below.
+
+Placement
+---------
+
+The start controller handles the beat that waits at the port when its tag has no
+open segment. It works from a registered copy of the waiting beat and runs these
+steps:
+
+================ =================================================================
+State            Action
+================ =================================================================
+START_IDLE       Waits for a segment start with the in\_ register empty. A stream
+                 that is moving out of a lane waits here (rule 1). A free lane that
+                 still holds the stream is taken with keep set, or fresh when the
+                 stream is marked (rule 2). Otherwise the lowest free lane is taken
+                 (rule 3), or the lane fed longest ago is flushed (rule 4).
+START_FLUSH      Issues the internal flush once the lane's staged bytes are out,
+                 and marks the lane free.
+START_SWITCH     Sends the switch request to the store.
+START_REPLY      Waits for the store's reply, which says whether to restore.
+START_SEND       Issues the start item once the lane's bytes are out, and records
+                 the stream as held by the lane.
+START_TAKEN      Waits until the column register reports that the lane took it.
+START_IDLE_LANE  Waits until the column reports the lane idle and ready with
+                 nothing in flight for it, which means the lane can take bytes.
+START_GRANT      Raises the grant, so the waiting beat is taken, and opens the
+                 lane's segment unless the beat carries ``in_last``.
+================ =================================================================
+
+The lane fed longest ago comes from a 4 by 4 age matrix, updated with every data
+beat taken. After reset every lane is free and holds nothing, so the first four
+streams go to lanes 0 to 3 in order.
+
+Only one start is in progress at a time because the port is held while it runs.
+A rule 2 start needs no store request, because the directory keeps the stream in
+its lane.
+
+The lane's status reaches the parser through two flops in ``feed_stage``:
+``lane_idle`` (the column register is empty and the lane's ``feed_ready`` is high)
+and ``start_taken`` (the lane took a start item). The parser looks at ``lane_idle``
+only from the cycle after ``start_taken``, so the lane must hold ``feed_ready`` low
+in the cycle after it takes a start item that checkpoints or restores, and until it
+can take the first byte.
+
+Internal interfaces
+-------------------
+
+Parser and store
+~~~~~~~~~~~~~~~~
+
+==================== ===== ===== ==========================================================
+Signal               Dir   Width Meaning
+==================== ===== ===== ==========================================================
+switch_valid         out   1     switch request, held until switch_ready
+switch_ready         in    1     request taken
+switch_lane          out   2     lane that takes the stream
+switch_new_tag       out   6     stream that the lane takes
+switch_new_fresh     out   1     the new stream is marked, so its stored context is dropped
+switch_old_valid     out   1     the lane holds a stream
+switch_old_tag       out   6     that stream
+switch_old_discard   out   1     that stream is marked, so it is not checkpointed
+switch_reply_valid   in    1     one-cycle reply, at least one cycle after switch_ready
+switch_reply_restore in    1     the lane restores the new stream
+moving_valid         in    4     lane i has a stream moving out
+moving_tag           in    4x6   that stream
+mark_valid           out   1     a STREAM_RESET write has left the in\_ register
+mark_tag             out   6     the stream it names
+segment_end          out   4     a segment of lane i ended (one per end token)
+==================== ===== ===== ==========================================================
+
+Store and merge
+~~~~~~~~~~~~~~~
+
+``end_token_left[i]`` is high in a cycle where the egress port transfers a beat
+whose slot i holds an end token. The store counts, per lane, segment ends minus
+end tokens that left, and a stream's move out of lane i waits for the count taken
+when the switch was accepted to run down to zero.
+
+Store and link
+~~~~~~~~~~~~~~
+
+============== ===== ===== ==============================================================
+Signal         Dir   Width Meaning
+============== ===== ===== ==============================================================
+push_valid     out   1     spill port beat for the FIFO
+push_ready     in    1     taken (low while the link is down)
+push_data      out   128   header or data
+push_header    out   1     the beat is a command header
+pop_valid      in    1     fill beat from the FIFO (low while the link is down)
+pop_ready      out   1     taken
+pop_data       in    128   fill data
+pop_last       in    1     last beat of a fill
+link_up        in    1     both halves of the link are up
+spill_drained  in    1     every pushed beat has left the spill port
+============== ===== ===== ==============================================================
+
+Store column registers
+----------------------
+
+Each feed and token bus is registered once at the column, so an east lane and a
+west lane see the same latency. The restore bus is registered in the store and
+again at each side of the column, so no stage drives more than two lanes. The
+floorplan places these by instance name:
+
+========================================= ======= =================================
+Instance                                  Width   Placed
+========================================= ======= =================================
+u_feed_reg0 to u_feed_reg3                30      column, at the lane's inner edge
+u_token_reg0 to u_token_reg3              32      column, at the lane's inner edge
+u_store (restore output register)         258     column, beside the macros
+u_restore_reg_west                        257     column, west side
+u_restore_reg_east                        257     column, east side
+========================================= ======= =================================
+
+The restore stages take a word only when empty, so they run at one word every two
+cycles at most, against one word every ten cycles that a lane takes. Their 256
+data flops sit behind a clock gate that opens only when a word is loaded.
+
+Context store
+-------------
+
+The store holds eight slots of 4 KB in four ``sram_256x256`` macros
+(``u_store.g_macro[m].u_macro``), a slot table, the stream directory and one move
+record per lane. The tables are flops. Each is read and written in the same
+cycle, and one table operation is done per cycle in this order of priority: a
+STREAM_RESET from the parser, a step of the switch engine, and the end of one
+move (lowest lane first). A step that reads an entry therefore always sees every
+earlier write, so no bypass is needed.
+
+============== ================================ ===================================
+Table          Entries                          Fields
+============== ================================ ===================================
+directory      64 streams                       place, slot, position, history
+slot table     8 slots                          free, idle or busy, owner, age
+move records   4 lanes                          stream, slot, checkpointed, written,
+                                                marked, end tokens to wait for
+============== ================================ ===================================
+
+The directory places are those of the specification. A stream in a lane has no
+lane number in the directory, because its lane is known to the parser, and a
+moving stream's lane is the index of its move record.
+
+Switch engine
+~~~~~~~~~~~~~
+
+The engine takes one switch request at a time (``switch_ready`` is high only in
+ENGINE_IDLE):
+
+================== ====================================================================
+State              Action
+================== ====================================================================
+ENGINE_DECIDE      Waits one cycle for the new stream's place, which is read a cycle
+                   ahead, and until the lane's previous move has ended. Then the old
+                   stream goes to ``moving i`` with its end token count, a stored new
+                   stream's slot goes busy, and the reply is sent. A fresh new stream
+                   frees its slot.
+ENGINE_CHOOSE      Needed when the new stream comes from chip memory, or when only a
+                   checkpoint is written. Takes the lowest free slot, or else marks the
+                   idle slot written longest ago for a spill. The choice is registered,
+                   so the state waits a cycle and checks that the slot has not changed.
+ENGINE_SPILL       Sends the header, then reads each slot word once and sends its two
+                   halves.
+ENGINE_SPILL_WAIT  Waits for ``spill_drained``. The victim then goes to ``memory``.
+ENGINE_FILL        Sends the fill header and writes each pair of fill beats as a word.
+                   After the 256th beat the new stream goes to ``lane i``.
+ENGINE_TRANSFER    Sends the restore header and the restore words, and writes the
+                   checkpoint words.
+ENGINE_FINISH      A checkpointed move is marked written, and a slot that was only
+                   restored goes free.
+================== ====================================================================
+
+If ``link_up`` falls in ENGINE_SPILL, ENGINE_SPILL_WAIT or ENGINE_FILL, the
+command starts again from its header once the link is back, with the slot still
+busy.
+
+A move ends when its checkpoint has been written and its end token count has run
+down to zero. The stream then goes to ``slot k`` and the slot goes idle and
+becomes the newest, or, when the stream was marked or not checkpointed, the
+stream goes to ``none`` and a checkpointed slot goes free. A STREAM_RESET for a
+stream in a slot frees the slot at once, for a stream in chip memory forgets it
+at once, and for a moving stream sets the mark of its move record.
+
+Word transfer
+~~~~~~~~~~~~~
+
+Restore and checkpoint words go in the lane's ring order, from entry
+``(P / 32 + 1) mod 128`` of the restored stream, or from entry 0 for a checkpoint
+alone. The engine reads restore word e before it writes checkpoint word e over
+it. It takes the upper half of a checkpoint word only in a cycle in which the
+write can go to the macro and the restore read of the same word has been issued,
+which keeps the single port free of conflicts without a 256-bit write buffer.
+
+Every macro access is decided in one cycle, registered in an access register
+(enable, write, address and data), and done in the next, so the macro pins are
+driven from flops. Read data is therefore there two cycles after the decision.
+The restore output register loads the header from the directory, or a word from
+the macro output, and is cleared when its side register takes it. A restore
+word goes out about every four cycles, well ahead of the lane's ten.
+
+Spill beats are sent straight from the macro output, which holds its word until
+the next read. Fill beats are paired in a 128-bit register, which the checkpoint
+path also uses.
+
+Token merge
+-----------
+
+Each lane's token bus from its column register enters a two-entry register at the
+east edge. Every cycle the beat register takes the head token of every lane that
+has one and puts kind 0 in the other slots, so the merge never waits on a lane.
+The egress register drives ``out_data`` straight from flops. It has a skid entry,
+and ``out_ready`` (410 ps outside) reaches only the main register's load enable
+and the skid flag. The skid register loads with every beat taken, needed or not,
+so its enable does not wait for ``out_ready``. Four flops beside the main
+register say which slots hold an end token, so ``end_token_left`` does not
+decode ``out_data``.
+With ``out_ready`` high a token spends four cycles from the lane's token port to
+``out_valid``: the column register, the input register, the beat register and the
+egress register.
+
+Spill and fill link
+-------------------
+
+Two asynchronous FIFOs of eight 129-bit entries carry spill beats with their
+header flag to the fabric clock, and fill beats with ``fill_last`` back. Pointers
+cross in Gray code through ``sync_cell``. The read data of each FIFO comes
+straight from the write side's registers through the read pointer's multiplexer,
+so the spill port's data and the store's fill data need a datapath-only maximum
+delay across the crossing rather than a false path.
+
+A spill beat leaves the FIFO only on a transfer at the spill port, so the core
+sees the FIFO empty (``spill_drained``) exactly when every beat it pushed has left
+the port.
+
+Link handshake
+~~~~~~~~~~~~~~
+
+The core side drives ``request`` and the fabric side drives ``acknowledge``. Each
+passes through a ``sync_cell``.
+
+================ ================================================================
+Core state       Behaviour
+================ ================================================================
+CORE_DOWN        request low. The core half of each FIFO is cleared from count 8.
+                 At count 15, and once acknowledge is seen low, go to CORE_REQUEST.
+CORE_REQUEST     request high, waiting for acknowledge.
+CORE_UP          link_up. If acknowledge falls, go to CORE_DOWN with count 0.
+================ ================================================================
+
+================ ================================================================
+Fabric state     Behaviour
+================ ================================================================
+FABRIC_DOWN      acknowledge low, FIFO halves cleared once request has been seen
+                 low. After 8 cycles with request seen low, and request high, go
+                 to FABRIC_UP.
+FABRIC_UP        acknowledge high, ports served from the FIFOs. If request falls,
+                 go to FABRIC_CLOSING.
+FABRIC_CLOSING   acknowledge high. Zero beats go out until the spill in flight
+                 has 256 data beats, and fill beats are taken and dropped until
+                 every fill header sent has had its ``fill_last``. Then go to
+                 FABRIC_DOWN.
+================ ================================================================
+
+The count in CORE_DOWN makes the core wait 8 cycles before clearing its
+pointers, so the fabric has stopped reading them, and 7 more before raising the
+request, so the fabric sees the cleared pointers before it sees the request.
+The fabric clears its pointers only after it has seen the request low, which
+happens only once the core has stopped using the FIFOs. Neither side therefore
+ever reads a pointer of the other in the middle of a clear.
+
+Resets
+------
+
+Each domain has a ``reset_sync`` whose output asserts at once and releases on the
+second edge. The ready and valid outputs (``in_ready``, ``out_valid``,
+``spill_valid``, ``fill_ready``) are ANDed with their domain's synchronized reset
+at the top, so they drop the moment the reset asserts. Every other flop resets
+synchronously, and the lanes take the synchronized core reset.
+
+Because the port handshakes close before any state register sees the reset, the
+logic behind them uses the synchronized reset as well: the parser's transfer
+condition includes it, and the fabric half of the link pops a spill beat, pushes
+a fill beat and counts a command only while it is high. Without this, a spill
+beat could leave the FIFO in the cycle the fabric reset asserts without a
+transfer at the port, and the core would count the spill complete.
+
+A core reset alone clears the parser, the merge, the store's directory and slot
+table and the core half of the link. The fabric side sees the request fall,
+closes the command in flight as above, and only then lowers the acknowledge. The
+core raises its request again once it sees that, so the first command after the
+reset meets a clean link.
+
+A fabric reset alone puts the fabric half in FABRIC_DOWN at once, with
+``spill_valid`` low and ``fill_ready`` high, so fill beats offered in the first
+cycle after the release are taken (and dropped, since chip memory owes none after
+its own reset). The core sees the acknowledge fall, drops ``link_up``, clears its
+FIFO halves and comes back up through the handshake. The store keeps every slot
+and directory entry and repeats a cut spill or fill from its header.
+
+Sizes
+-----
+
+A trial synthesis of ``match_engine`` with the lanes as black boxes gave 29,930
+cells, 8,314 of them registers, against the estimate of 16,000. About half is the
+store: the directory alone has 2,240 flops (64 streams of place, slot, position
+and history) with their read and write multiplexers. The two link FIFOs hold
+2,056 flops. The clock was missed by 30 ps in the synthesis estimate, on the
+synchronous reset tree to the ``in_ready`` gate and on the store's move-end
+writes, and those paths are still open.
+
+================================ ========= =============================================
+Item                             Size      Reason
+================================ ========= =============================================
+staging per lane                 2 beats   two beats per lane, as specified
+link FIFOs                       8 entries a beat's pointer needs up to 3 fabric cycles to
+                                           cross and its return 3 core cycles, about
+                                           6.5 ns or 5.2 beats at 800 MHz, so 8 entries
+                                           keep the fabric side from waiting
+core handshake count             4 bits    8 cycles to clear, 15 to request
+fabric dwell in FABRIC_DOWN      8 cycles  the core pointers settle before acknowledge
+spill beats left                 9 bits    256 data beats
+fills owed                       2 bits    at most one fill is outstanding
+end tokens outstanding per lane  8 bits    a lane holds at most the 64 tokens of its FIFO
+                                           and the positions in its pipeline
+restore word interval            4 cycles  decide, access register, read, output
+                                           register, against the lane's 10
+================================ ========= =============================================
+
+Checks
+------
+
+The top was linted together with the lane RTL as it stands, with no warning in
+the top's files. A smoke bench of the top with a chip-memory model, first around
+a behavioural lane that compares every restored window with the one it
+checkpointed, and then around the lane RTL with its tokens decoded back to the
+input, gave these results. The bench is not part of the repository.
+
+=================================== ========================================================
+Case                                Result with the lane RTL
+=================================== ========================================================
+one stream, three segments, reuse   tokens decode, latency 48 for every byte
+four streams interleaved            1.00 byte a cycle per lane in steady state, latency 48
+five streams, no segment end        97 internal flushes and swaps, restore request to
+                                    grant 1,347 to 1,355 cycles, latency 48
+14 streams in bursts of 64 bytes    150 spills, 148 fills, 2,663 matches across restores
+14 streams of 4 KB and more         33 spills, 28 fills, fill switch 2,316 to 2,329 cycles
+fabric reset in 4 spills and 4      every cut command repeated from its header, restores
+fills                               decode
+core reset in the middle of a spill spill padded at the fabric side, traffic after the
+                                    reset decodes
+STREAM_RESET of a stream held by a  no checkpoint, end token leaves before the stream's
+free lane, out_ready at 20%         new tokens, new segment starts at position 0
+beats without bytes, empty segment  no effect, end token only
+=================================== ========================================================
+
+The same cases ran in a four-state simulation around the behavioural lane, with
+no unknown ``in_ready``, ``out_valid``, ``spill_valid``, ``fill_ready`` or
+``spill_header`` after the core reset. Not yet checked: the scan chains (the top's
+own chains are tied off until they are stitched), equivalence, and timing after
+placement.

@@ -1,0 +1,608 @@
+// Ingress parser: beat decode, configuration registers, lane placement and the byte feed
+//
+// in_ready is a register set from the beat on the port, so a beat is looked at for
+// one cycle before it is taken and the port takes at most one beat every two cycles.
+// Beats of open segments go to their lane's two-beat staging and are cut into one
+// byte a cycle, so that byte q reaches the lane through the column register at
+// exactly due(q) + 4. A beat that opens a segment is held at the port while the start
+// controller places its stream, flushes or switches a lane where needed, and waits
+// until that lane can take bytes.
+module ingress_parser
+  import match_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 in_valid,
+  output logic                 in_ready,
+  input  logic [63:0]          in_data,
+  input  logic [5:0]           in_tag,
+  input  logic [3:0]           in_bytes,
+  input  logic                 in_last,
+  input  logic                 in_config,
+
+  output logic [3:0]           feed_valid,
+  input  logic [3:0]           feed_ready,
+  output logic [3:0][1:0]      feed_kind,
+  output logic [3:0][27:0]     feed_data,
+
+  input  logic [3:0]           lane_idle,
+  input  logic [3:0]           lane_start_taken,
+  output logic [3:0]           segment_end,
+
+  output logic                 switch_valid,
+  input  logic                 switch_ready,
+  output logic [1:0]           switch_lane,
+  output logic [5:0]           switch_new_tag,
+  output logic                 switch_new_fresh,
+  output logic                 switch_old_valid,
+  output logic [5:0]           switch_old_tag,
+  output logic                 switch_old_discard,
+  input  logic                 switch_reply_valid,
+  input  logic                 switch_reply_restore,
+
+  output logic                 mark_valid,
+  output logic [5:0]           mark_tag,
+
+  input  logic [3:0]           moving_valid,
+  input  logic [3:0][5:0]      moving_tag
+);
+
+  typedef enum logic [2:0] {
+    START_IDLE,
+    START_FLUSH,
+    START_SWITCH,
+    START_REPLY,
+    START_SEND,
+    START_TAKEN,
+    START_IDLE_LANE,
+    START_GRANT
+  } start_state_t;
+
+  // Lane table
+  logic [3:0]            lane_open;
+  logic [3:0]            lane_held;
+  logic [3:0][5:0]       lane_tag;
+  logic [3:0][3:0]       lane_older;
+
+  // Configuration
+  logic [5:0]            max_length;
+  logic [12:0]           max_distance;
+  logic [63:0]           reset_mark;
+
+  // Port
+  logic                  ready;
+  logic                  accept;
+  logic                  beat_noop;
+  logic                  beat_fits;
+  logic [3:0]            match_open;
+  logic [3:0]            lane_room;
+  logic [3:0]            in_reg_lane_hit;
+  logic [1:0]            beat_lane;
+  logic [1:0]            ready_lane;
+  logic                  ready_data;
+
+  // in_ register
+  logic                  in_reg_valid;
+  logic                  in_reg_config;
+  logic [5:0]            in_reg_tag;
+  logic [3:0]            in_reg_bytes;
+  logic                  in_reg_last;
+  logic [63:0]           in_reg_data;
+  logic [1:0]            in_reg_lane;
+
+  // Staging: the beat being cut and the one behind it
+  logic [3:0]            cut_valid;
+  logic [3:0][63:0]      cut_data;
+  logic [3:0][3:0]       cut_left;
+  logic [3:0]            cut_last;
+  logic [3:0]            next_valid;
+  logic [3:0][63:0]      next_data;
+  logic [3:0][3:0]       next_bytes;
+  logic [3:0]            next_last;
+  logic [3:0][1:0]       pending;
+  logic [3:0]            stage_push;
+  logic [3:0]            cut_final;
+  logic [3:0]            cut_done;
+  logic [3:0]            cut_load_next;
+  logic [3:0]            cut_load_input;
+  logic [3:0]            next_load;
+
+  // Byte register, then the output register that drives the bus to the column
+  logic [3:0]            byte_valid;
+  logic [3:0][1:0]       byte_kind;
+  logic [3:0][27:0]      byte_data;
+  logic [3:0]            out_take;
+  logic [3:0]            byte_take;
+  logic [3:0]            cut_emit;
+  logic [3:0]            command_load;
+  logic [1:0]            command_kind;
+  logic [27:0]           command_data;
+
+  // Start controller
+  start_state_t          start_state;
+  logic [1:0]            start_lane;
+  logic [5:0]            start_tag;
+  logic                  start_checkpoint;
+  logic                  start_restore;
+  logic                  start_keep;
+  logic                  start_fresh;
+  logic                  grant;
+  logic                  peek_valid;
+  logic                  peek_config;
+  logic [5:0]            peek_tag;
+  logic [3:0]            peek_bytes;
+  logic                  peek_last;
+  logic [3:0]            peek_open;
+  logic [3:0]            held_hit;
+  logic                  moving_hit;
+  logic                  start_seen;
+  logic [1:0]            free_lane;
+  logic                  free_any;
+  logic [1:0]            held_lane;
+  logic [1:0]            oldest_lane;
+  logic                  start_path_clear;
+  logic [3:0]            held_marked;
+
+  // Port acceptance
+  //
+  // The ready register is loaded from the beat that waits on the port and is cleared
+  // by every transfer, because the beat behind it is not known yet. It has no reset,
+  // so that a configuration beat offered during reset is taken in the first cycle
+  // after it.
+  // A beat in the in_ register counts for its lane already, and its in_last closes
+  // the lane for the beat behind it
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      in_reg_lane_hit[lane] = in_reg_valid && !in_reg_config && (in_reg_lane == 2'(lane));
+      match_open[lane] = lane_open[lane] && !(in_reg_lane_hit[lane] && in_reg_last)
+                         && (lane_tag[lane] == in_tag);
+      lane_room[lane] = (pending[lane] == 2'd0) || ((pending[lane] == 2'd1) && !in_reg_lane_hit[lane]);
+    end
+  end
+
+  assign beat_noop = (in_bytes == 4'd0) && !in_last;
+  assign accept = in_valid && ready && rst_n;
+
+  always_comb begin
+    beat_fits = in_config || beat_noop || (grant && !in_reg_valid && (start_tag == in_tag));
+    for (int lane = 0; lane < 4; lane++) begin
+      if (match_open[lane] && lane_room[lane]) begin
+        beat_fits = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    beat_lane = start_lane;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (match_open[lane]) begin
+        beat_lane = 2'(lane);
+      end
+    end
+  end
+
+  // The beat's lane and kind are registered with ready, from the same look at the
+  // waiting beat, so a transfer needs no decode of the port
+  always_ff @(posedge clk) begin
+    ready <= in_valid && !accept && beat_fits;
+    ready_lane <= beat_lane;
+    ready_data <= !in_config && !beat_noop;
+  end
+
+  assign in_ready = ready;
+
+
+  // in_ register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_reg_valid <= 1'b0;
+    end else begin
+      in_reg_valid <= accept && (ready_data || in_config);
+    end
+  end
+
+  // The fields load every cycle and matter only after a transfer, which keeps
+  // in_valid off their enables
+  always_ff @(posedge clk) begin
+    in_reg_config <= in_config;
+    in_reg_tag <= in_tag;
+    in_reg_bytes <= (in_bytes > 4'd8) ? 4'd8 : in_bytes;
+    in_reg_last <= in_last;
+    in_reg_data <= in_data;
+    in_reg_lane <= ready_lane;
+  end
+
+  // Configuration writes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      max_length <= 6'(MAX_MATCH);
+      max_distance <= 13'(WINDOW_BYTES);
+    end else if (in_reg_valid && in_reg_config) begin
+      if (in_reg_data[7:0] == CFG_MAX_LENGTH) begin
+        if (in_reg_data[63:32] < 32'(MIN_MATCH)) begin
+          max_length <= 6'(MIN_MATCH);
+        end else if (in_reg_data[63:32] > 32'(MAX_MATCH)) begin
+          max_length <= 6'(MAX_MATCH);
+        end else begin
+          max_length <= in_reg_data[37:32];
+        end
+      end
+      if (in_reg_data[7:0] == CFG_MAX_DISTANCE) begin
+        if (in_reg_data[63:32] == 32'd0) begin
+          max_distance <= 13'd1;
+        end else if (in_reg_data[63:32] > 32'(WINDOW_BYTES)) begin
+          max_distance <= 13'(WINDOW_BYTES);
+        end else begin
+          max_distance <= in_reg_data[44:32];
+        end
+      end
+    end
+  end
+
+  // STREAM_RESET goes to the store too, which drops a stored context at once
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_valid <= 1'b0;
+    end else begin
+      mark_valid <= in_reg_valid && in_reg_config && (in_reg_data[7:0] == CFG_STREAM_RESET);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_tag <= in_reg_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark <= '0;
+    end else begin
+      if (in_reg_valid && in_reg_config && (in_reg_data[7:0] == CFG_STREAM_RESET)) begin
+        reset_mark[in_reg_tag] <= 1'b1;
+      end
+      if (start_state == START_SEND && start_path_clear) begin
+        reset_mark[start_tag] <= 1'b0;
+      end
+    end
+  end
+
+  // Staging
+  //
+  // The cut register shifts its data down a byte at a time, so the byte on its way
+  // out is always bits 7:0. A beat goes straight into the cut register when that is
+  // empty or giving out its last byte, else it waits in the next register.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      stage_push[lane] = in_reg_lane_hit[lane];
+      cut_final[lane] = (cut_left[lane] <= 4'd1);
+      cut_done[lane] = cut_emit[lane] && cut_final[lane];
+      cut_load_next[lane] = (!cut_valid[lane] || cut_done[lane]) && next_valid[lane];
+      cut_load_input[lane] = (!cut_valid[lane] || cut_done[lane]) && !next_valid[lane] && stage_push[lane];
+      next_load[lane] = stage_push[lane] && !cut_load_input[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_valid <= '0;
+      next_valid <= '0;
+      pending <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (cut_load_next[lane] || cut_load_input[lane]) begin
+          cut_valid[lane] <= 1'b1;
+        end else if (cut_done[lane]) begin
+          cut_valid[lane] <= 1'b0;
+        end
+        if (next_load[lane]) begin
+          next_valid[lane] <= 1'b1;
+        end else if (cut_load_next[lane]) begin
+          next_valid[lane] <= 1'b0;
+        end
+        pending[lane] <= pending[lane] + 2'(stage_push[lane]) - 2'(cut_done[lane]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (cut_load_next[lane]) begin
+        cut_data[lane] <= next_data[lane];
+        cut_left[lane] <= next_bytes[lane];
+        cut_last[lane] <= next_last[lane];
+      end else if (cut_load_input[lane]) begin
+        cut_data[lane] <= in_reg_data;
+        cut_left[lane] <= in_reg_bytes;
+        cut_last[lane] <= in_reg_last;
+      end else if (cut_emit[lane]) begin
+        cut_data[lane] <= {8'd0, cut_data[lane][63:8]};
+        cut_left[lane] <= cut_left[lane] - 4'd1;
+      end
+      if (next_load[lane]) begin
+        next_data[lane] <= in_reg_data;
+        next_bytes[lane] <= in_reg_bytes;
+        next_last[lane] <= in_reg_last;
+      end
+    end
+  end
+
+  // Byte register
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      byte_take[lane] = !byte_valid[lane] || out_take[lane];
+      cut_emit[lane] = byte_take[lane] && cut_valid[lane] && !command_load[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      byte_valid <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (byte_take[lane]) begin
+          byte_valid[lane] <= command_load[lane] || cut_valid[lane];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (command_load[lane]) begin
+        byte_kind[lane] <= command_kind;
+        byte_data[lane] <= command_data;
+      end else if (cut_emit[lane]) begin
+        byte_data[lane] <= {20'd0, cut_data[lane][7:0]};
+        if (cut_left[lane] == 4'd0) begin
+          byte_kind[lane] <= FEED_FLUSH;
+        end else if (cut_last[lane] && cut_final[lane]) begin
+          byte_kind[lane] <= FEED_LAST;
+        end else begin
+          byte_kind[lane] <= FEED_BYTE;
+        end
+      end
+    end
+  end
+
+  // Output register
+  //
+  // The column's ready arrives from far away, so it only moves this stage's read
+  // pointer, and the cut logic sees a local flop.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_output
+    pipe_stage #(
+      .WIDTH(30)
+    ) u_out_reg (
+      .clk(clk),
+      .rst_n(rst_n),
+      .in_valid(byte_valid[lane]),
+      .in_ready(out_take[lane]),
+      .in_data({byte_kind[lane], byte_data[lane]}),
+      .out_valid(feed_valid[lane]),
+      .out_ready(feed_ready[lane]),
+      .out_data({feed_kind[lane], feed_data[lane]})
+    );
+  end
+
+  // Segment ends for the store's end token count
+  //
+  // They are counted when the beat with in_last leaves the in_ register or a flush
+  // is issued, so a lane is never switched before the store has counted its last
+  // segment.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      segment_end <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        segment_end[lane] <= (stage_push[lane] && in_reg_last)
+                             || (command_load[lane] && (command_kind == FEED_FLUSH));
+      end
+    end
+  end
+
+  // Least recently fed lane
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int row = 0; row < 4; row++) begin
+        for (int column = 0; column < 4; column++) begin
+          lane_older[row][column] <= (row < column);
+        end
+      end
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (stage_push[lane]) begin
+          for (int other = 0; other < 4; other++) begin
+            if (other != lane) begin
+              lane_older[lane][other] <= 1'b0;
+              lane_older[other][lane] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Beat waiting at the port, as the start controller sees it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peek_valid <= 1'b0;
+    end else begin
+      peek_valid <= in_valid && !accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    peek_config <= in_config;
+    peek_tag <= in_tag;
+    peek_bytes <= in_bytes;
+    peek_last <= in_last;
+  end
+
+  // Placement
+  always_comb begin
+    moving_hit = 1'b0;
+    free_any = 1'b0;
+    free_lane = 2'd0;
+    held_lane = 2'd0;
+    oldest_lane = 2'd0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      peek_open[lane] = lane_open[lane] && (lane_tag[lane] == peek_tag);
+      held_hit[lane] = !lane_open[lane] && lane_held[lane] && (lane_tag[lane] == peek_tag);
+      if (held_hit[lane]) begin
+        held_lane = 2'(lane);
+      end
+      if (!lane_open[lane]) begin
+        free_any = 1'b1;
+        free_lane = 2'(lane);
+      end
+      if (moving_valid[lane] && (moving_tag[lane] == peek_tag)) begin
+        moving_hit = 1'b1;
+      end
+      if (lane_older[lane] == (4'b1111 & ~(4'b0001 << lane))) begin
+        oldest_lane = 2'(lane);
+      end
+    end
+  end
+
+  assign start_seen = peek_valid && !peek_config && !((peek_bytes == 4'd0) && !peek_last)
+                      && !(|peek_open);
+
+  // A start or flush item goes out once everything taken for the lane is cut
+  assign start_path_clear = !in_reg_valid && (pending[start_lane] == 2'd0) && byte_take[start_lane];
+
+  always_comb begin
+    command_load = '0;
+    command_kind = FEED_FLUSH;
+    command_data = '0;
+    if (start_state == START_FLUSH && start_path_clear) begin
+      command_load[start_lane] = 1'b1;
+      command_data[0] = 1'b1;
+    end else if (start_state == START_SEND && start_path_clear) begin
+      command_load[start_lane] = 1'b1;
+      command_kind = FEED_START;
+      command_data[5:0] = start_tag;
+      command_data[6] = start_checkpoint;
+      command_data[7] = start_restore;
+      command_data[8] = start_keep;
+      command_data[14:9] = max_length;
+      command_data[27:15] = max_distance;
+    end
+  end
+
+  // Mark of each lane's stream, a cycle behind, which is early enough because the
+  // port is held and the in_ register empty from the placement decision on
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      held_marked[lane] <= reset_mark[lane_tag[lane]];
+    end
+  end
+
+  // Start controller
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_state <= START_IDLE;
+      grant <= 1'b0;
+      lane_open <= '0;
+      lane_held <= '0;
+      start_lane <= 2'd0;
+      start_tag <= 6'd0;
+      start_checkpoint <= 1'b0;
+      start_restore <= 1'b0;
+      start_keep <= 1'b0;
+      start_fresh <= 1'b0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (stage_push[lane] && in_reg_last) begin
+          lane_open[lane] <= 1'b0;
+        end
+      end
+
+      case (start_state)
+        START_IDLE: begin
+          if (start_seen && !in_reg_valid && !moving_hit) begin
+            start_tag <= peek_tag;
+            start_fresh <= reset_mark[peek_tag];
+            start_keep <= 1'b0;
+            if (|held_hit) begin
+              start_lane <= held_lane;
+              start_checkpoint <= 1'b0;
+              start_restore <= 1'b0;
+              start_keep <= !reset_mark[peek_tag];
+              start_state <= START_SEND;
+            end else if (free_any) begin
+              start_lane <= free_lane;
+              start_state <= START_SWITCH;
+            end else begin
+              start_lane <= oldest_lane;
+              start_state <= START_FLUSH;
+            end
+          end
+        end
+
+        START_FLUSH: begin
+          if (start_path_clear) begin
+            lane_open[start_lane] <= 1'b0;
+            start_state <= START_SWITCH;
+          end
+        end
+
+        START_SWITCH: begin
+          start_checkpoint <= lane_held[start_lane] && !held_marked[start_lane];
+          if (switch_ready) begin
+            start_state <= START_REPLY;
+          end
+        end
+
+        START_REPLY: begin
+          if (switch_reply_valid) begin
+            start_restore <= switch_reply_restore;
+            start_state <= START_SEND;
+          end
+        end
+
+        START_SEND: begin
+          if (start_path_clear) begin
+            lane_tag[start_lane] <= start_tag;
+            lane_held[start_lane] <= 1'b1;
+            start_state <= START_TAKEN;
+          end
+        end
+
+        START_TAKEN: begin
+          if (lane_start_taken[start_lane]) begin
+            start_state <= START_IDLE_LANE;
+          end
+        end
+
+        START_IDLE_LANE: begin
+          if (lane_idle[start_lane] && !byte_valid[start_lane] && !feed_valid[start_lane]
+              && out_take[start_lane]) begin
+            grant <= 1'b1;
+            start_state <= START_GRANT;
+          end
+        end
+
+        START_GRANT: begin
+          if (in_reg_valid) begin
+            grant <= 1'b0;
+            lane_open[start_lane] <= !in_reg_last;
+            start_state <= START_IDLE;
+          end
+        end
+
+        default: begin
+          start_state <= START_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Switch request to the store
+  assign switch_valid = (start_state == START_SWITCH);
+  assign switch_lane = start_lane;
+  assign switch_new_tag = start_tag;
+  assign switch_new_fresh = start_fresh;
+  assign switch_old_valid = lane_held[start_lane];
+  assign switch_old_tag = lane_tag[start_lane];
+  assign switch_old_discard = held_marked[start_lane];
+
+endmodule
