@@ -54,13 +54,13 @@ Sizes
 
 The memories follow from the window and bucket sizes.
 
-================ ================= ===================================== ======
-Wrapper          Macro             Use                                   Count
-================ ================= ===================================== ======
-sram_128x64_1r1w fakeregfile_128x64 head banks: 4 x 128 rows of one bucket 4 per lane
-sram_256x64      fakeram_256x64    window copies: 2 x 256 x 8 bytes = 4 KB 8 per lane
-sram_256x256     fakeram7_256x256  store: 4 x 256 x 32 bytes = 8 slots x 4 KB 4
-================ ================= ===================================== ======
+================== ================== ========================================== ==========
+Wrapper            Macro              Use                                        Count
+================== ================== ========================================== ==========
+sram_128x64_1r1w   fakeregfile_128x64 head banks: 4 x 128 rows of one bucket     4 per lane
+sram_256x64        fakeram_256x64     window copies: 2 x 256 x 8 bytes = 4 KB    8 per lane
+sram_256x256       fakeram7_256x256   store: 4 x 256 x 32 bytes = 8 slots x 4 KB 4
+================== ================== ========================================== ==========
 
 That is 52 macros. A bucket of four 16-bit stamps is exactly one 64-bit row, so
 a bucket read-modify-write is one read and one write of one bank. The window is
@@ -100,17 +100,17 @@ it has twice the bandwidth that the lanes need.
 The latency is counted from the cycle a byte is due at the port (defined in the
 interface document) to the cycle its token leaves.
 
-=================================================== ======
-Step                                                Cycles
-=================================================== ======
-in\_ register, parser decode and stream-to-lane lookup 3
-feed register at the store column, lane pin register  2
-lane input register and entry timer                  24
-stages H to T                                        14
-token FIFO, token register at the column              2
-merge and egress register                             3
-total from due to ``out_valid``                      48
-=================================================== ======
+====================================================== ======
+Step                                                   Cycles
+====================================================== ======
+in\_ register, parser decode and stream-to-lane lookup  3
+feed register at the store column, lane pin register   2
+lane input register and entry timer                    24
+stages H to T                                          14
+token FIFO, token register at the column               2
+merge and egress register                              3
+total from due to ``out_valid``                        48
+====================================================== ======
 
 The limit is 64 cycles, so the design keeps 16 cycles of margin. The figure is
 measured by the testbench in every run.
@@ -151,12 +151,12 @@ and is not a target.
 Clocks and modes
 ----------------
 
-=========== ======== ================ ================================================
-Clock       Period   Uncertainty      Domain
-=========== ======== ================ ================================================
+=========== ======== ======================= ================================================
+Clock       Period   Uncertainty             Domain
+=========== ======== ======================= ================================================
 core_clk    909 ps   27 ps setup, 8 ps hold  lanes, parser, store, merge, core side of the FIFOs
 fabric_clk  1,250 ps 38 ps setup, 8 ps hold  fabric side of the spill and fill FIFOs
-=========== ======== ================ ================================================
+=========== ======== ======================= ================================================
 
 The clocks are asynchronous. Only the Gray-coded FIFO pointers and the reset
 release cross between them, each through a ``sync_cell``.
