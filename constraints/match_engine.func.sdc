@@ -62,14 +62,14 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports {fill_valid fill_data fill_
 set_output_delay {*}$fabric_outside -max 625 [get_ports fill_ready]
 set_output_delay {*}$fabric_outside -min 0 [get_ports fill_ready]
 
-# Scan chains 0 to 79 shift on the core clock and 80 to 83 on the fabric clock.
+# Scan chains 0 to 99 shift on the core clock and 100 to 103 on the fabric clock.
 # They carry nothing in this mode and get the budget of their clock's data ports.
 set core_chains {}
-for {set chain 0} {$chain < 80} {incr chain} {
+for {set chain 0} {$chain < 100} {incr chain} {
     lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set fabric_chains {}
-for {set chain 80} {$chain < 84} {incr chain} {
+for {set chain 100} {$chain < 104} {incr chain} {
     lappend fabric_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set_input_delay {*}$core_outside -max 360 [get_ports $core_chains -filter "direction == input"]

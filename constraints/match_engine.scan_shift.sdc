@@ -43,9 +43,9 @@ set_input_delay {*}$core_outside -min 0 [get_ports $core_ports -filter "directio
 set_output_delay {*}$core_outside -max 3000 [get_ports $core_ports -filter "direction == output"]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_ports -filter "direction == output"]
 
-# Fabric ports, scan chains 80 to 83 among them
+# Fabric ports, scan chains 100 to 103 among them
 set fabric_ports {spill_* fill_*}
-for {set chain 80} {$chain < 84} {incr chain} {
+for {set chain 100} {$chain < 104} {incr chain} {
     lappend fabric_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set_input_delay {*}$fabric_outside -max 3000 [get_ports $fabric_ports -filter "direction == input"]

@@ -41,13 +41,13 @@ fill_ready     out   1       fill beat taken
 fill_data      in    128     fill data
 fill_last      in    1       last beat of a fill
 scan_en        in    1       scan shift enable; 0 in functional mode
-scan_in        in    84      scan chain inputs
-scan_out       out   84      scan chain outputs
+scan_in        in    104     scan chain inputs
+scan_out       out   104     scan chain outputs
 ============== ===== ======= =========================================================
 
-The scan chains are numbered as follows: chains 16i to 16i+15 belong to lane i,
-chains 64 to 79 to the top's ``core_clk`` registers, and chains 80 to 83 to its
-``fabric_clk`` registers.
+The scan chains are numbered as follows: chains 20i to 20i+19 belong to lane i,
+chains 80 to 99 to the top's ``core_clk`` registers, and chains 100 to 103 to
+its ``fabric_clk`` registers.
 
 Ingress beats
 -------------
@@ -386,8 +386,8 @@ checkpoint_valid   out   1     checkpoint beat offered
 checkpoint_ready   in    1     checkpoint beat taken
 checkpoint_data    out   128   checkpoint header, then half words
 scan_en            in    1     scan shift enable
-scan_in            in    16    scan chain inputs
-scan_out           out   16    scan chain outputs
+scan_in            in    20    scan chain inputs
+scan_out           out   20    scan chain outputs
 ================== ===== ===== ==================================================
 
 A start item (``feed_kind`` 3) opens a segment. Its fields are the tag in bits

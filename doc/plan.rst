@@ -162,8 +162,11 @@ The clocks are asynchronous. Only the Gray-coded FIFO pointers and the reset
 release cross between them, each through a ``sync_cell``.
 
 The modes are ``func`` and ``scan_shift``. In scan_shift both clock pins run at
-100 MHz and ``scan_en`` is 1. Full scan uses chains of at most 400 flops, 16 in
-each lane and 20 at the top (16 on ``core_clk`` and 4 on ``fabric_clk``).
+100 MHz and ``scan_en`` is 1. Full scan uses chains of at most 400 flops, 20 in
+each lane and 24 at the top (20 on ``core_clk`` and 4 on ``fabric_clk``). The
+plan had 16 chains in a lane and 16 on the top's core clock, but the first
+netlists have about 7,300 flops in a lane and 7,300 on the top's core clock,
+which 16 chains of 400 cannot hold.
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their test
 enable on ``scan_en``. No chain ends on a synchronizer's first stage.
 

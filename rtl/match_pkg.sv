@@ -11,8 +11,8 @@ package match_pkg;
   localparam int MIN_MATCH = 3;
 
   // Scan chains
-  localparam int LANE_SCAN_CHAINS = 16;
-  localparam int TOP_CORE_SCAN_CHAINS = 16;
+  localparam int LANE_SCAN_CHAINS = 20;
+  localparam int TOP_CORE_SCAN_CHAINS = 20;
   localparam int TOP_FABRIC_SCAN_CHAINS = 4;
   localparam int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + TOP_FABRIC_SCAN_CHAINS;
 

@@ -36,8 +36,8 @@ module match_engine_tb;
   logic [127:0] fill_data;
   logic         fill_last;
   logic         scan_en = 1'b0;
-  logic [83:0]  scan_in = '0;
-  logic [83:0]  scan_out;
+  logic [103:0] scan_in = '0;
+  logic [103:0] scan_out;
 
   match_engine dut (
     .core_clk(core_clk),

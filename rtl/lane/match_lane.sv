@@ -32,9 +32,9 @@ module match_lane
 
   input  logic         scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [15:0]  scan_in,
+  input  logic [19:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [15:0]  scan_out
+  output logic [19:0]  scan_out
 );
 
   // Chains are stitched in the layout

@@ -30,8 +30,8 @@ module match_engine
   input  logic         fill_last,
 
   input  logic         scan_en,
-  input  logic [83:0]  scan_in,
-  output logic [83:0]  scan_out
+  input  logic [103:0] scan_in,
+  output logic [103:0] scan_out
 );
 
   logic                 core_rst_sync_n;
@@ -238,8 +238,8 @@ module match_engine
     .checkpoint_ready(checkpoint_ready[0]),
     .checkpoint_data(checkpoint_data[0]),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:0]),
-    .scan_out(scan_out[15:0])
+    .scan_in(scan_in[19:0]),
+    .scan_out(scan_out[19:0])
   );
 
   match_lane u_lane1 (
@@ -259,8 +259,8 @@ module match_engine
     .checkpoint_ready(checkpoint_ready[1]),
     .checkpoint_data(checkpoint_data[1]),
     .scan_en(scan_en),
-    .scan_in(scan_in[31:16]),
-    .scan_out(scan_out[31:16])
+    .scan_in(scan_in[39:20]),
+    .scan_out(scan_out[39:20])
   );
 
   match_lane u_lane2 (
@@ -280,8 +280,8 @@ module match_engine
     .checkpoint_ready(checkpoint_ready[2]),
     .checkpoint_data(checkpoint_data[2]),
     .scan_en(scan_en),
-    .scan_in(scan_in[47:32]),
-    .scan_out(scan_out[47:32])
+    .scan_in(scan_in[59:40]),
+    .scan_out(scan_out[59:40])
   );
 
   match_lane u_lane3 (
@@ -301,8 +301,8 @@ module match_engine
     .checkpoint_ready(checkpoint_ready[3]),
     .checkpoint_data(checkpoint_data[3]),
     .scan_en(scan_en),
-    .scan_in(scan_in[63:48]),
-    .scan_out(scan_out[63:48])
+    .scan_in(scan_in[79:60]),
+    .scan_out(scan_out[79:60])
   );
 
   // Column registers of the token buses
