@@ -88,6 +88,18 @@ The estimate is 22,000 cells per lane and 16,000 of the top's own, about
 104,000 placed cells in all. The sign-off limits allow 44,000 and 32,000 at
 synthesis. The cells counted at the first synthesis are recorded in runs/.
 
+The first lane netlist came to about 26,000 cells, 7,300 of them flops, and
+about 5,000 um2 once scan and placement repair were in, against the 2,900 um2
+that the first outline assumed. The lane is therefore 189.5 um wide instead of
+155 um at the same height, which keeps its partition utilization at 52%. WAYS
+stays at 4: the lane is within its cell limit, the token FIFO, the rehash
+queues and the restore buffers (about 4,000 flops) do not scale with the ways,
+so two ways would save only about a third of the lane, and each way removed
+loses a candidate for every position. The top came to about 30,000 cells,
+nearly twice its estimate, mostly because the store's directory keeps the
+position and history length of all 64 streams in flops (2,240 of them) beside
+the slot table and the switch engine.
+
 Throughput and latency
 ----------------------
 
