@@ -33,9 +33,9 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fabric_clk]
 
-# Core ports, scan chains 0 to 79 among them
+# Core ports, scan chains 0 to 99 among them
 set core_ports {in_* out_* scan_en}
-for {set chain 0} {$chain < 80} {incr chain} {
+for {set chain 0} {$chain < 100} {incr chain} {
     lappend core_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set_input_delay {*}$core_outside -max 3000 [get_ports $core_ports -filter "direction == input"]

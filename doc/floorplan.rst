@@ -55,43 +55,52 @@ Sizes
 ~~~~~
 
 Partition utilization is the standard-cell area over the core less the macro
-footprints and their halos. Sign-off's ``utilisation_pct`` counts cells, taps
-and macros over the whole core, so it always reads higher and is recorded
-beside it.
+footprints and their halos, and it must be 52% within 2 points (50 to 54%).
+Sign-off's ``utilisation_pct`` counts cells, taps and macros over the whole
+core, so it always reads higher and is recorded beside it.
+
+The height stays at 360 rows, which the two macro rows and the band between
+them need, and the width follows from the measured cell area. The macros and
+their halos take a fixed 8,486 um2, so the core must hold that plus the cells
+at 52%. The placed netlist holds about 5,000 um2 of cells (scan flops and
+placement repair included), which needs 5,000 / 0.52 + 8,486 = 18,100 um2 of
+core, or 188.3 um of core width at 96.12 um of core height. With the margins
+that is a die of 189.4 um, and we take the next multiple of ten sites.
 
 =============================== ====================== =================================
 Item                            Value                  Derivation
 =============================== ====================== =================================
-Die                             155.52 x 97.20 um      2,880 sites by 360 rows
-Core                            154.44 x 96.12 um      two rows of margin on every side
-Core area                       14,845 um2
+Die                             189.54 x 97.20 um      3,510 sites by 360 rows
+Core                            188.46 x 96.12 um      two rows of margin on every side
+Core area                       18,115 um2
 Macros                          6,742 um2              4 x 8.36 x 33.6 plus 8 x 16.72 x 42
 Halo                            1.62 um                6 rows, 30 sites
 Halo area within the core       1,744 um2              measured by the floorplan check
-Room for cells                  6,359 um2              core less macros and halos
-Cells at 52%                    3,307 um2
+Room for cells                  9,629 um2              core less macros and halos
+Cells at 52%                    5,007 um2
 Bank channel                    10.8 um                200 sites
 Compare channel                 10.8 um                200 sites
 Bank cluster to first copy      5.4 um
 Copy to copy                    3.24 um                two halos, back to back
-Inner strip                     about 28 um
+Inner strip                     about 62 um            from the last halo to the core edge
 =============================== ====================== =================================
 
-At 52% the same 6,359 um2 holds 3,307 um2 of cells, and the plan's
-estimate of about 2,900 um2 reads 46% partition and about 65% sign-off
-utilization. The lane netlist at its first placements held about 5,000 um2 of
-cells after the scan swap and repair, which is 79% by the partition
-definition (80% sign-off). A lane of the same height needs a die about 190 um
-wide to bring that back to 52%. The outline is fixed at RTL freeze from the
-measured size, and the floorplan check fails until then.
+The first placement at 3,600 sites (194.4 um) read 49.6%, so the die was cut
+to 3,510 sites. There the lane with pin registers and 20 chains reads 51.8%
+after global placement and 52.0% after placement repair (sign-off's figure
+65.3% and 65.4%). The hold buffers
+of the clock tree stage (about 1,000 budgeted, near 100 um2) will add about
+one point.
 
 Pins
 ~~~~
 
 The lane has 490 signal pins, all on M4 along the inner edge, which has 2,025
 M4 tracks. ``core_clk`` is placed first, at the middle of the edge, so that the
-top's H-tree arms are equal, and the other pins are placed by the tool along
-the same edge. The supply pins are the M5 straps.
+top's H-tree arms are equal. The scan pins come next, one ``scan_in`` and
+``scan_out`` pair at the middle of each chain's strip (see Scan). The other
+pins are placed by the tool along the same edge. The supply pins are the M5
+straps.
 
 Power grid
 ~~~~~~~~~~
@@ -114,12 +123,13 @@ position once for all of them (see below).
 
 Of the 3% static drop per rail, the lane has 1% (6.3 mV at 0.63 V), measured
 from the points where the top's via stacks land on its straps. Those points lie
-on a 6.144 by 10.8 um grid (strap pitch by the top's M8 pitch). With an
-estimated 64 mW per lane (34 mW of macros and about 30 mW of cells) each point
-feeds about 0.45 mA, and our hand estimate of the rail and strap drop between
-points is well under 0.1 mV, so the lane share is set by the vias and the
-macros' own bars. The figure is an estimate resting on the macros' typical
-power. It is measured by sign-off's ir check on the routed lane.
+on a 6.144 by 10.8 um grid (strap pitch by the top's M8 pitch), about 277 of
+them over the 189.54 by 97.2 um lane and 30 strap pairs across it. With an
+estimated 64 mW per lane (34 mW of macros and about 30 mW of cells), or 102 mA,
+each point feeds about 0.37 mA, and our hand estimate of the rail and strap
+drop between points is well under 0.1 mV, so the lane share is set by the vias
+and the macros' own bars. The figure is an estimate resting on the macros'
+typical power. It is measured by sign-off's ir check on the routed lane.
 
 Top
 ---
@@ -152,20 +162,57 @@ the west edge and the merge the strip along the east edge.
 The lanes are ordered by name and placed R0 (south-west), MX (north-west), MY
 (south-east) and R180 (north-east), so every inner edge faces the column.
 
+At the first placements the placer put nearly all of the parser into the
+channel between lanes 0 and 1, and the merge into the channel between lanes
+2 and 3, in a line from the port pins to the store column. The strips along
+the west and east edges stayed almost empty. Nothing holds the parser to its
+strip, because the synthesized netlist keeps hierarchical names only on
+registers.
+
 Sizes
 ~~~~~
+
+The width is the sum of what lies across the die, west to east:
+
+.. code-block:: text
+
+    2 x 1.08     core margins
+    2 x 20       parser and merge strips
+    2 x 189.54   lanes
+    2 x 6.5      lane to column
+    85.74        store column (2 x 33.25 macros, two 1.62 halos, 2 x 8 restore registers)
+    -------
+    519.98 um
+
+The outline is twice as wide as tall, so the height is 259.99 um, or 962.9
+rows. The smallest whole number is 963 rows (260.01 um), which makes the die
+9,630 sites (520.02 um) wide. The height is then not binding. Two lanes and
+their channel take 206.4 um of the 257.85 um core, and the store column takes
+171.2 um from the lanes' south edge, which leaves about 60 um at its north
+end for the spill and fill FIFOs.
+
+The lane to column channel is planned at 6.5 um rather than at the 6 um limit
+because each lane moves toward the column by up to one reserved M7 period
+(0.256 um) to keep its straps off the reserved tracks. The strips keep the
+20 um of the plan. By their share of the top's registers the parser needs
+about 7 um of strip and the merge about 4 um at 52%, so the strips are where
+the die can shrink (to about 910 rows) if the parser and merge stay in the
+channels as they did at the first placements.
 
 =============================== ====================== =================================
 Item                            Value                  Derivation
 =============================== ====================== =================================
-Die                             449.82 x 224.91 um     8,330 sites by 833 rows
+Die                             520.02 x 260.01 um     9,630 sites by 963 rows
+Die area                        135,210 um2
 Core margin                     1.08 um                four rows
-Store column                    85.74 um wide          2 x 33.25 macros, two halos,
-                                                       2 x 8 um of restore registers
-Lane to column                  8.86 to 8.97 um        planned 9, limits 6 to 12
-Lane to lane                    11.976 um              planned 12, limit 12
-Parser and merge strips         about 16.5 um
+Core                            517.86 x 257.85 um     133,530 um2
+Store column                    85.74 um wide          see above
+Lane to column                  6.30 to 6.47 um        planned 6.5, limits 6 to 12
+Lane to lane                    11.928 um              planned 12, limit 12
+Parser and merge strips         20.02 um each          5,162 um2 each within the core
 Store macros                    4 x 33.25 x 84 um      south end of the column
+Macros in the core              84,865 um2             four lanes and four store macros
+Top cells at placement          6,495 to 6,650 um2     15.0 to 15.3% of the core less macros and halos
 =============================== ====================== =================================
 
 Each lane is placed from its planned corner and then moved, by at most a few
@@ -189,7 +236,9 @@ south          M5      core_clk (at the middle), core_rst_n, fabric_rst_n, scan_
 ============== ======= ======================================================
 
 North and south pins use M5 rather than M7, so no pin can land on a reserved
-M7 track.
+M7 track. The scan pins of the top's own chains are placed in pairs, evenly
+across the south end of the column, where most of the top's registers are.
+The scan pins of the lanes' chains are placed by the tool.
 
 Power grid
 ~~~~~~~~~~
@@ -210,13 +259,13 @@ way as the lane positions, so all stacks pass M7 between reserved tracks. The
 store macros take the top's M5 straps on their M4 bars.
 
 The top has 2% of the static drop per rail, fed at bumps on a 50 um pitch for
-each rail. With about 300 mW in all (four lanes, 28 mW of store macros and the
-top's own logic) on 0.1 mm2, the density is near 3 W/mm2, which is high for
-M9. The kit allows at most 2 um a strap on M8 and M9, so both layers take that
-width and M9 repeats every 12.5 um, four straps of each rail between bumps.
-This is an estimate. The drop is
-measured by sign-off's ir check with the bumps as sources, which has not been
-run yet.
+each rail, about 50 bumps a rail over the 520 by 260 um die. With about 300 mW
+in all (four lanes, 28 mW of store macros and the top's own logic) on 0.135
+mm2, the density is near 2.2 W/mm2, and each bump feeds about 10 mA. The kit
+allows at most 2 um a strap on M8 and M9, so both layers take that width and M9
+repeats every 12.5 um, four straps of each rail between bumps. This is an
+estimate. The drop is measured by sign-off's ir check with the bumps as
+sources, which has not been run yet.
 
 Clocking
 --------
@@ -299,19 +348,34 @@ Scan
 Synthesis maps every flop to DFFHQN. After the floorplan each one is swapped
 for the SDFH of the same drive and flavor, which also has only a QN output, so
 every chain inverts at each stage. Flops with an asynchronous reset (the reset
-synchronizers) have no scan twin and are left out. After the first global
-placement the flops of each clock domain are sorted west to east, cut into
-chains of equal length (one vertical strip each) and stitched south to north.
-A chain that would end on a synchronizer's first stage swaps its last two
+synchronizers) have no scan twin and are left out.
+
+After the first global placement the flops of each clock domain are cut into
+chains of equal length, each a strip at right angles to the edge that carries
+the scan pins. A chain runs out from that edge along one half of its strip
+and back along the other half, so both of its ends lie beside its pins. The
+strips go to the chains in the order of their ``scan_out`` pins along the
+edge. In the lane, for example, the pins are on the east edge, so the strips
+are horizontal bands about 6 um high, and chain 0 is the southern band. A
+chain that would end on a synchronizer's first stage swaps its last two
 flops. The placed netlist is written after stitching for equivalence
 checking.
 
-========== ========== ================ ===========
-Level      Clock      Ports            Chains
-========== ========== ================ ===========
-lane       core_clk   scan_in[15:0]    16
-top        core_clk   scan_in[79:64]   16
-top        fabric_clk scan_in[83:80]   4
-========== ========== ================ ===========
+Both chain ends matter in functional mode. The kit's scan flops time the SI
+pin whatever ``scan_en`` is, so the path from a ``scan_in`` port to the first
+flop is timed like any other input, and the last flop of a chain drives a
+``scan_out`` port that has an output budget. A chain that ends far from its
+pin costs up to 365 ps of the lane's clock-to-output, which the top then
+cannot meet (see the lane's second placement record).
 
-No chain may exceed 400 flops, so a lane can hold at most 6,400 scan flops.
+========== ========== ================= ========== ===================
+Level      Clock      Ports             Chains     Flops a chain
+========== ========== ================= ========== ===================
+lane       core_clk   scan_in[19:0]     20         371 or 372 (7,429)
+top        core_clk   scan_in[99:80]    20         363 to 367
+top        fabric_clk scan_in[103:100]  4          268 or 269 (1,075)
+========== ========== ================= ========== ===================
+
+No chain may exceed 400 flops. Lane i takes the top's ``scan_in[20i+19:20i]``.
+The top's core flop count still moves with its RTL (7,264 to 7,324 so far),
+and 20 chains hold up to 8,000.

@@ -79,6 +79,8 @@ proc report_figures {stage} {
     stage $stage \
     wns_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] \
     tns_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]] \
+    hold_wns_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] \
+    hold_tns_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd min]}]] \
     std_cells $cells \
     slvt_cells $slvt \
     slvt_share_pct [format %.2f [expr {100.0 * $slvt / max($cells, 1)}]]]

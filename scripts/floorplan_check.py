@@ -7,14 +7,16 @@ from pathlib import Path
 
 import odb
 
-PARTITION_UTILIZATION_PCT = (47.0, 57.0)
+PARTITION_UTILIZATION_PCT = (50.0, 54.0)
+SCAN_CHAIN_LIMIT = 400
 LANE_MACROS = {"fakeregfile_128x64": 4, "fakeram_256x64": 8}
 TOP_MACROS = {"fakeram7_256x256": 4, "match_lane": 4}
 LANE_ORIENTATIONS = ["R0", "MX", "MY", "R180"]
 LANE_GAP_UM = (11.5, 12.0)
 COLUMN_GAP_UM = (6.0, 12.0)
-CHAINS = {"match_lane": {"core_clk": range(0, 16)},
-          "match_engine": {"core_clk": range(64, 80), "fabric_clk": range(80, 84)}}
+CHAINS = {"match_lane": {"core_clk": range(0, 20)},
+          "match_engine": {"core_clk": range(80, 100), "fabric_clk": range(100, 104)}}
+SCAN_PORT_WIDTH = {"match_lane": 20, "match_engine": 104}
 TOP_LAYER = {"match_lane": "M5", "match_engine": "M7"}
 SUPPLY_PIN_LAYER = {"match_lane": "M5", "match_engine": "M9"}
 TRUNK_LAYERS = {"match_lane": ["M4", "M5"], "match_engine": ["M6", "M7"]}
@@ -234,7 +236,11 @@ def main():
         for line in chain_file.read_text().splitlines()[1:]:
             index, clock_name, length = line.split()[:3]
             lengths[int(index)] = (clock_name, int(length))
-    limit = int(settings.get("scan_chain_limit", 400))
+    limit = SCAN_CHAIN_LIMIT
+    setting = int(settings.get("scan_chain_limit", 0))
+    report.check("scan chain limit setting", setting, f"1 to {limit}", 0 < setting <= limit)
+    scan_width = sum(1 for bterm in block.getBTerms() if bterm.getName().startswith("scan_in["))
+    report.check("scan_in width", scan_width, str(SCAN_PORT_WIDTH[args.level]), scan_width == SCAN_PORT_WIDTH[args.level])
     for clock_name, indexes in CHAINS[args.level].items():
         present = [index for index in indexes if index in lengths and lengths[index][0] == clock_name]
         report.check(f"scan chains on {clock_name}", len(present), f"{len(indexes)} ({indexes.start} to {indexes.stop - 1})",

@@ -113,9 +113,32 @@ proc remove_dead_driver {net} {
   odb::dbInst_destroy $driver
 }
 
-# Split a domain's flops into chains of equal length, one vertical strip each,
-# ordered south to north. A chain must not end on a synchronizer's first stage,
-# so such an end trades places with the flop before it.
+# Die edge nearest to a port's pin, and the pin's centre
+proc port_place {block port} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $port"
+  }
+  set die [$block getDieArea]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set distances [list \
+        west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+        south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+      set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+      return [list $edge [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  error "scan: port $port has no pin"
+}
+
+# Split a domain's flops into chains of equal length, each a strip at right
+# angles to the edge with the scan ports. A chain runs away from that edge
+# along one half of its strip and back along the other, so both of its ends
+# lie at the ports. The kit's scan flops time SI whatever scan_en is, so a
+# chain end far from its port would be a long path in functional mode too.
+# A chain must not end on a synchronizer's first stage, so such an end trades
+# places with the flop before it.
 proc stitch_scan_chains {domains report} {
   set block [ord::get_db_block]
   set flops [dict create]
@@ -153,19 +176,39 @@ proc stitch_scan_chains {domains report} {
     if {$length > $::scan_chain_limit} {
       puts "scan: $count flops on $root need chains of $length, over $::scan_chain_limit"
     }
-    set members [lsort -integer -index 0 $members]
+    # Strips go to the chains in the order of their scan output pins along
+    # the edge, so each chain ends beside its own pin.
+    set edge [lindex [port_place $block "$::scan_out_port\[$first_chain\]"] 0]
+    set across [expr {$edge in {east west} ? 1 : 0}]
+    set along [expr {1 - $across}]
+    set toward [expr {$edge in {east north} ? "-increasing" : "-decreasing"}]
+    set away [expr {$toward eq "-increasing" ? "-decreasing" : "-increasing"}]
+    set pins {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set index [expr {$first_chain + $chain}]
+      lappend pins [list $index [lindex [port_place $block "$::scan_out_port\[$index\]"] [expr {1 + $across}]]]
+    }
+    set indexes {}
+    foreach pin [lsort -integer -index 1 $pins] {
+      lappend indexes [lindex $pin 0]
+    }
+    set members [lsort -integer -index $across $members]
     for {set chain 0} {$chain < $chains} {incr chain} {
       set base [expr {$chain * $count / $chains}]
       set top [expr {($chain + 1) * $count / $chains - 1}]
+      set middle [expr {($base + $top) / 2}]
       set order {}
-      foreach member [lsort -integer -index 1 [lrange $members $base $top]] {
+      foreach member [lsort -integer $away -index $along [lrange $members $base $middle]] {
+        lappend order [lindex $member 2]
+      }
+      foreach member [lsort -integer $toward -index $along [lrange $members [expr {$middle + 1}] $top]] {
         lappend order [lindex $member 2]
       }
       set last [expr {[llength $order] - 1}]
       if {$last > 0 && [string match $::sync_first_stage_pattern [[lindex $order $last] getName]]} {
         set order [lreplace $order [expr {$last - 1}] $last [lindex $order $last] [lindex $order [expr {$last - 1}]]]
       }
-      set index [expr {$first_chain + $chain}]
+      set index [lindex $indexes $chain]
       set net [port_net $block "$::scan_in_port\[$index\]"]
       foreach inst $order {
         [$inst findITerm SI] connect $net

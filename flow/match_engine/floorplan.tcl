@@ -129,6 +129,25 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # Pins by edge, the core clock at the middle of the south edge
 place_pin -pin_name core_clk -layer $north_south_pin_layer -location [list $column_centre 0] -force_to_die_boundary
+
+# Scan pins of the top's own chains in pairs under the column, where most of
+# its registers are; the lanes' scan pins follow their lanes
+set own_chains {}
+foreach {clock chains} $scan_domains {
+  lassign $chains count first
+  for {set index $first} {$index < $first + $count} {incr index} {
+    lappend own_chains $index
+  }
+}
+set pitch [expr {$column_width / [llength $own_chains]}]
+set x [expr {$column_centre - $column_width / 2 + $pitch / 2}]
+foreach index $own_chains {
+  place_pin -pin_name "$scan_in_port\[$index\]" -layer $north_south_pin_layer -location [list [expr {$x - 0.27}] 0] \
+    -force_to_die_boundary
+  place_pin -pin_name "$scan_out_port\[$index\]" -layer $north_south_pin_layer -location [list [expr {$x + 0.27}] 0] \
+    -force_to_die_boundary
+  set x [expr {$x + $pitch}]
+}
 proc port_names {patterns} {
   set names {}
   foreach port [get_ports $patterns] {

@@ -16,14 +16,14 @@ proc macro_lefs {} {
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
-set die_rows 833
+set die_rows 963
 set die_sites [expr {10 * $die_rows}]
 set lane_master match_lane
 set store_master fakeram7_*
 set store_pattern *u_store*
 set halo 1.62
 set lane_gap 12.0
-set column_gap 9.0
+set column_gap 6.5
 set store_side 8.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -51,7 +51,7 @@ set scan_chain_limit 400
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
-set scan_domains {core_clk {16 64} fabric_clk {4 80}}
+set scan_domains {core_clk {20 80} fabric_clk {4 100}}
 set sync_first_stage_pattern *first_stage*
 
 # Clock tree

@@ -65,6 +65,12 @@ set trunks [trunk_nets $clock_ports]
 route_nets_on $trunks $dfm_trunk_layers
 puts "clock: [llength $trunks] trunk nets held to [join $dfm_trunk_layers -]"
 
+# Port delays count from the mean clock arrival at the registers, which the
+# constraints can only measure with the tree in, so they are read again
+set clock_tree_built 1
+read_sdc $design_sdc
+set_propagated_clock [all_clocks]
+
 # Hold and setup with the tree in
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

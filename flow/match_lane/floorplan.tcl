@@ -71,6 +71,21 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Pins on the inner edge, the clock at its middle
 place_pin -pin_name core_clk -layer $pin_layer -location [list $die_width [expr {$die_height / 2}]] \
   -force_to_die_boundary
+
+# Scan pins in pairs, one pair at the middle of each chain's strip
+set chains 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match "$scan_in_port\\\[*" [$bterm getName]]} {
+    incr chains
+  }
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set y [expr {($chain + 0.5) * $die_height / $chains}]
+  place_pin -pin_name "$scan_in_port\[$chain\]" -layer $pin_layer -location [list $die_width [expr {$y - $row_height}]] \
+    -force_to_die_boundary
+  place_pin -pin_name "$scan_out_port\[$chain\]" -layer $pin_layer -location [list $die_width [expr {$y + $row_height}]] \
+    -force_to_die_boundary
+}
 place_pins -hor_layers $pin_layer -ver_layers $strap_layer \
   -exclude left:* -exclude top:* -exclude bottom:*
 

@@ -26,7 +26,7 @@ proc macro_lefs {} {
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
-set die_sites 2880
+set die_sites 3510
 set die_rows 360
 set bank_master fakeregfile_*
 set window_master fakeram_*
@@ -48,7 +48,7 @@ set scan_chain_limit 400
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
-set scan_domains {core_clk {16 0}}
+set scan_domains {core_clk {20 0}}
 set sync_first_stage_pattern *first_stage*
 
 # Power grid
