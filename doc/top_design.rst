@@ -37,33 +37,49 @@ Ingress parser
 Port handshake
 ~~~~~~~~~~~~~~
 
-``in_ready`` is a register. It is loaded from the beat that is waiting on the
-port and cleared by every transfer, because the beat behind it has not been seen
-yet. A beat is therefore on the port for at least one cycle before it is taken,
-and the port takes at most one beat every two cycles. We cannot do better with a
-registered ``in_ready``: a beat taken without a look could open a segment whose
-lane is not ready, which the specification forbids, and a combinational
-``in_ready`` from ``in_tag`` does not fit the 162 ps left between the two 360 ps
-port budgets (synthesis put the compare and OR at about 300 ps).
+A beat is taken in the cycle it is offered whenever it can go on at once, so the
+port carries up to one beat a cycle, which is twice the demand of four lanes. A beat
+goes on at once when one of these holds:
 
-The beat is taken in the next cycle when one of these holds:
+* it is a configuration beat, or has no bytes and no ``in_last`` (it has no effect
+  and is dropped), and the in\_ register is free,
+* its stream has an open segment, and the lane can stage it (see below),
+* it opens a segment and the start controller has set its stream's ready bit.
 
-* it is a configuration beat,
-* it has no bytes and no ``in_last`` (it has no effect and is dropped),
-* its tag is that of a lane with an open segment, and that lane holds fewer than
-  two beats,
-* it opens a segment and the start controller has granted it a lane.
+We keep the answer for each lane and for the waiting segment start in a register,
+so ``in_ready`` is a compare of ``in_tag`` with five registered tags:
 
-The lane and kind of the beat are registered with ``in_ready``, so the transfer
-itself needs no decode of the port. The ready register has no reset. During reset
-it follows the port, so a configuration beat offered while the reset is asserted
-is taken in the first cycle after the synchronized release.
+``in_ready = ((in_config or noop) and port_open) or OR over lanes i of
+(lane_open_ready[i] and lane_tag[i] == in_tag) or (start_ready and port_open and
+start_tag == in_tag)``
 
-Note that at one 8-byte beat every two cycles the port carries 4 bytes a cycle,
-which is exactly the demand of four lanes. A source that interleaves four streams
-in full beats keeps every lane at one byte a cycle (the smoke bench measured 1.00
-per lane in steady state), but the port has no spare bandwidth to catch up after a
-gap.
+Here ``noop`` is a beat without bytes or ``in_last``, ``port_open`` is
+``config_ready`` ANDed with the synchronized core reset, and ``lane_open_ready`` is
+``lane_ready`` ANDed with ``port_open``. The gating sits ahead of the compare, so
+the path from the port to the pin holds only the 6-bit compares and the final OR.
+A lane's tag does not change while its segment is open, and ``lane_ready`` is low
+for a lane without an open segment, so no two terms can match one stream.
+
+============== ===== =================================================================
+Register       Width Meaning
+============== ===== =================================================================
+lane_ready     4     lane i has an open segment and can stage one more beat in the
+                     next cycle
+start_ready    1     the grant of the segment start waiting at the port
+config_ready   1     the in\_ register will be free at the next edge. Reset value 1,
+                     so a configuration beat offered during reset is taken in the
+                     first cycle after the synchronized release
+in_reg_hold    4     the in\_ register holds a beat of lane i whose staging is full
+============== ===== =================================================================
+
+The bits for cycle k + 1 are formed in cycle k from the state of the staging and of
+the byte path in cycle k + 1, which is known exactly, and from the beat taken at the
+coming edge. A beat taken at that edge therefore clears its own stream's bit in time
+when it fills the lane's staging, and a beat with ``in_last`` clears it because the
+segment ends.
+
+The acceptance inside the parser is formed from the same bits and compares, so it
+equals ``in_valid`` and ``in_ready`` without passing through the pin's gate.
 
 Staging and byte feed
 ~~~~~~~~~~~~~~~~~~~~~
@@ -72,9 +88,23 @@ Each lane has two beat registers: the cut register, whose data shifts down one
 byte per item so that the byte going out is always bits 7:0, and the next
 register behind it. A beat from the in\_ register goes straight into the cut
 register when that is empty or gives out its last byte in the same cycle,
-otherwise into the next register. A lane holds at most two beats counting the one
-in the in\_ register. ``pending`` counts the staged beats, and the port decision
-adds the beat in the in\_ register.
+otherwise into the next register. ``pending`` counts the staged beats.
+
+A beat taken at edge ``a`` is staged at ``a + 1``, and the last byte of a beat
+leaves the cut register at edge ``d + 2``, where ``d`` is that byte's due cycle. A
+lane can therefore stage a beat taken at edge ``t`` when fewer than two of its beats
+have a last byte due at ``t`` or later. This is the rule of the reference model. For
+example, lane 0 holds beat X with bytes due 100 to 107 and beat Y with bytes due 108
+to 115. Beat Z of the same stream, offered at edge 104, is taken at edge 108, when
+X's last byte has gone, and its bytes are due from 116 on.
+
+The bit is formed two cycles before the beat is staged, but the staging and byte
+path are known exactly only one cycle ahead. For the second cycle the parser assumes
+that the cut register gives out a byte, which always holds while the lane takes a
+byte a cycle. When the lane stops in that cycle, the beat waits in the in\_
+register with ``in_reg_hold`` set and ``config_ready`` low, so the port takes
+nothing until the beat is staged. Because the port is in order, the beat behind it
+would have waited anyway. This happens only under back-pressure.
 
 The cut register feeds the byte register, which feeds the output register that
 drives the long bus to the column. Start and flush items from the start
@@ -151,8 +181,9 @@ START_SEND       Issues the start item once the lane's bytes are out, and record
 START_TAKEN      Waits until the column register reports that the lane took it.
 START_IDLE_LANE  Waits until the column reports the lane idle and ready with
                  nothing in flight for it, which means the lane can take bytes.
-START_GRANT      Raises the grant, so the waiting beat is taken, and opens the
-                 lane's segment unless the beat carries ``in_last``.
+START_GRANT      Sets the stream's ready bit, so the waiting beat is taken in the
+                 next cycle, and opens the lane's segment at that edge unless the
+                 beat carries ``in_last``.
 ================ =================================================================
 
 The lane fed longest ago comes from a 4 by 4 age matrix, updated with every data
@@ -400,8 +431,9 @@ Resets
 
 Each domain has a ``reset_sync`` whose output asserts at once and releases on the
 second edge. The ready and valid outputs (``in_ready``, ``out_valid``,
-``spill_valid``, ``fill_ready``) are ANDed with their domain's synchronized reset
-at the top, so they drop the moment the reset asserts. Every other flop resets
+``spill_valid``, ``fill_ready``) are ANDed with their domain's synchronized reset,
+so they drop the moment the reset asserts. For ``in_ready`` the parser applies the
+gate to the ready bits ahead of its select, and the others are gated at the top. Every other flop resets
 synchronously, and the lanes take the synchronized core reset.
 
 Because the port handshakes close before any state register sees the reset, the
@@ -427,18 +459,26 @@ and directory entry and repeats a cut spill or fill from its header.
 Sizes
 -----
 
-A trial synthesis of ``match_engine`` with the lanes as black boxes gave 29,930
-cells, 8,314 of them registers, against the estimate of 16,000. About half is the
-store: the directory alone has 2,240 flops (64 streams of place, slot, position
-and history) with their read and write multiplexers. The two link FIFOs hold
-2,056 flops. The clock was missed by 30 ps in the synthesis estimate, on the
-synchronous reset tree to the ``in_ready`` gate and on the store's move-end
-writes, and those paths are still open.
+A trial synthesis of ``match_engine`` at the slow corner, with the lanes as black
+boxes, gives 34,935 cells, 8,412 of them registers, against the estimate of 16,000.
+About half is the store: the directory alone has 2,240 flops (64 streams of place,
+slot, position and history) with their read and write multiplexers. The two link
+FIFOs hold 2,056 flops. The ready bits and their next-state logic cost about 1,250
+cells and 69 registers (33,680 cells with the registered ``in_ready`` of the first
+version).
+
+The path from ``in_tag`` to ``in_ready`` has 162 ps between the two 360 ps port
+budgets (909 - 360 - 360 - 27). A first version kept a 64-bit ready vector and
+selected it by ``in_tag``, which took 198 ps in seven gates. The compare of
+``in_tag`` with the four lane tags and the start tag synthesized at 142 ps in six
+gates, with about 1,200 fewer cells, and is the form in the RTL.
 
 ================================ ========= =============================================
 Item                             Size      Reason
 ================================ ========= =============================================
 staging per lane                 2 beats   two beats per lane, as specified
+ready bits                       64        one per stream tag, so ``in_ready`` is a
+                                           select of flops
 link FIFOs                       8 entries a beat's pointer needs up to 3 fabric cycles to
                                            cross and its return 3 core cycles, about
                                            6.5 ns or 5.2 beats at 800 MHz, so 8 entries
@@ -457,10 +497,14 @@ Checks
 ------
 
 The top was linted together with the lane RTL as it stands, with no warning in
-the top's files. A smoke bench of the top with a chip-memory model, first around
-a behavioural lane that compares every restored window with the one it
-checkpointed, and then around the lane RTL with its tokens decoded back to the
-input, gave these results. The bench is not part of the repository.
+the top's files. The testbench (``make bench``) passes all eleven runs with
+``latency_cycles`` 48 and ``latency_spread_cycles`` 0 in each, and so does the same
+list in the four-state simulator.
+
+Before the testbench existed, a smoke bench of the top with a chip-memory model,
+first around a behavioural lane that compares every restored window with the one
+it checkpointed, and then around the lane RTL with its tokens decoded back to the
+input, gave these results. That bench is not part of the repository.
 
 =================================== ========================================================
 Case                                Result with the lane RTL

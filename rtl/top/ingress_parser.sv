@@ -1,12 +1,11 @@
 // Ingress parser: beat decode, configuration registers, lane placement and the byte feed
 //
-// in_ready is a register set from the beat on the port, so a beat is looked at for
-// one cycle before it is taken and the port takes at most one beat every two cycles.
-// Beats of open segments go to their lane's two-beat staging and are cut into one
-// byte a cycle, so that byte q reaches the lane through the column register at
-// exactly due(q) + 4. A beat that opens a segment is held at the port while the start
-// controller places its stream, flushes or switches a lane where needed, and waits
-// until that lane can take bytes.
+// We keep one registered ready bit per stream, set while the stream has an open segment
+// whose lane can stage another beat, so a beat is taken in the cycle it is offered and
+// in_ready is only a select by in_tag. A beat that opens a segment waits at the port
+// while the start controller places its stream, flushes or switches a lane where needed,
+// and then sets the stream's bit. Staged beats are cut into one byte a cycle, so byte q
+// reaches the lane through the column register at exactly due(q) + 4.
 module ingress_parser
   import match_pkg::*;
 (
@@ -71,16 +70,22 @@ module ingress_parser
   logic [63:0]           reset_mark;
 
   // Port
-  logic                  ready;
+  logic                  config_ready;
+  logic                  port_open;
+  logic [3:0]            lane_ready;
+  logic                  start_ready;
   logic                  accept;
+  logic                  accept_data;
+  logic                  accept_start;
   logic                  beat_noop;
-  logic                  beat_fits;
-  logic [3:0]            match_open;
-  logic [3:0]            lane_room;
-  logic [3:0]            in_reg_lane_hit;
+  logic                  beat_small;
+  logic [3:0]            beat_hit;
   logic [1:0]            beat_lane;
-  logic [1:0]            ready_lane;
-  logic                  ready_data;
+  logic [3:0]            accept_open;
+  logic [3:0]            accept_lane;
+  logic [3:0]            in_reg_lane_hit;
+  logic [3:0]            in_reg_hold;
+  logic                  in_reg_held;
 
   // in_ register
   logic                  in_reg_valid;
@@ -108,6 +113,30 @@ module ingress_parser
   logic [3:0]            cut_load_input;
   logic [3:0]            next_load;
 
+  // Staging one cycle ahead, for the ready bits
+  logic [3:0]            cut_valid_next;
+  logic [3:0][3:0]       cut_left_next;
+  logic [3:0]            next_valid_next;
+  logic [3:0]            next_small_next;
+  logic [3:0]            byte_valid_next;
+  logic [3:0]            out_take_next;
+  logic [3:0]            emit_next;
+  logic [3:0]            done_next;
+  logic [3:0]            cut_stays;
+  logic [3:0]            done_after_idle;
+  logic [3:0]            done_after_accept;
+  logic [3:0][1:0]       staged_next;
+  logic [3:0]            room_if_accept;
+  logic [3:0]            room_if_idle;
+  logic [3:0]            hold_if_accept;
+  logic [3:0]            hold_if_idle;
+  logic [3:0]            open_if_idle;
+  logic [3:0]            hold_next;
+  logic [3:0]            lane_ready_next;
+  logic [3:0]            open_next;
+  logic                  grant_next;
+  logic                  lane_can_start;
+
   // Byte register, then the output register that drives the bus to the column
   logic [3:0]            byte_valid;
   logic [3:0][1:0]       byte_kind;
@@ -127,7 +156,6 @@ module ingress_parser
   logic                  start_restore;
   logic                  start_keep;
   logic                  start_fresh;
-  logic                  grant;
   logic                  peek_valid;
   logic                  peek_config;
   logic [5:0]            peek_tag;
@@ -143,74 +171,78 @@ module ingress_parser
   logic [1:0]            oldest_lane;
   logic                  start_path_clear;
   logic [3:0]            held_marked;
+  logic [3:0]            lane_open_ready;
 
-  // Port acceptance
+  // Port
   //
-  // The ready register is loaded from the beat that waits on the port and is cleared
-  // by every transfer, because the beat behind it is not known yet. It has no reset,
-  // so that a configuration beat offered during reset is taken in the first cycle
-  // after it.
-  // A beat in the in_ register counts for its lane already, and its in_last closes
-  // the lane for the beat behind it
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      in_reg_lane_hit[lane] = in_reg_valid && !in_reg_config && (in_reg_lane == 2'(lane));
-      match_open[lane] = lane_open[lane] && !(in_reg_lane_hit[lane] && in_reg_last)
-                         && (lane_tag[lane] == in_tag);
-      lane_room[lane] = (pending[lane] == 2'd0) || ((pending[lane] == 2'd1) && !in_reg_lane_hit[lane]);
-    end
-  end
-
+  // in_ready compares in_tag with the four lane tags and the start tag, each qualified by
+  // a registered ready bit, and ORs in the case of a beat that needs no lane (a
+  // configuration beat, or one without bytes or in_last). config_ready and the reset gate
+  // the bits ahead of the compare, which keeps both off the path from in_tag to the pin.
   assign beat_noop = (in_bytes == 4'd0) && !in_last;
-  assign accept = in_valid && ready && rst_n;
+  assign beat_small = (in_bytes <= 4'd1);
+  assign port_open = config_ready && rst_n;
+  assign lane_open_ready = lane_ready & {4{port_open}};
+  assign in_ready = ((in_config || beat_noop) && port_open)
+                    || (lane_open_ready[0] && (lane_tag[0] == in_tag))
+                    || (lane_open_ready[1] && (lane_tag[1] == in_tag))
+                    || (lane_open_ready[2] && (lane_tag[2] == in_tag))
+                    || (lane_open_ready[3] && (lane_tag[3] == in_tag))
+                    || (start_ready && port_open && (start_tag == in_tag));
 
-  always_comb begin
-    beat_fits = in_config || beat_noop || (grant && !in_reg_valid && (start_tag == in_tag));
-    for (int lane = 0; lane < 4; lane++) begin
-      if (match_open[lane] && lane_room[lane]) begin
-        beat_fits = 1'b1;
-      end
-    end
-  end
-
+  // Acceptance, from the same lane and start bits as in_ready
   always_comb begin
     beat_lane = start_lane;
     for (int lane = 0; lane < 4; lane++) begin
-      if (match_open[lane]) begin
+      beat_hit[lane] = lane_open[lane] && (lane_tag[lane] == in_tag);
+      if (beat_hit[lane]) begin
         beat_lane = 2'(lane);
       end
+      accept_open[lane] = in_valid && port_open && !in_config && !beat_noop && lane_ready[lane]
+                          && (lane_tag[lane] == in_tag);
+    end
+    accept_start = in_valid && port_open && !in_config && !beat_noop && start_ready && (start_tag == in_tag);
+    for (int lane = 0; lane < 4; lane++) begin
+      accept_lane[lane] = accept_open[lane] || (accept_start && (start_lane == 2'(lane)));
     end
   end
 
-  // The beat's lane and kind are registered with ready, from the same look at the
-  // waiting beat, so a transfer needs no decode of the port
-  always_ff @(posedge clk) begin
-    ready <= in_valid && !accept && beat_fits;
-    ready_lane <= beat_lane;
-    ready_data <= !in_config && !beat_noop;
-  end
-
-  assign in_ready = ready;
-
+  assign accept_data = |accept_lane;
+  assign accept = accept_data || (in_valid && port_open && (in_config || beat_noop));
 
   // in_ register
+  //
+  // A beat stays here while its lane's staging is full, which happens only when the
+  // lane stops taking bytes just after the beat was taken. in_reg_hold is formed a
+  // cycle ahead from the exact next state of the staging, so it is a flop here, and
+  // config_ready is low while it is set.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      in_reg_lane_hit[lane] = in_reg_valid && !in_reg_config && (in_reg_lane == 2'(lane));
+    end
+  end
+
+  assign in_reg_held = |in_reg_hold;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_reg_valid <= 1'b0;
-    end else begin
-      in_reg_valid <= accept && (ready_data || in_config);
+    end else if (!in_reg_held) begin
+      in_reg_valid <= accept && (!beat_noop || in_config);
     end
   end
 
-  // The fields load every cycle and matter only after a transfer, which keeps
-  // in_valid off their enables
+  // The fields load in every cycle without a held beat and matter only after a
+  // transfer, which keeps in_valid off their enables
   always_ff @(posedge clk) begin
-    in_reg_config <= in_config;
-    in_reg_tag <= in_tag;
-    in_reg_bytes <= (in_bytes > 4'd8) ? 4'd8 : in_bytes;
-    in_reg_last <= in_last;
-    in_reg_data <= in_data;
-    in_reg_lane <= ready_lane;
+    if (!in_reg_held) begin
+      in_reg_config <= in_config;
+      in_reg_tag <= in_tag;
+      in_reg_bytes <= (in_bytes > 4'd8) ? 4'd8 : in_bytes;
+      in_reg_last <= in_last;
+      in_reg_data <= in_data;
+      in_reg_lane <= beat_lane;
+    end
   end
 
   // Configuration writes
@@ -273,7 +305,7 @@ module ingress_parser
   // empty or giving out its last byte, else it waits in the next register.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      stage_push[lane] = in_reg_lane_hit[lane];
+      stage_push[lane] = in_reg_lane_hit[lane] && !in_reg_hold[lane];
       cut_final[lane] = (cut_left[lane] <= 4'd1);
       cut_done[lane] = cut_emit[lane] && cut_final[lane];
       cut_load_next[lane] = (!cut_valid[lane] || cut_done[lane]) && next_valid[lane];
@@ -383,6 +415,101 @@ module ingress_parser
     );
   end
 
+  // Room in each lane
+  //
+  // The ready bits for cycle k + 1 are formed in cycle k from the staging as it will be
+  // in cycle k + 1, which is known exactly, and from the beat taken at the coming edge.
+  // A beat taken in cycle k + 1 is staged in cycle k + 2, so a lane has room when at
+  // most one of its beats still holds bytes after cycle k + 1. For cycle k + 1 itself
+  // we assume the cut register gives out a byte, which holds unless the lane stops
+  // taking bytes. If it does not, the beat waits in the in_ register.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      // Staging and byte path in cycle k + 1
+      cut_valid_next[lane] = cut_load_next[lane] || cut_load_input[lane]
+                             || (cut_valid[lane] && !cut_done[lane]);
+      if (cut_load_next[lane]) begin
+        cut_left_next[lane] = next_bytes[lane];
+      end else if (cut_load_input[lane]) begin
+        cut_left_next[lane] = in_reg_bytes;
+      end else begin
+        cut_left_next[lane] = cut_left[lane] - 4'(cut_emit[lane]);
+      end
+      next_valid_next[lane] = next_load[lane] || (next_valid[lane] && !cut_load_next[lane]);
+      next_small_next[lane] = next_load[lane] ? (in_reg_bytes <= 4'd1) : (next_bytes[lane] <= 4'd1);
+      byte_valid_next[lane] = byte_take[lane] ? (command_load[lane] || cut_valid[lane]) : byte_valid[lane];
+      out_take_next[lane] = out_take[lane] ? !(feed_valid[lane] && byte_valid[lane] && !feed_ready[lane])
+                                           : feed_ready[lane];
+      emit_next[lane] = cut_valid_next[lane] && (!byte_valid_next[lane] || out_take_next[lane]);
+      done_next[lane] = emit_next[lane] && (cut_left_next[lane] <= 4'd1);
+      staged_next[lane] = pending[lane] + 2'(stage_push[lane]) - 2'(cut_done[lane]);
+
+      // Beats that finish in cycle k + 2, assuming the cut register moves on
+      cut_stays[lane] = cut_valid_next[lane] && !done_next[lane];
+      if (cut_stays[lane]) begin
+        done_after_idle[lane] = (cut_left_next[lane] - 4'(emit_next[lane])) <= 4'd1;
+        done_after_accept[lane] = done_after_idle[lane];
+      end else if (next_valid_next[lane]) begin
+        done_after_idle[lane] = next_small_next[lane];
+        done_after_accept[lane] = next_small_next[lane];
+      end else begin
+        done_after_idle[lane] = in_reg_hold[lane] && (in_reg_bytes <= 4'd1);
+        done_after_accept[lane] = beat_small;
+      end
+
+      // Room and hold with and without a beat taken for the lane
+      room_if_idle[lane] = (3'(staged_next[lane]) + 3'(in_reg_hold[lane]))
+                           <= (3'd1 + 3'(done_next[lane]) + 3'(done_after_idle[lane]));
+      room_if_accept[lane] = (3'(staged_next[lane]) + 3'd1)
+                             <= (3'd1 + 3'(done_next[lane]) + 3'(done_after_accept[lane]));
+      hold_if_idle[lane] = in_reg_hold[lane] && next_valid_next[lane] && cut_valid_next[lane]
+                           && !done_next[lane];
+      hold_if_accept[lane] = next_valid_next[lane] && cut_valid_next[lane] && !done_next[lane];
+      open_if_idle[lane] = lane_open[lane] && !((start_state == START_FLUSH) && start_path_clear
+                                                && (start_lane == 2'(lane)));
+    end
+  end
+
+  // Port beat last
+  //
+  // Only the choice between the two sets of lane figures waits for the acceptance,
+  // which depends on in_tag.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (accept_lane[lane]) begin
+        open_next[lane] = !in_last;
+        lane_ready_next[lane] = !in_last && room_if_accept[lane];
+        hold_next[lane] = hold_if_accept[lane];
+      end else begin
+        open_next[lane] = open_if_idle[lane];
+        lane_ready_next[lane] = open_if_idle[lane] && room_if_idle[lane];
+        hold_next[lane] = hold_if_idle[lane];
+      end
+    end
+  end
+
+  assign grant_next = ((start_state == START_IDLE_LANE) && lane_can_start)
+                      || ((start_state == START_GRANT) && !accept_start);
+
+  // config_ready is low only while the in_ register holds a beat. It resets high, so a
+  // configuration beat offered during reset is taken in the first cycle after the
+  // synchronized release.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_ready <= '0;
+      start_ready <= 1'b0;
+      config_ready <= 1'b1;
+      in_reg_hold <= '0;
+      lane_open <= '0;
+    end else begin
+      lane_ready <= lane_ready_next;
+      start_ready <= grant_next;
+      config_ready <= !(|hold_next);
+      in_reg_hold <= hold_next;
+      lane_open <= open_next;
+    end
+  end
+
   // Segment ends for the store's end token count
   //
   // They are counted when the beat with in_last leaves the in_ register or a flush
@@ -469,6 +596,10 @@ module ingress_parser
   // A start or flush item goes out once everything taken for the lane is cut
   assign start_path_clear = !in_reg_valid && (pending[start_lane] == 2'd0) && byte_take[start_lane];
 
+  // The lane can take bytes at once when it is idle with nothing in flight for it
+  assign lane_can_start = lane_idle[start_lane] && !byte_valid[start_lane] && !feed_valid[start_lane]
+                          && out_take[start_lane];
+
   always_comb begin
     command_load = '0;
     command_kind = FEED_FLUSH;
@@ -500,8 +631,6 @@ module ingress_parser
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_state <= START_IDLE;
-      grant <= 1'b0;
-      lane_open <= '0;
       lane_held <= '0;
       start_lane <= 2'd0;
       start_tag <= 6'd0;
@@ -510,12 +639,6 @@ module ingress_parser
       start_keep <= 1'b0;
       start_fresh <= 1'b0;
     end else begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (stage_push[lane] && in_reg_last) begin
-          lane_open[lane] <= 1'b0;
-        end
-      end
-
       case (start_state)
         START_IDLE: begin
           if (start_seen && !in_reg_valid && !moving_hit) begin
@@ -540,7 +663,6 @@ module ingress_parser
 
         START_FLUSH: begin
           if (start_path_clear) begin
-            lane_open[start_lane] <= 1'b0;
             start_state <= START_SWITCH;
           end
         end
@@ -574,17 +696,13 @@ module ingress_parser
         end
 
         START_IDLE_LANE: begin
-          if (lane_idle[start_lane] && !byte_valid[start_lane] && !feed_valid[start_lane]
-              && out_take[start_lane]) begin
-            grant <= 1'b1;
+          if (lane_can_start) begin
             start_state <= START_GRANT;
           end
         end
 
         START_GRANT: begin
-          if (in_reg_valid) begin
-            grant <= 1'b0;
-            lane_open[start_lane] <= !in_reg_last;
+          if (accept_start) begin
             start_state <= START_IDLE;
           end
         end

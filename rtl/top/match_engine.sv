@@ -120,7 +120,9 @@ module match_engine
   );
 
   // Port handshakes, closed at once by an asserting reset
-  assign in_ready = parser_in_ready && core_rst_sync_n;
+  // The parser gates in_ready with the same reset ahead of its in_tag select, where the
+  // gate costs no time on the path from in_tag.
+  assign in_ready = parser_in_ready;
   assign out_valid = merge_out_valid && core_rst_sync_n;
   assign spill_valid = link_spill_valid && fabric_rst_sync_n;
   assign fill_ready = link_fill_ready && fabric_rst_sync_n;
