@@ -126,3 +126,8 @@ RTL were written, and follow the same form.
      - high
      - A spill is complete only when the fabric side reports that its last beat has left the port. Until then the slot stays busy, and a fabric reset repeats it.
      - directory model; bench: fabric reset near the end of a spill, then a restore of the spilled stream
+   * - D9
+     - Testbench: a registered ``in_ready`` that looks at each beat for a cycle takes at most one beat every two cycles, exactly the four lanes' demand, and takes a paced beat one cycle after it is offered, so its bytes fall due a cycle late and the matches of paced sources come out shorter than the model's.
+     - high
+     - ``in_ready`` compares ``in_tag`` with the four lane tags and the waiting start's tag, each qualified by a registered ready bit, which fits the 162 ps between the two port budgets (142 ps at synthesis).
+     - bench: paced run, and the port's rate in the workload run
