@@ -162,12 +162,43 @@ the west edge and the merge the strip along the east edge.
 The lanes are ordered by name and placed R0 (south-west), MX (north-west), MY
 (south-east) and R180 (north-east), so every inner edge faces the column.
 
-At the first placements the placer put nearly all of the parser into the
-channel between lanes 0 and 1, and the merge into the channel between lanes
-2 and 3, in a line from the port pins to the store column. The strips along
-the west and east edges stayed almost empty. Nothing holds the parser to its
-strip, because the synthesized netlist keeps hierarchical names only on
-registers.
+Fences
+~~~~~~
+
+The parser, the merge and the spill and fill FIFOs are each held in an
+exclusive region. Without them the placer put nearly all of the parser into
+the channel between lanes 0 and 1, and the merge between lanes 2 and 3, in a
+line from the port pins to the store column, and ``in_ready`` paid about
+90 ps of buffers for the trip out and back.
+
+============= =============================== ====================================
+Group         Region                          Registers by name
+============= =============================== ====================================
+parser        west strip, whole core height   ``u_parser.*``
+merge         east strip, whole core height   ``u_merge.*``
+spill_fill    top 32 um of the store column   ``u_spill_fill.*``
+============= =============================== ====================================
+
+The synthesized netlist keeps hierarchical names only on registers. A group
+therefore takes its module's registers by name and then, working back from
+them, every cell whose loads all lie in the group or on the group's own ports
+(``in_*``, ``out_*``, ``spill_*`` and ``fill_*``). For example, the tag
+compare that drives ``in_ready`` joins the parser, while logic that also
+feeds a lane's feed register stays free. The legalizer keeps every cell
+outside a group out of its region, and repair buffers join no group, so the
+groups are filled again before every legalization.
+
+The FIFO fence must not reach down to the store macros. With the column
+closed from the south macros to the north edge, buffers between the two
+halves of the die can only pass along the south margin, and the token paths
+from the east side to lane 0 missed by 70 ps. At 32 um the group's 1,311 um2
+of cells fill 48% of the fence, and a crossing about 27 um high stays open
+above the macros.
+
+The token register stages are not fenced. Held beside their lanes' token
+pins they meet ``token_ready``, but a west stage is then 290 um from the
+merge, and its read multiplexer misses the merge's input registers by more
+than 100 ps. Left free, timing places each stage near the merge.
 
 Sizes
 ~~~~~
@@ -194,10 +225,8 @@ end for the spill and fill FIFOs.
 The lane to column channel is planned at 6.5 um rather than at the 6 um limit
 because each lane moves toward the column by up to one reserved M7 period
 (0.256 um) to keep its straps off the reserved tracks. The strips keep the
-20 um of the plan. By their share of the top's registers the parser needs
-about 7 um of strip and the merge about 4 um at 52%, so the strips are where
-the die can shrink (to about 910 rows) if the parser and merge stay in the
-channels as they did at the first placements.
+20 um of the plan. The parser's group (801 um2) fills 17% of its strip and
+the merge's (405 um2) 8%, so the strips are where the die could shrink.
 
 =============================== ====================== =================================
 Item                            Value                  Derivation
@@ -210,9 +239,10 @@ Store column                    85.74 um wide          see above
 Lane to column                  6.30 to 6.47 um        planned 6.5, limits 6 to 12
 Lane to lane                    11.928 um              planned 12, limit 12
 Parser and merge strips         20.02 um each          5,162 um2 each within the core
+Spill and fill fence            85.74 x 32 um          north end of the column
 Store macros                    4 x 33.25 x 84 um      south end of the column
 Macros in the core              84,865 um2             four lanes and four store macros
-Top cells at placement          6,495 to 6,650 um2     15.0 to 15.3% of the core less macros and halos
+Top cells at placement          6,495 to 6,720 um2     15.0 to 15.5% of the core less macros and halos
 =============================== ====================== =================================
 
 Each lane is placed from its planned corner and then moved, by at most a few

@@ -74,14 +74,15 @@ $(LANE_FLOW)/views/match_lane.lef: $(LANE_FLOW)/views/inputs.sha256 $(LANE_FLOW)
 $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_FLOW)/views/match_lane_$(corner).lib): $(LANE_FLOW)/views/match_lane.lef
 
 # Top, around the lane's placed views
-$(eval $(call flow_stage,match_engine,$(TOP_FLOW),1_floorplan,floorplan,$(TOP_NETLIST) $(LANE_VIEW_FILES),$(TOP_SDC),$(TOP_NETLIST)))
-$(eval $(call flow_stage,match_engine,$(TOP_FLOW),2_power,power,$(TOP_FLOW)/1_floorplan.odb,$(TOP_SDC),$(TOP_NETLIST)))
-$(eval $(call flow_stage,match_engine,$(TOP_FLOW),3_global_place,global_place,$(TOP_FLOW)/2_power.odb,$(TOP_SDC),$(TOP_NETLIST)))
-$(eval $(call flow_stage,match_engine,$(TOP_FLOW),4_place,place,$(TOP_FLOW)/3_global_place.odb,$(TOP_SDC),$(TOP_NETLIST)))
+TOP_FENCES := flow/match_engine/fences.tcl
+$(eval $(call flow_stage,match_engine,$(TOP_FLOW),1_floorplan,floorplan,$(TOP_NETLIST) $(LANE_VIEW_FILES) $(TOP_FENCES),$(TOP_SDC),$(TOP_NETLIST)))
+$(eval $(call flow_stage,match_engine,$(TOP_FLOW),2_power,power,$(TOP_FLOW)/1_floorplan.odb $(TOP_FENCES),$(TOP_SDC),$(TOP_NETLIST)))
+$(eval $(call flow_stage,match_engine,$(TOP_FLOW),3_global_place,global_place,$(TOP_FLOW)/2_power.odb $(TOP_FENCES),$(TOP_SDC),$(TOP_NETLIST)))
+$(eval $(call flow_stage,match_engine,$(TOP_FLOW),4_place,place,$(TOP_FLOW)/3_global_place.odb $(TOP_FENCES),$(TOP_SDC),$(TOP_NETLIST)))
 
 # Clock trees, outside CI
 $(eval $(call flow_stage,match_lane,$(LANE_FLOW),5_clock,clock,$(LANE_FLOW)/4_place.odb,$(LANE_SDC),$(LANE_NETLIST)))
-$(eval $(call flow_stage,match_engine,$(TOP_FLOW),5_clock,clock,$(TOP_FLOW)/4_place.odb,$(TOP_SDC),$(TOP_NETLIST)))
+$(eval $(call flow_stage,match_engine,$(TOP_FLOW),5_clock,clock,$(TOP_FLOW)/4_place.odb $(TOP_FENCES),$(TOP_SDC),$(TOP_NETLIST)))
 
 # The first stage of each level also needs its rules and netlist built
 $(LANE_FLOW)/1_floorplan.sha256: $(LANE_FLOW)/dfm/rules.tcl $(LANE_NETLIST)

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/match_engine/setup.tcl
+source $::env(FLOW_DIR)/match_engine/fences.tcl
 source $::env(SCRIPTS_DIR)/scan_stitch.tcl
 load_stage 4_place
 set_routing_layers -signal $signal_layers
@@ -80,6 +81,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+fill_groups
 legalize
 global_connect
 check_supplies

@@ -164,5 +164,20 @@ place_pins -hor_layers $edge_pin_layer -ver_layers $north_south_pin_layer
 source $::env(SCRIPTS_DIR)/scan_swap.tcl
 swap_scan_flops
 
+# Fences
+# The parser and the merge take the strips between the lanes and the west and
+# east core edges, and the spill and fill FIFOs the north end of the column,
+# under their pins. The FIFO fence stops short of the store macros, because
+# buffers between the two sides of the die can only cross the column there.
+source $::env(FLOW_DIR)/match_engine/fences.tcl
+set core_right [expr {$die_width - $margin}]
+set core_top [expr {$die_height - $margin}]
+create_fence parser $core_left $core_bottom $west_x $core_top
+create_fence merge [expr {$east_x + $lane_width}] $core_bottom $core_right $core_top
+create_fence spill_fill [expr {$column_centre - $column_width / 2}] [expr {$core_top - $fifo_fence_height}] \
+  [expr {$column_centre + $column_width / 2}] $core_top
+
+fill_groups
+
 write_settings {halo lane_gap column_gap store_side signal_layers edge_pin_layer north_south_pin_layer dfm_trunk_layers scan_chain_limit}
 save_stage 1_floorplan

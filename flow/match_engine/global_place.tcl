@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/match_engine/setup.tcl
+source $::env(FLOW_DIR)/match_engine/fences.tcl
 source $::env(SCRIPTS_DIR)/scan_stitch.tcl
 load_stage 2_power
 set_routing_layers -signal $signal_layers
@@ -11,6 +12,7 @@ global_placement -timing_driven -density $place_density
 # Chains by location, then placement again with the scan wires in
 stitch_scan_chains $scan_domains $build_dir/scan_chains.txt
 global_placement -incremental -timing_driven -density $place_density
+fill_groups
 legalize
 global_connect
 check_supplies

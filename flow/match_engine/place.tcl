@@ -1,16 +1,19 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/match_engine/setup.tcl
+source $::env(FLOW_DIR)/match_engine/fences.tcl
 load_stage 3_global_place
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
 # Electrical repair, then legal places
 repair_design
+fill_groups
 legalize
 
 # Setup repair at the slow corner
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+fill_groups
 legalize
 global_connect
 check_supplies

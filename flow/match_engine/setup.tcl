@@ -28,6 +28,14 @@ set store_side 8.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# Fenced modules: group, register names, ports
+set fences {
+  parser u_parser.* {in_*}
+  merge u_merge.* {out_*}
+  spill_fill u_spill_fill.* {spill_* fill_*}
+}
+set fifo_fence_height 32.0
+
 # Layers
 set signal_layers M2-M7
 set edge_pin_layer M4
