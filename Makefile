@@ -59,8 +59,8 @@ LANE_PLACED_NETLIST ?= $(BUILD)/match_lane/flow/3_global_place.v
 LANE_PLACED_DEF ?= $(BUILD)/match_lane/flow/3_global_place.def
 TARGETS_CHECK_TARGET ?= check-targets
 
-CI_STEPS := ci-lock ci-lane-bench ci-top-bench ci-tests ci-lane-place ci-lane-equiv ci-lane-early ci-top-early \
-	ci-targets
+CI_STEPS := ci-lock ci-lane-bench ci-top-bench ci-lane-mutants ci-top-mutants ci-tests ci-lane-place ci-lane-equiv \
+	ci-lane-early ci-top-early ci-targets
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -74,6 +74,12 @@ ci-lane-bench:
 
 ci-top-bench:
 	$(SIGNOFF_RUN) signoff/match_engine.toml --only lock,design,bench --out $(BUILD)/signoff/match_engine.bench
+
+ci-lane-mutants:
+	$(SIGNOFF_RUN) signoff/match_lane.toml --only mutants --out $(BUILD)/signoff/match_lane.mutants
+
+ci-top-mutants:
+	$(SIGNOFF_RUN) signoff/match_engine.toml --only mutants --out $(BUILD)/signoff/match_engine.mutants
 
 # pytest exits 5 when it finds no test, which counts as a failure here.
 ci-tests:
