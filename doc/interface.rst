@@ -333,6 +333,51 @@ the order given, so a fill that follows a spill of the same stream returns the
 spilled data. The stream's position and history length stay in the directory
 while it is in chip memory.
 
+Where requests meet
+-------------------
+
+The outcome where two requests can meet on one resource is as follows.
+
+=================== ===============================================================
+Resource            Outcome
+=================== ===============================================================
+ingress port        Beats, configuration writes and STREAM_RESET writes act in port
+                    order. A write that is accepted before a segment's first beat
+                    applies to that segment, and one accepted after it applies from
+                    the stream's next segment.
+bucket              Positions are inserted in position order. A position that hashes
+                    to the bucket that the previous position wrote sees that insert,
+                    so its candidates are the bucket after every earlier insert. The
+                    rehash inserts of one cycle into one bucket shift in together,
+                    oldest first. Rehash and new positions never meet, because a
+                    restored stream's first byte enters only after the queues are
+                    empty.
+window word         A position sees exactly bytes p - 4,096 to p - 1 of its stream,
+                    whatever the order of the copy's writes and reads: bytes not yet
+                    written to a copy come from the write buffer, and bytes at or
+                    after p from the lookahead. A write that meets a continuation
+                    read of the same copy waits for the next free slot, which belongs
+                    to a covered position.
+store macro         The store serves one lane switch at a time. Within a switch the
+                    spill of the victim slot comes first, then the fill, then the
+                    restore and checkpoint. Within a swap in place, slot word e is
+                    read for the restore before the checkpoint word e is written.
+slot                A slot that is being restored, checkpointed, filled or spilled,
+                    or that holds the checkpoint of a stream still moving out of a
+                    lane, is busy and is never chosen. A spilled slot stays busy until
+                    the fabric side reports the spill's last beat.
+stream              A stream is in one place at a time (see Directory). A beat of a
+                    stream that is moving out of a lane waits at the port until the
+                    move ends. A beat of a stream that is being filled or spilled
+                    cannot arrive, because the beat that started that switch holds
+                    the port until it ends.
+egress slot         Each lane owns its slot of the egress beat, so tokens of
+                    different lanes never compete. Their order across lanes is free,
+                    and a stream's order is kept by the moving state.
+spill port          Commands go out in the order the store issues them, and chip
+                    memory completes them in that order.
+=================== ===============================================================
+
 Resets
 ------
 
