@@ -467,6 +467,30 @@ module match_engine_tb;
     end
   endtask
 
+  // Core reset pulse that ends before the next edge, so the core logic sees the reset only for the two
+  // edges of the synchronizer
+  task automatic core_pulse();
+    int release_cycle;
+    int accepted_before;
+    $display("NOTE %0t: core reset pulse", $time);
+    core_rst_n = 1'b0;
+    flush_request = 1'b1;
+    #0.4;
+    accepted_before = accepted;
+    core_rst_n = 1'b1;
+    release_cycle = core_cycle;
+    step();
+    push_config(0, 0, 32);
+    while (accepted == accepted_before && core_cycle < release_cycle + 50) begin
+      step();
+    end
+    if (accepted == accepted_before) begin
+      fail("no beat accepted within 50 cycles after the core reset pulse");
+    end else if (last_accept - release_cycle + 1 != ACCESS_EDGE) begin
+      fail($sformatf("first beat after the core reset pulse accepted at edge %0d after the pin rose, not %0d", last_accept - release_cycle + 1, ACCESS_EDGE));
+    end
+  endtask
+
   task automatic fabric_reset();
     $display("NOTE %0t: fabric reset asserted", $time);
     fabric_rst_n = 1'b0;
@@ -542,6 +566,7 @@ module match_engine_tb;
       step();
     end
     wait_cycles(100);
+    u_tokens.expect_entry_hold();
     out_hold = 1'b1;
     wait_cycles(20);
     out_hold = 1'b0;
@@ -580,6 +605,57 @@ module match_engine_tb;
     if (u_tokens.flush_count < 2) begin
       fail($sformatf("%0d internal flushes, expected the two that move stream 1", u_tokens.flush_count));
     end
+
+    // Matches at distances over 2,048 pass through every FIFO entry while egress stutters
+    push_far_matches(6);
+    wait_program();
+    out_ready_percent = 25;
+    push_far_matches_tail(6);
+    wait_program();
+    out_ready_percent = 100;
+    wait_drained(40000);
+  endtask
+
+  // Four streams, one beat each in turn: a dictionary of random bytes and a zero run. The zero run
+  // fills a single hash bucket, so the dictionary's stamps stay in the banks.
+  localparam int FAR_DICTIONARY = 512;
+  localparam int FAR_ZEROS = 1704;
+  localparam int FAR_CHUNKS = 128;
+
+  logic [7:0] far_dictionary [4][FAR_DICTIONARY];
+
+  task automatic push_far_matches(int first_tag);
+    int position;
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < FAR_DICTIONARY; i++) begin
+        far_dictionary[s][i] = 8'($urandom);
+      end
+    end
+    for (position = 0; position < FAR_DICTIONARY + FAR_ZEROS; position += 8) begin
+      for (int s = 0; s < 4; s++) begin
+        logic [63:0] data;
+        for (int i = 0; i < 8; i++) begin
+          data[8 * i +: 8] = (position + i < FAR_DICTIONARY) ? far_dictionary[s][position + i] : 8'd0;
+        end
+        push_beat(1, 0, first_tag + s, 8, 1'b0, data);
+      end
+    end
+  endtask
+
+  // Chunk k repeats dictionary bytes 4k to 4k+2, so every chunk is one match of length 3 at a distance
+  // from 2,089 to 2,216. Skipping byte 4k+3 keeps neighbouring chunks from joining into one match.
+  task automatic push_far_matches_tail(int first_tag);
+    for (int beat = 0; beat < FAR_CHUNKS * 3 / 8; beat++) begin
+      for (int s = 0; s < 4; s++) begin
+        logic [63:0] data;
+        for (int i = 0; i < 8; i++) begin
+          int chunk;
+          chunk = (beat * 8 + i) / 3;
+          data[8 * i +: 8] = far_dictionary[s][4 * chunk + (beat * 8 + i) % 3];
+        end
+        push_beat(1, 0, first_tag + s, 8, beat == FAR_CHUNKS * 3 / 8 - 1, data);
+      end
+    end
   endtask
 
   // Wait for a spill or fill to reach a beat, in the fabric domain
@@ -616,6 +692,15 @@ module match_engine_tb;
     end
     #0.1;
     core_reset();
+
+    // Core reset pulse with tokens in every lane's pipeline
+    push_interleaved(1, 4, 30, 1'b0, STYLE_TEXT);
+    accepted_before = accepted;
+    while (accepted < accepted_before + 60) begin
+      step();
+    end
+    #0.1;
+    core_pulse();
 
     // Fabric reset mid-spill, then mid-fill of the same stream
     push_build(10, 2048);

@@ -29,6 +29,7 @@ module token_checker (
   localparam int LATENCY_LIMIT = 64;
   localparam int PRINT_LIMIT = 20;
   localparam int DRAIN_CYCLES = 8;
+  localparam int HOLD_MARGIN = 8;
 
   // Byte ring per stream
   logic [7:0]  ring_byte    [STREAMS * RING];
@@ -76,6 +77,11 @@ module token_checker (
   int   empty_run     [LANES];
   int   bytes_outstanding;
 
+  // Entry held after a stall, until the lane's slot shows its FIFO empty
+  logic hold_armed;
+  logic hold_owed     [LANES];
+  int   hold_cycle    [LANES];
+
   // Port held by segment-start beats
   int held_from [HELD_DEPTH];
   int held_to   [HELD_DEPTH];
@@ -122,6 +128,7 @@ module token_checker (
       had_contention[lane] = 1'b0;
     end
     exact_mode = 1'b0;
+    hold_armed = 1'b0;
     error_count = 0;
     tokens_seen = 0;
     latency_count = 0;
@@ -171,6 +178,7 @@ module token_checker (
       lane_stream[lane] = -1;
       contended[lane] = 1'b0;
       last_clear[lane] = cycle;
+      hold_owed[lane] = 1'b0;
       empty_run[lane] = 0;
     end
     bytes_outstanding = 0;
@@ -342,6 +350,22 @@ module token_checker (
     end
   endtask
 
+  // Held entry. Once a stall has held a lane's token back, no position may enter the lane until its
+  // FIFO is empty, and the emptied FIFO shows at the port as an empty slot in a beat that moves. A
+  // token whose first byte was due more than HOLD_MARGIN cycles after the stall entered later, so it
+  // must come after such a slot.
+  task automatic expect_entry_hold();
+    hold_armed = 1'b1;
+  endtask
+
+  task automatic check_hold(int lane, logic [31:0] token, int first_due);
+    if (hold_owed[lane] && first_due > hold_cycle[lane] + HOLD_MARGIN) begin
+      fail($sformatf("token %08h on lane %0d, first byte due at %0d, left before the lane's FIFO emptied after the stall at %0d",
+                     token, lane, first_due, hold_cycle[lane]));
+      hold_owed[lane] = 1'b0;
+    end
+  endtask
+
   task automatic note_latency(int lane, logic [31:0] token, int reference);
     int latency;
     if (contended[lane] || reference < last_clear[lane]) begin
@@ -424,6 +448,7 @@ module token_checker (
       fail($sformatf("literal %08h of stream %0d at position %0d, byte sent was %02h", token, stream, decoded[stream], ring_byte[index]));
     end
     consume(stream, 1, first_due);
+    check_hold(lane, token, first_due);
     note_latency(lane, token, first_due);
   endtask
 
@@ -467,6 +492,7 @@ module token_checker (
       end
     end
     consume(stream, length, first_due);
+    check_hold(lane, token, first_due);
     note_latency(lane, token, first_due);
   endtask
 
@@ -594,7 +620,17 @@ module token_checker (
   // its source keeps it busy, so a lane is clear again only once its slot has been empty for DRAIN_CYCLES
   // and no accepted byte of any stream is still without its token.
   task automatic watch_contention();
+    if (hold_armed && out_valid && !out_ready) begin
+      hold_armed = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        hold_owed[lane] = 1'b1;
+        hold_cycle[lane] = cycle;
+      end
+    end
     for (int lane = 0; lane < LANES; lane++) begin
+      if (!out_valid || (out_ready && out_data[32 * lane + 30 +: 2] == 2'd0)) begin
+        hold_owed[lane] = 1'b0;
+      end
       if (out_valid && !out_ready) begin
         contended[lane] = 1'b1;
         had_contention[lane] = 1'b1;
@@ -611,12 +647,14 @@ module token_checker (
     end
   endtask
 
-  // Reset asserts between edges; nothing may be offered from that moment
+  // Reset asserts between edges; nothing may be offered from that moment. A pulse may end before the
+  // next edge, so the streams are cleared here as well.
   always @(negedge core_rst_n) begin
     #0.001;
     if (in_ready !== 1'b0 || out_valid !== 1'b0) begin
       fail($sformatf("in_ready %b, out_valid %b just after core reset asserted", in_ready, out_valid));
     end
+    clear_all_streams();
   end
 
   always @(posedge core_clk) begin
