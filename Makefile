@@ -37,6 +37,7 @@ include tools/tools.mk
 # Protocol models, outside CI
 .PHONY: model
 model:
+	@command -v rumur > /dev/null || { apt-get update -q && DEBIAN_FRONTEND=noninteractive apt-get install -y -q rumur; }
 	$(MAKE) -C model
 
 ifeq ($(wildcard model/cases.mk),)
