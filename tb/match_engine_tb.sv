@@ -614,6 +614,92 @@ module match_engine_tb;
     wait_program();
     out_ready_percent = 100;
     wait_drained(40000);
+
+    reset_before_start(20);
+    reset_behind_held_end(25);
+  endtask
+
+  // Wait until the request process has expanded every request, so a beat pushed directly lands behind them
+  task automatic wait_requests();
+    wait (requests_done == requests_made);
+  endtask
+
+  // Stream first_tag ends its segment in lane 0 while the next three streams keep lanes 1 to 3 open. Its
+  // STREAM_RESET is followed on the next cycle by the start of stream first_tag + 4, which must take lane 0
+  // without a checkpoint. The stream then repeats its old bytes, which must come out as a fresh segment.
+  task automatic reset_before_start(int first_tag);
+    int stream;
+    int other;
+    stream = first_tag;
+    other = first_tag + 4;
+    push_interleaved(first_tag, 4, 8, 1'b0, STYLE_RANDOM);
+    push_segment(stream, 8, 1'b1, STYLE_RANDOM);
+    wait_program();
+    wait_cycles(100);
+
+    u_tokens.watch_segment(stream, u_tokens.WATCH_FRESH);
+    u_tokens.watch_segment(other, u_tokens.WATCH_FRESH);
+    push_config(stream, 2, 0);
+    push_segment(other, 16, 1'b1, STYLE_RANDOM);
+    wait_requests();
+    push_copy(stream, stream, 0, 64);
+    push_segment(stream, 8, 1'b1, STYLE_RANDOM);
+    for (int tag = first_tag + 1; tag < first_tag + 4; tag++) begin
+      push_segment(tag, 8, 1'b1, STYLE_RANDOM);
+    end
+    wait_program();
+    wait_drained(20000);
+
+    if (u_tokens.watch_lane[other] != 0) begin
+      fail($sformatf("stream %0d started on lane %0d, the only free lane was 0", other, u_tokens.watch_lane[other]));
+    end
+  endtask
+
+  // Stream first_tag ends a segment while egress is stalled, so its end token waits in lane 0. After its
+  // STREAM_RESET, stream first_tag + 1 opens a segment in lane 0, and the stream's next segment is offered
+  // before out_ready rises. That segment must start fresh in another lane after the end token has left.
+  task automatic reset_behind_held_end(int first_tag);
+    int stream;
+    int other;
+    int release_cycle;
+    stream = first_tag;
+    other = first_tag + 1;
+    out_hold = 1'b1;
+    push_segment(stream, 8, 1'b1, STYLE_RANDOM);
+    wait_program();
+    wait_cycles(60);
+
+    u_tokens.watch_segment(stream, u_tokens.WATCH_FRESH);
+    push_config(stream, 2, 0);
+    push_segment(other, 16, 1'b0, STYLE_RANDOM);
+    wait_requests();
+    push_copy(stream, stream, 0, 8);
+    push_segment(stream, 8, 1'b1, STYLE_RANDOM);
+    wait_requests();
+    wait_cycles(300);
+
+    // The stream's new segment must be waiting at the port, or the case was not reached
+    if (!(in_valid && !in_config && in_tag == stream[5:0])) begin
+      fail($sformatf("stream %0d's new segment is not offered after 300 cycles of stalled egress (%0d of %0d beats accepted)",
+                     stream, accepted, program_count));
+    end
+    release_cycle = u_tokens.cycle;
+    out_hold = 1'b0;
+    push_segment(other, 8, 1'b1, STYLE_RANDOM);
+    wait_program();
+    wait_drained(20000);
+
+    if (u_tokens.watch_previous_end[stream] < release_cycle) begin
+      fail($sformatf("end token of stream %0d left at cycle %0d, before out_ready rose at %0d",
+                     stream, u_tokens.watch_previous_end[stream], release_cycle));
+    end
+    if (u_tokens.watch_previous_end[stream] >= u_tokens.watch_open_cycle[stream]) begin
+      fail($sformatf("end token of stream %0d left at cycle %0d, its next segment's first token at %0d",
+                     stream, u_tokens.watch_previous_end[stream], u_tokens.watch_open_cycle[stream]));
+    end
+    if (u_tokens.watch_lane[stream] == u_tokens.watch_previous_lane[stream]) begin
+      fail($sformatf("stream %0d reopened on lane %0d, the lane that stream %0d took", stream, u_tokens.watch_lane[stream], other));
+    end
   endtask
 
   // Four streams, one beat each in turn: a dictionary of random bytes and a zero run. The zero run
@@ -729,6 +815,40 @@ module match_engine_tb;
     wait_drained(40000);
     if (u_memory.fills_done < 3) begin
       fail($sformatf("%0d fills completed, the run needs at least 3", u_memory.fills_done));
+    end
+
+    spill_tail_reset(24);
+  endtask
+
+  // The store is full, so a new stream spills a slot. Chip memory stops taking beats near the end of that
+  // spill, so its last beats wait in the link, and a fabric reset then cuts it. The spill must be sent
+  // again in full before the fill of the same stream, which must restore its history.
+  task automatic spill_tail_reset(int tag);
+    int spilled;
+    int fills_before;
+    fills_before = u_memory.fills_done;
+    push_segment(tag, 96, 1'b1, STYLE_TEXT);
+    wait_spill_beat(250);
+    spilled = u_memory.spill_tag;
+    memory_ready_percent = 0;
+    repeat (40) @(posedge fabric_clk);
+    #0.2;
+    if (!(u_memory.receiving && u_memory.spill_progress >= 250 && u_memory.spill_progress < 256 && spill_valid)) begin
+      fail($sformatf("spill of stream %0d not held near its end before the fabric reset (beat %0d, spill_valid %b)",
+                     spilled, u_memory.spill_progress, spill_valid));
+    end
+    fabric_reset();
+    memory_ready_percent = 80;
+    wait_program();
+
+    wait_cycles(10);
+    u_tokens.watch_segment(spilled, u_tokens.WATCH_HISTORY);
+    push_copy(spilled, spilled, generated[spilled] - 64, 48);
+    push_segment(spilled, 8, 1'b1, STYLE_TEXT);
+    wait_program();
+    wait_drained(40000);
+    if (u_memory.fills_done == fills_before) begin
+      fail($sformatf("stream %0d was not filled after its spill was cut", spilled));
     end
   endtask
 

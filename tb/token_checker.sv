@@ -98,6 +98,23 @@ module token_checker (
   int          expect_seen  [STREAMS];
   logic        exact_mode;
 
+  // Watched segments of the directed runs
+  localparam int WATCH_NONE = 0;
+  localparam int WATCH_FRESH = 1;
+  localparam int WATCH_HISTORY = 2;
+
+  int   watch_kind          [STREAMS];
+  int   watch_from          [STREAMS];
+  logic watch_open          [STREAMS];
+  int   watch_lane          [STREAMS];
+  int   watch_open_cycle    [STREAMS];
+  int   watch_reach         [STREAMS];
+  int   watch_previous_end  [STREAMS];
+  int   watch_previous_lane [STREAMS];
+  int   watches_done;
+  int   last_end_cycle      [STREAMS];
+  int   last_end_lane       [STREAMS];
+
   // Results
   int cycle;
   int error_count;
@@ -122,7 +139,12 @@ module token_checker (
       reset_epoch[s] = 0;
       expect_head[s] = -1;
       expect_seen[s] = 0;
+      watch_kind[s] = WATCH_NONE;
+      watch_open[s] = 1'b0;
+      last_end_cycle[s] = -1;
+      last_end_lane[s] = -1;
     end
+    watches_done = 0;
     clear_all_streams();
     for (int lane = 0; lane < LANES; lane++) begin
       had_contention[lane] = 1'b0;
@@ -424,6 +446,68 @@ module token_checker (
       fresh_base[stream] = position;
     end
     segment_epoch[stream] = epoch;
+    open_watch(stream, lane, position);
+  endtask
+
+  // A directed run watches the segment of a stream that starts at the stream's next byte. A fresh
+  // segment must begin with a literal and no match may reach before its first byte. A restored one
+  // must have at least one match that does.
+  task automatic watch_segment(int stream, int kind);
+    watch_kind[stream] = kind;
+    watch_from[stream] = sent[stream];
+    watch_open[stream] = 1'b0;
+    watch_reach[stream] = 0;
+    watch_lane[stream] = -1;
+  endtask
+
+  task automatic open_watch(int stream, int lane, int position);
+    if (watch_kind[stream] == WATCH_NONE || watch_open[stream]) begin
+      return;
+    end
+    if (position > watch_from[stream]) begin
+      fail($sformatf("watched segment of stream %0d from position %0d never opened, the next one opens at %0d",
+                     stream, watch_from[stream], position));
+      watch_kind[stream] = WATCH_NONE;
+      return;
+    end
+    if (position < watch_from[stream]) begin
+      return;
+    end
+    watch_open[stream] = 1'b1;
+    watch_lane[stream] = lane;
+    watch_open_cycle[stream] = cycle;
+    watch_previous_end[stream] = last_end_cycle[stream];
+    watch_previous_lane[stream] = last_end_lane[stream];
+  endtask
+
+  task automatic watch_first(int stream, logic [31:0] token);
+    if (watch_kind[stream] == WATCH_FRESH && watch_open[stream] && watch_open_cycle[stream] == cycle
+        && decoded[stream] == watch_from[stream] && token[31:30] != 2'd1) begin
+      fail($sformatf("fresh segment of stream %0d begins with %08h, not a literal", stream, token));
+    end
+  endtask
+
+  task automatic watch_match(int stream, int distance, logic [31:0] token);
+    if (!watch_open[stream] || decoded[stream] - distance >= watch_from[stream]) begin
+      return;
+    end
+    watch_reach[stream]++;
+    if (watch_kind[stream] == WATCH_FRESH) begin
+      fail($sformatf("match %08h of stream %0d at position %0d reaches back %0d bytes, before its fresh segment's first byte at %0d",
+                     token, stream, decoded[stream], distance, watch_from[stream]));
+    end
+  endtask
+
+  task automatic close_watch(int stream);
+    if (!watch_open[stream]) begin
+      return;
+    end
+    if (watch_kind[stream] == WATCH_HISTORY && watch_reach[stream] == 0) begin
+      fail($sformatf("restored segment of stream %0d from position %0d has no match into its history", stream, watch_from[stream]));
+    end
+    watch_kind[stream] = WATCH_NONE;
+    watch_open[stream] = 1'b0;
+    watches_done++;
   endtask
 
   function automatic int segment_limit(int stream);
@@ -479,6 +563,7 @@ module token_checker (
       return;
     end
     if (distance > 0) begin
+      watch_match(stream, distance, token);
       for (int k = 0; k < length; k++) begin
         int here;
         int there;
@@ -546,6 +631,9 @@ module token_checker (
       end
       rate_segments++;
     end
+    close_watch(stream);
+    last_end_cycle[stream] = cycle;
+    last_end_lane[stream] = lane;
     segment_lane[stream] = -1;
     lane_stream[lane] = -1;
     segment_start[stream] = decoded[stream];
@@ -576,6 +664,7 @@ module token_checker (
     end
     if (segment_lane[stream] < 0) begin
       open_segment(stream, lane);
+      watch_first(stream, token);
     end else if (segment_lane[stream] != lane) begin
       fail($sformatf("token %08h of stream %0d on lane %0d inside its segment on lane %0d", token, stream, lane, segment_lane[stream]));
       return;
@@ -724,6 +813,11 @@ module token_checker (
 
   task automatic final_check();
     case_check();
+    for (int s = 0; s < STREAMS; s++) begin
+      if (watch_kind[s] != WATCH_NONE) begin
+        fail($sformatf("watched segment of stream %0d from position %0d never came out in full", s, watch_from[s]));
+      end
+    end
     if (latency_count == 0) begin
       fail("no token left without contention, so latency was not measured");
     end else begin
