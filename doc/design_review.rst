@@ -115,17 +115,17 @@ RTL were written, and follow the same form.
      - Protocol model: a STREAM_RESET for stream A enters the store's table pipeline, and in the next cycle a segment start that takes A's lane reads A's entry before the mark is written. A is checkpointed and keeps its history through the reset.
      - high
      - The table pipeline's read stage takes every entry that a later stage will write from that stage (bypass).
-     - store pipeline model; bench: STREAM_RESET followed at once by a start that takes the stream's lane
+     - store pipeline model; bench: backpressure run, STREAM_RESET followed at once by a start that takes the stream's lane
    * - D7
      - Protocol model: a stream marked by STREAM_RESET loses its lane and goes straight to none. Its next segment opens in another lane while its end token still waits at the egress port, so its tokens leave out of order.
      - high
      - A stream that loses its lane always passes through "moving i", checkpointed or not, until its end token has left.
-     - directory model; bench: the same sequence under back-pressure
+     - directory model; bench: backpressure run, the same sequence with ``out_ready`` low
    * - D8
      - Protocol model: a spill counted complete when its last beat enters the FIFO is lost by a fabric reset that empties the FIFO, and a later fill returns words that chip memory never received.
      - high
      - A spill is complete only when the fabric side reports that its last beat has left the port. Until then the slot stays busy, and a fabric reset repeats it.
-     - directory model; bench: fabric reset near the end of a spill, then a restore of the spilled stream
+     - directory model; bench: resets run, fabric reset near the end of a spill, then a restore of the spilled stream
    * - D9
      - Testbench: a registered ``in_ready`` that looks at each beat for a cycle takes at most one beat every two cycles, exactly the four lanes' demand, and takes a paced beat one cycle after it is offered, so its bytes fall due a cycle late and the matches of paced sources come out shorter than the model's.
      - high
