@@ -133,5 +133,6 @@ top's latest (top_place_6) are for its netlist with the compare form of
 ``in_ready``, placed with fenced parser, merge and FIFO regions.
 
 The testbench and sign-off's function checks were run with ``signoff run
---only lock,design,bench`` and ``--only mutants`` on both levels. Their results
-are in the README's table, with the commit they ran on.
+--only lock,design,bench`` and ``--only mutants`` on both levels in CI. The
+record function_1 has their report lines, and the README's table the figures
+with the commit they ran on.
