@@ -59,7 +59,7 @@ after the beat's bytes. A beat with no bytes and ``in_last`` high ends a segment
 without adding data, and a beat with no bytes and ``in_last`` low has no effect.
 
 A segment is the run of a stream's bytes from its first beat after the previous
-segment end up to the next ``in_last``. A stream keeps its history across
+segment end (or from its OPEN_SEGMENT write) up to the next ``in_last``. A stream keeps its history across
 segments: a match may reach back into earlier segments of the same stream, but
 never forward past the end of the segment that is being compressed.
 
@@ -76,13 +76,23 @@ Address Name             Reset   Meaning
 0x00    MAX_LENGTH       32      longest match emitted; written values are clamped to 3 to 32
 0x01    MAX_DISTANCE     4096    farthest distance used; clamped to 1 to 4096
 0x02    STREAM_RESET     none    the stream ``in_tag`` starts its next segment with no history
+0x03    OPEN_SEGMENT     none    the stream ``in_tag`` opens its next segment now, ahead of its data
 ======= ================ ======= ==================================================
 
-Writes to other addresses have no effect. Settings are taken in port order: a
-segment uses the MAX_LENGTH and MAX_DISTANCE written by the last configuration
-beat accepted before the segment's first data beat, and keeps them to its end.
-A write in the middle of a segment therefore takes effect at the next segment
-of each stream.
+Writes to other addresses have no effect. A segment opens with its OPEN_SEGMENT
+write, or with its first data beat when no OPEN_SEGMENT came before it. Settings
+are taken in port order: a segment uses the MAX_LENGTH and MAX_DISTANCE written
+by the last configuration beat accepted before the segment opened, and keeps
+them to its end. A write in the middle of a segment therefore takes effect at
+the next segment of each stream.
+
+OPEN_SEGMENT lets the source hide a lane switch. The write is taken like any
+configuration beat, and the placement of the stream (see Stream placement) then
+runs behind the port, while the port goes on taking beats of the other streams.
+The stream's own data beats wait at the port, with ``in_ready`` low, until its
+lane can take bytes. A source that sends the stream's first data beat at least
+1,500 cycles after the write finds the lane ready, so no lane but the switching
+one loses input. OPEN_SEGMENT for a stream that has an open segment has no effect.
 
 After STREAM_RESET, the stream's next segment that starts after the write (in
 port order) starts at position 0 with a history length of 0, whether the stream
@@ -230,7 +240,8 @@ the cycle in which the last byte of its segment was due plus one.
 
 The first beat of a segment is accepted only once its lane can take its bytes at
 once, so the wait for a lane switch, a restore or the end of the previous
-segment shows as ``in_ready`` held low at the port and not as latency.
+segment shows as ``in_ready`` held low at the port and not as latency. This also
+holds for the first data beat after an OPEN_SEGMENT write.
 
 Back-pressure
 -------------
@@ -242,11 +253,28 @@ stays held until that lane's FIFO is empty. Bytes behind a held entry wait in th
 lane's lookahead and in the parser, and ``in_ready`` goes low for a beat whose
 lane has no room.
 
+The lane has a backlog from the first cycle in which its entry is held until it
+has caught up: the parser holds none of its bytes, and no position of the lane
+waits past the cycle in which it would have entered without the hold. While the
+lane has a backlog, ``in_ready`` is low for its data beats, so the backlog drains
+at the lane's byte rate instead of moving to the input. The bytes of a beat
+accepted after the backlog has ended are due by the rule above and leave with the
+fixed latency of 48 cycles again.
+
+For example, lane 0 runs on literals with input every cycle, and ``out_ready``
+goes low for 100 cycles. Entry stops once the FIFO is full, the lookahead fills
+to 38 bytes and the parser's staging to two beats. After ``out_ready`` returns
+and the FIFO has emptied, entry resumes, the waiting bytes enter one a cycle, and
+the port takes no beat of stream 0 until they have all entered. The next beat of
+stream 0 is then accepted, and its tokens leave 48 cycles after their bytes are
+due.
+
 Stream placement
 ----------------
 
 The parser sends the beats of a stream's open segment to the lane that holds
-the segment. For the first beat of a segment it decides as follows, in order:
+the segment. For the OPEN_SEGMENT write or the first data beat that opens a
+segment it decides as follows, in order:
 
 1. A stream that is moving out of a lane (see directory) waits, holding the port,
    until its move has ended.
@@ -261,8 +289,12 @@ the segment. For the first beat of a segment it decides as follows, in order:
 A lane that takes a new stream first checkpoints the stream it held, unless that
 stream was marked by STREAM_RESET, and then restores the new stream's context
 from the store, filling it from chip memory first when it is there. While a
-beat waits for its lane, ``in_ready`` is low and no other beat is accepted. Only
-one lane switch is therefore in progress at a time.
+first data beat waits for its lane, ``in_ready`` is low and no other beat is
+accepted. An OPEN_SEGMENT write holds the port only while rule 1 makes it wait,
+or while the placement of another segment is still in progress. A placement is
+in progress from the write or beat that opened the segment until the lane can
+take the segment's bytes. Only one placement, and so one lane switch, is in
+progress at a time.
 
 Directory
 ---------
@@ -293,7 +325,7 @@ The new stream of a switch goes to ``lane i`` when the switch starts, or, when
 it comes from chip memory, once its fill has written the last word. A switch
 that only checkpoints (the new stream is fresh) takes a free slot, or else
 spills the idle slot written longest ago and writes the checkpoint once the
-spill is complete. A switch that only restores frees the slot after its last
+spill is confirmed (see Spill and fill). A switch that only restores frees the slot after its last
 word has been read.
 
 Store slots
@@ -308,8 +340,10 @@ history length.
 A slot is free, idle (holding a stream at rest), or busy (being restored,
 checkpointed, filled or spilled). When a new slot is needed, the store takes a
 free slot, or else spills the idle slot that was written longest ago. A busy
-slot is never chosen, and a spilled slot stays busy until the spill's last beat
-has left the spill port.
+slot is never chosen, and a spilled slot stays busy until its spill is
+confirmed. A lane that takes a stream new to the store still checkpoints the
+stream it held, so this also happens when the first new stream arrives after
+eight others have filled the store.
 
 A switch that restores a stored stream into a lane that checkpoints another
 needs no free slot: the store reads the new stream's slot one word at a time and
@@ -321,17 +355,30 @@ Spill and fill
 
 All transfers to chip memory go out on the spill port. A command starts with a
 header beat (``spill_header`` high) in which ``spill_data[1:0]`` is the command
-(1 spill, 2 fill) and ``spill_data[13:8]`` the stream tag. Other header bits are 0.
+(1 spill, 2 fill, 3 sync) and ``spill_data[13:8]`` the stream tag (0 for a
+sync). Other header bits are 0.
 
 A spill is the header and 256 data beats. Data beat j carries half ``j mod 2``
 of slot word ``j / 2`` (the lower half first), for words 0 to 127. A fill is a
 header alone. Chip memory answers it on the fill port with 256 beats in the same
-order, ``fill_last`` on the last one. A spill is complete only once its last
-beat has left the spill port (the fabric side reports this to the core). Until
-then its slot stays busy, and a fill header that follows it is not sent. Chip memory must complete the commands in
-the order given, so a fill that follows a spill of the same stream returns the
-spilled data. The stream's position and history length stay in the directory
-while it is in chip memory.
+order, ``fill_last`` on the last one. A sync is a header alone, and chip memory
+answers it with one fill beat with ``fill_last`` high, whose data is ignored.
+
+Chip memory completes the commands in the order given, so a fill that follows a
+spill of the same stream returns the spilled data. It sends the first beat of a
+fill's or a sync's answer only once every earlier command has completed, and a
+completed spill survives a fabric reset. A spill is therefore confirmed when the
+first beat of the next answer arrives at the fill port. Until then the store
+keeps the spilled slot's content and keeps the slot busy. A spill that makes room
+for a fill is confirmed by that fill's first beat. A spill that makes room for a
+checkpoint (a switch that only checkpoints, with no free slot) is followed by a
+sync, and the checkpoint is written once the sync's answer has arrived. The
+stream's position and history length stay in the directory while it is in chip
+memory.
+
+For example, the store spills stream A from slot 3 and fills stream B into it.
+A's last beat leaves the spill port and B's fill header follows. The first fill
+beat of B confirms A, and only then is slot 3 written with B's data.
 
 Where requests meet
 -------------------
@@ -365,7 +412,7 @@ store macro         The store serves one lane switch at a time. Within a switch 
 slot                A slot that is being restored, checkpointed, filled or spilled,
                     or that holds the checkpoint of a stream still moving out of a
                     lane, is busy and is never chosen. A spilled slot stays busy until
-                    the fabric side reports the spill's last beat.
+                    its spill is confirmed.
 stream              A stream is in one place at a time (see Directory). A beat of a
                     stream that is moving out of a lane waits at the port until the
                     move ends. A beat of a stream that is being filled or spilled
@@ -375,7 +422,8 @@ egress slot         Each lane owns its slot of the egress beat, so tokens of
                     different lanes never compete. Their order across lanes is free,
                     and a stream's order is kept by the moving state.
 spill port          Commands go out in the order the store issues them, and chip
-                    memory completes them in that order.
+                    memory completes them in that order. A spilled slot is written
+                    again only after its spill is confirmed.
 =================== ===============================================================
 
 Resets
@@ -390,15 +438,19 @@ logic behind it is in reset.
 
 A core reset alone clears every stream context: all streams return to ``none``,
 all slots are free and all lanes are empty. The fabric side first closes the
-command in flight, that is every command whose header it has taken. It pads a cut spill with zero beats up to its 256 data beats,
-and takes the remaining beats of a fill up to ``fill_last`` and discards them.
-Only then does the core side see the link again.
+command in flight, that is every command whose header it has taken. It pads a
+cut spill with zero beats up to its 256 data beats, and takes the remaining
+beats of a fill's or a sync's answer up to ``fill_last`` and discards them. Only
+then does the core side see the link again.
 
-A fabric reset alone resets the chip-memory side of the link and empties both
+A fabric reset alone resets the chip-memory side of the link, which may lose
+spill beats that chip memory has taken but not completed, and empties both
 halves of the spill and fill FIFOs, so no beat of a cut fill is later taken as
-data of the repeated one. The core keeps every slot and directory entry. A
-spill or fill that was cut, or whose completion had not been reported, is sent
-again, from its header, once the fabric reset has ended.
+data of the repeated one. The core keeps every slot and directory entry. Once
+the fabric reset has ended, the store sends again, each from its header, first
+the spill that is not confirmed, if there is one, and then the fill or sync
+whose answer had not arrived in full. A slot that a cut fill had partly written
+is written again from its first word.
 
 After either reset ends, a transfer is accepted in the first cycle in which the
 synchronized reset is released: ``in_ready`` is high for a configuration beat,
