@@ -33,6 +33,8 @@ include tools/tools.mk
 -include flow/flow.mk
 -include model/cases.mk
 -include tb/bench.mk
+-include scripts/sim_checks.mk
+-include scripts/layout_checks.mk
 
 # Protocol models, outside CI
 .PHONY: model

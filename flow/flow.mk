@@ -167,3 +167,6 @@ ci-floorplan-check: $(LANE_FLOW)/3_global_place.odb
 floorplan-check: $(LANE_FLOW)/4_place.odb $(TOP_FLOW)/4_place.odb
 	$(call floorplan_check,match_lane,$(LANE_FLOW),4_place,$(LANE_MACRO_LEF))
 	$(call floorplan_check,match_engine,$(TOP_FLOW),4_place,$(TOP_MACRO_LEF))
+
+# Top stages after placement
+-include flow/top.mk
