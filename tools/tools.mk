@@ -57,6 +57,9 @@ SIM_RUN = $(SIM) sim --threads $(TOOL_THREADS) -f $(1) --top $(2) --seed $(3) $(
 SIM_NETLIST_FLAGS := -nospecify
 SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
 SIM_VERILATE := $(SIM) verilate --threads $(TOOL_THREADS)
+SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
+SIM_CHECK_THREADS := 2
+SIM_CHECK = $(SIM) sim --threads $(SIM_CHECK_THREADS) -f $(1) --top $(2) --seed $(3) $(4)
 
 # Equivalence of the lane's placed netlist with its RTL
 # The checker refuses links and inputs in its own folder, so it runs in the real folder with the inputs in in/.
