@@ -142,6 +142,38 @@ which token_valid is high and token_ready low sets the hold, and while the hold
 is set a position enters only in a cycle in which the FIFO is empty. The FIFO
 being empty clears the hold.
 
+Backlog report
+--------------
+
+A position whose timer has run out while entry is held waits in the eligible
+count, and it enters one a cycle once entry resumes. While the count is
+not zero the lane is behind its due cycles, and the interface specification asks
+the port to take no more of the stream's beats until it has caught up. The lane
+tells the parser through feed_ready, which has no other meaning while no item is
+offered:
+
+* In the first cycle in which the eligible count is not zero, feed_ready is low,
+  whether or not an item is offered. The column register then shows the lane
+  blocked even when bytes arrive every cycle.
+* In every later cycle with a non-zero count, feed_ready is low if no item was
+  offered in the cycle before, and otherwise follows the lookahead as usual.
+
+So the lane keeps taking the bytes that the parser already holds, and the
+lookahead fills to 38 bytes while entry is held, but an empty feed bus with
+feed_ready high for two cycles in a row means that nothing is overdue. The parser
+reopens the stream's beats only then, and only once it holds none of the lane's
+bytes (see the top level design). A byte taken after that is due by the port's
+rule and enters exactly 23 cycles after it was due, because every position ahead
+of it enters at its own timer.
+
+For example, lane 0 runs on literals with a byte every cycle and out_ready goes
+low for 100 cycles. In the engine's testbench the eligible count becomes non-zero
+5 cycles after out_ready falls, and feed_ready drops for that one cycle. The
+lookahead fills to 38 bytes and the parser's staging to two beats. When the FIFO
+has emptied, the eligible positions enter one a cycle while the parser's bytes
+flow in behind them, and the count reaches zero when the last of them has
+entered, 159 cycles after out_ready fell.
+
 Checkpoint and restore
 ----------------------
 
@@ -209,7 +241,8 @@ cycles given above and below.
 ====================================== ======================================================
 Pin                                    Register
 ====================================== ======================================================
-feed_ready                             ready flop, from the next segment state and lookahead
+feed_ready                             ready flop, from the next segment state, lookahead and
+                                       eligible count
 feed_valid, feed_kind, feed_data       input register, 31 flops loaded on a take
 token_valid, token_data                output register of the token FIFO
 token_ready                            load enable of the output register and the storage pop
@@ -249,6 +282,10 @@ Rules the specification leaves open
   register.
 * Entry after back-pressure resumes in the first cycle in which the FIFO is
   empty.
+* A position is overdue while it is counted as eligible, that is, due at stage H
+  and held. Positions still in the entry timer count as on time, even when their
+  bytes were taken late, because they enter at their own timer once nothing is
+  eligible.
 * Under held entry the tokens follow the physical rule of the interface
   specification (section Byte presence). The reference model covers only
   unheld entry, so its tokens differ there.

@@ -43,7 +43,8 @@ goes on at once when one of these holds:
 
 * it is a configuration beat, or has no bytes and no ``in_last`` (it has no effect
   and is dropped), and the in\_ register is free,
-* its stream has an open segment, and the lane can stage it (see below),
+* its stream has an open segment, the lane can stage it (see below) and the lane
+  has no backlog,
 * it opens a segment and the start controller has set its stream's ready bit.
 
 We keep the answer for each lane and for the waiting segment start in a register,
@@ -63,13 +64,14 @@ for a lane without an open segment, so no two terms can match one stream.
 ============== ===== =================================================================
 Register       Width Meaning
 ============== ===== =================================================================
-lane_ready     4     lane i has an open segment and can stage one more beat in the
-                     next cycle
+lane_ready     4     lane i has an open segment, no backlog, and can stage one more
+                     beat in the next cycle
 start_ready    1     the grant of the segment start waiting at the port
 config_ready   1     the in\_ register will be free at the next edge. Reset value 1,
                      so a configuration beat offered during reset is taken in the
                      first cycle after the synchronized release
 in_reg_hold    4     the in\_ register holds a beat of lane i whose staging is full
+backlog        4     lane i has reported an overdue position and has not caught up
 ============== ===== =================================================================
 
 The bits for cycle k + 1 are formed in cycle k from the state of the staging and of
@@ -105,6 +107,11 @@ byte a cycle. When the lane stops in that cycle, the beat waits in the in\_
 register with ``in_reg_hold`` set and ``config_ready`` low, so the port takes
 nothing until the beat is staged. Because the port is in order, the beat behind it
 would have waited anyway. This happens only under back-pressure.
+
+``config_ready`` is also low in the cycle after an OPEN_SEGMENT or STREAM_RESET
+write is taken, and for as long as such a write has to wait in the in\_ register
+(see OPEN_SEGMENT below). The address is decoded from ``in_data`` into the
+``config_ready`` flop, never on the path to ``in_ready``.
 
 The cut register feeds the byte register, which feeds the output register that
 drives the long bus to the column. Start and flush items from the start
@@ -144,36 +151,40 @@ Configuration
 ~~~~~~~~~~~~~
 
 Configuration beats go through the in\_ register in port order with the data
-beats. MAX_LENGTH and MAX_DISTANCE are clamped on write and copied into each start
-item when it is issued. The start controller issues a start only when the in\_
-register is empty, so every configuration beat taken before the segment's first
-data beat has been applied.
+beats. MAX_LENGTH and MAX_DISTANCE are clamped on write. The start controller
+copies them when it decides a placement, and the start item carries that copy. A
+data beat is placed only with the in\_ register empty, and an OPEN_SEGMENT write
+is placed from the in\_ register itself, so the copy holds every write taken
+before the segment opened and none taken after.
 
 STREAM_RESET sets one of 64 mark bits in the parser and is passed on to the store
 (``mark_valid``). The parser's bit decides the start items: a marked stream that
 comes back to its own free lane starts fresh instead of keeping its context, a
 marked stream that loses its lane is not checkpointed, and a marked stream that
-needs a switch is sent to the store as fresh. The bit is cleared when the marked
-stream's next start item is issued. The store drops a stored context at once, as
-described below.
+needs a switch is sent to the store as fresh. The controller takes the bit into
+the placement and clears it at the decision, so a STREAM_RESET taken after the
+segment opened stays set for the stream's next segment. The store drops a stored
+context at once, as described below.
 
 Placement
 ---------
 
-The start controller handles the beat that waits at the port when its tag has no
-open segment. It works from a registered copy of the waiting beat and runs these
+The start controller places a stream for one of two requests: a data beat that
+waits at the port while its tag has no open segment, seen through a registered
+copy of the beat, or an OPEN_SEGMENT write in the in\_ register. It runs these
 steps:
 
 ================ =================================================================
 State            Action
 ================ =================================================================
-START_IDLE       Waits for a segment start with the in\_ register empty. A stream
-                 that is moving out of a lane waits here (rule 1). A free lane that
-                 still holds the stream is taken with keep set, or fresh when the
-                 stream is marked (rule 2). Otherwise the lowest free lane is taken
-                 (rule 3), or the lane fed longest ago is flushed (rule 4).
-START_FLUSH      Issues the internal flush once the lane's staged bytes are out,
-                 and marks the lane free.
+START_IDLE       Waits for a request, with the in\_ register empty for a data
+                 beat. A stream that is moving out of a lane waits here (rule 1).
+                 A free lane that still holds the stream is taken with keep set,
+                 or fresh when the stream is marked (rule 2). Otherwise the lowest
+                 free lane is taken (rule 3), or the lane fed longest ago is
+                 closed at once and flushed (rule 4). The settings and the mark
+                 are copied here.
+START_FLUSH      Issues the internal flush once the lane's staged bytes are out.
 START_SWITCH     Sends the switch request to the store.
 START_REPLY      Waits for the store's reply, which says whether to restore.
 START_SEND       Issues the start item once the lane's bytes are out, and records
@@ -181,25 +192,91 @@ START_SEND       Issues the start item once the lane's bytes are out, and record
 START_TAKEN      Waits until the column register reports that the lane took it.
 START_IDLE_LANE  Waits until the column reports the lane idle and ready with
                  nothing in flight for it, which means the lane can take bytes.
+                 An OPEN_SEGMENT placement opens the lane's segment here and
+                 returns to START_IDLE.
 START_GRANT      Sets the stream's ready bit, so the waiting beat is taken in the
                  next cycle, and opens the lane's segment at that edge unless the
                  beat carries ``in_last``.
 ================ =================================================================
 
 The lane fed longest ago comes from a 4 by 4 age matrix, updated with every data
-beat taken. After reset every lane is free and holds nothing, so the first four
-streams go to lanes 0 to 3 in order.
+beat staged and with every OPEN_SEGMENT placement, which counts as a beat of the
+lane it takes. After reset every lane is free and holds nothing, so the first
+four streams go to lanes 0 to 3 in order.
 
-Only one start is in progress at a time because the port is held while it runs.
-A rule 2 start needs no store request, because the directory keeps the stream in
-its lane.
+Only one placement is in progress at a time. A data beat holds the port while its
+placement runs, and an OPEN_SEGMENT write that arrives while another placement
+runs waits in the in\_ register. A rule 2 start needs no store request, because
+the directory keeps the stream in its lane.
 
-The lane's status reaches the parser through two flops in ``feed_stage``:
-``lane_idle`` (the column register is empty and the lane's ``feed_ready`` is high)
-and ``start_taken`` (the lane took a start item). The parser looks at ``lane_idle``
-only from the cycle after ``start_taken``, so the lane must hold ``feed_ready`` low
-in the cycle after it takes a start item that checkpoints or restores, and until it
-can take the first byte.
+The lane's status reaches the parser through three flops in ``feed_stage``:
+``lane_idle`` (the column register is empty and the lane's ``feed_ready`` is high),
+``lane_blocked`` (the lane's ``feed_ready`` is low) and ``start_taken`` (the lane
+took a start item). The parser looks at ``lane_idle`` only from the cycle after
+``start_taken``, so the lane must hold ``feed_ready`` low in the cycle after it
+takes a start item that checkpoints or restores, and until it can take the first
+byte.
+
+OPEN_SEGMENT
+~~~~~~~~~~~~
+
+The write is taken like any configuration beat and closes the port for the next
+cycle, in which it sits in the in\_ register and the controller decides on it.
+The decision therefore sees every beat taken before the write and none after it.
+In particular a rule 4 flush closes the lane (``lane_open`` low) at the decision
+edge, so a later beat of the flushed stream opens a new segment. The write leaves
+the in\_ register at that edge and the port takes beats again from the next
+cycle. The write waits in the in\_ register, with the port closed, while the
+stream is moving out of a lane or while another placement is in progress. A write
+for a stream whose segment is open, or whose OPEN_SEGMENT placement is running,
+has no effect.
+
+From the decision on, the stream's segment is open, but the lane takes none of
+its bytes until the switch is done: its data beats match no ready bit and wait at
+the port, which holds the beats behind them. In START_IDLE_LANE the controller
+sets ``lane_open`` and the lane's ready bit together, and the first data beat is
+taken in the next cycle if it is waiting. Its bytes are due from that edge, so
+the latency is the same as for a segment opened by its first beat.
+
+For example, streams 0 to 3 hold lanes 0 to 3 and stream 4 is in the store. The
+source writes OPEN_SEGMENT for stream 4 at edge 2,072 and goes on sending beats of
+streams 1 to 3. Lane 0, fed longest ago, is flushed and swaps stream 0 for stream
+4 while lanes 1 to 3 keep taking a byte a cycle. At edge 3,434 the controller
+opens lane 0 for stream 4, and a beat of stream 4 offered from then on is taken
+at once.
+
+A STREAM_RESET write waits in the in\_ register while the controller is in
+START_FLUSH, START_SWITCH or START_REPLY, that is, while a switch is being agreed
+with the store. The store therefore sees no mark between a switch request and its
+reply, and never reads a directory entry that a mark has just changed. A reset of
+the stream that loses the lane then finds it moving, so it is checkpointed and
+its slot goes free when the move ends, and a reset of the stream being placed
+applies from its next segment. Both waits are short unless a lane is under
+back-pressure.
+
+Backlog
+~~~~~~~
+
+A lane reports an overdue position (a position due at stage H that its entry hold
+keeps back) by driving ``feed_ready`` low in the first cycle it is overdue, and in
+every later overdue cycle in which no item is offered (see the lane pipeline). The
+column register passes ``feed_ready`` back as ``lane_blocked``, a cycle late, next
+to ``lane_idle``. The parser sets the lane's ``backlog`` bit when ``lane_blocked``
+is seen while the lane's segment is open, and clears it when none of the lane's
+bytes is in the in\_ register, the staging, the byte register or the output
+register in this cycle and the previous one, and ``lane_idle`` has been seen in
+both. Two cycles are needed because a lane that has just taken the column's last
+byte still shows ready for one cycle. While the bit is set, the lane's ready bit
+is low, so the lane's data beats wait at the port. Beats already taken still flow
+into the lane, whose lookahead fills to 38 bytes as before.
+
+The ready bit drops two cycles after the lane's first overdue cycle, so a beat
+taken in those two cycles joins the backlog. Once the bit clears, every byte of
+the lane has entered or will enter at its own time, and a beat taken then leaves
+with the latency of 48 cycles. In the example of the specification (literals,
+``out_ready`` low for 100 cycles from edge 1,200), lane 0 is overdue from 1,205 to
+1,359, the bit is set from 1,207 to 1,362, and every beat of stream 0 taken after
+that leaves at 48 cycles, where without the bit the latency stayed at 68.
 
 Internal interfaces
 -------------------
@@ -465,7 +542,8 @@ About half is the store: the directory alone has 2,240 flops (64 streams of plac
 slot, position and history) with their read and write multiplexers. The two link
 FIFOs hold 2,056 flops. The ready bits and their next-state logic cost about 1,250
 cells and 69 registers (33,680 cells with the registered ``in_ready`` of the first
-version).
+version). OPEN_SEGMENT and the backlog bits added about 500 cells and 36 registers
+(33,695 to 34,191 cells in one synthesis run before and after).
 
 The path from ``in_tag`` to ``in_ready`` has 162 ps between the two 360 ps port
 budgets (909 - 360 - 360 - 27). A first version kept a 64-bit ready vector and

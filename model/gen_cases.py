@@ -483,7 +483,7 @@ def config_midsegment():
     case.send(7, 6, last=True)
     case.config(model.MAX_LENGTH_ADDRESS, 0x80000000)
     case.config(model.MAX_DISTANCE_ADDRESS, 0xFFFFFFFF)
-    case.config(0x03, 5)
+    case.config(0x04, 5)
     case.config(0xFF, 5)
     for _ in range(50):
         for tag in (5, 6, 9):
@@ -562,8 +562,64 @@ def overlap_runs():
     return case
 
 
+def open_segment():
+    case = Case("open_segment", 113)
+    for tag in range(32, 39):
+        case.source(tag, mixed_source())
+
+    def rounds(tags, count):
+        for _ in range(count):
+            for tag in tags:
+                case.send(tag)
+
+    # Stream 36 goes to the store, and 32 to 35 hold every lane
+    case.segment(36, 1200)
+    rounds((32, 33, 34, 35), 40)
+
+    # 36 opens ahead of its data and takes lane 0, fed longest ago, with a restore. The
+    # writes after its OPEN_SEGMENT apply from its next segment, and OPEN_SEGMENT for a
+    # stream with an open segment has no effect.
+    case.config(model.MAX_LENGTH_ADDRESS, 16)
+    case.config(model.OPEN_SEGMENT_ADDRESS, 0, tag=36)
+    case.config(model.MAX_LENGTH_ADDRESS, 5)
+    case.config(model.STREAM_RESET_ADDRESS, 0, tag=36)
+    case.config(model.OPEN_SEGMENT_ADDRESS, 0, tag=36)
+    case.config(model.OPEN_SEGMENT_ADDRESS, 0, tag=33)
+    rounds((33, 34, 35), 220)
+    case.segment(36, 900)
+    case.segment(36, 400)
+
+    # Two placements in a row into the free lanes 0 and 1, the second waiting for the
+    # first
+    case.send(33, 4, last=True)
+    case.config(model.MAX_LENGTH_ADDRESS, 32)
+    case.config(model.OPEN_SEGMENT_ADDRESS, 0, tag=37)
+    case.config(model.OPEN_SEGMENT_ADDRESS, 0, tag=32)
+    rounds((35, 34), 200)
+    rounds((34, 37, 32, 35), 60)
+
+    # 38 flushes 34 out of lane 2, and 34 opens again at once, which waits for its move
+    # and then flushes 37 out of lane 0. 38 ends a segment without bytes and opens its
+    # next one in the lane that still holds it.
+    case.config(model.OPEN_SEGMENT_ADDRESS, 0, tag=38)
+    case.config(model.OPEN_SEGMENT_ADDRESS, 0, tag=34)
+    rounds((32, 35), 200)
+    rounds((34, 32, 35), 60)
+    case.send(38, 0, last=True)
+    case.config(model.OPEN_SEGMENT_ADDRESS, 0, tag=38)
+    rounds((38, 34, 32, 35), 40)
+
+    # The beat right after an OPEN_SEGMENT that flushed its stream opens a new segment
+    case.config(model.OPEN_SEGMENT_ADDRESS, 0, tag=37)
+    case.send(38)
+    rounds((37, 38, 32, 35), 40)
+    case.close_open()
+    return case
+
+
 CASES = (workload, paced_beat16, paced_bubbles, paced_pauses, interleave5, interleave8,
-         tail_distance4096, store_full_restore_lru, spill_fill, config_midsegment, distance_1_4096, overlap_runs)
+         tail_distance4096, store_full_restore_lru, spill_fill, config_midsegment, distance_1_4096, overlap_runs,
+         open_segment)
 
 
 def write(path, name, words, width):

@@ -1,4 +1,8 @@
-"""Token reference model of the match engine."""
+"""Token reference model of the match engine.
+
+Beats are taken in port order with out_ready high throughout, so held entry and the
+backlog that egress back-pressure leaves are not modelled.
+"""
 
 import argparse
 import sys
@@ -27,6 +31,7 @@ DROP_LIMIT = 4095
 MAX_LENGTH_ADDRESS = 0x00
 MAX_DISTANCE_ADDRESS = 0x01
 STREAM_RESET_ADDRESS = 0x02
+OPEN_SEGMENT_ADDRESS = 0x03
 
 KIND_LITERAL = 1
 KIND_MATCH = 2
@@ -122,6 +127,7 @@ class Segment:
     mode: str
     origin: int = 0
     drops: int = 0
+    ready: int = NEVER
     dues: list = field(default_factory=list)
 
 
@@ -285,6 +291,7 @@ class Engine:
         self.store = []
         self.memory = set()
         self.last_start = None
+        self.placed_at = NEVER
         self.cycles = 0
         self.waits = 0
         self.counts = dict.fromkeys(
@@ -306,7 +313,11 @@ class Engine:
 
     # Configuration beats
     def config(self, tag, address, value, gap=0):
-        self.clock = self.offer(gap) + self.timing.config
+        offered = self.offer(gap)
+        if address == OPEN_SEGMENT_ADDRESS:
+            self.open_segment(self.stream(tag), offered)
+            return
+        self.clock = offered + self.timing.config
         if address == MAX_LENGTH_ADDRESS:
             self.max_length = min(max(value, MIN_MATCH), MAX_MATCH)
         elif address == MAX_DISTANCE_ADDRESS:
@@ -321,6 +332,17 @@ class Engine:
                 self.memory.discard(tag)
                 stream.place = "none"
 
+    def open_segment(self, stream, offered):
+        """The placement runs behind the port, which holds the write only for rule 1 or an earlier placement."""
+        if stream.segment is not None:
+            self.clock = offered + self.timing.config
+            return
+        segment, ready = self.start(stream, offered)
+        segment.ready = ready
+        self.clock = self.last_start["decided"] + self.timing.config
+        self.beats += 1
+        segment.lane.last_beat = self.beats
+
     # Data beats
     def data(self, tag, payload, last=False, gap=0):
         offered = self.offer(gap)
@@ -333,9 +355,9 @@ class Engine:
         if segment is None:
             segment, accepted = self.start(stream, offered)
         else:
-            accepted = offered
+            accepted = max(offered, segment.ready)
             staged = segment.lane.staged
-            while staged and staged[0] < offered:
+            while staged and staged[0] < accepted:
                 staged.popleft()
             if len(staged) >= self.timing.staged_beats:
                 accepted = staged[-self.timing.staged_beats] + 1
@@ -362,7 +384,7 @@ class Engine:
 
     def start(self, stream, offered):
         timing = self.timing
-        time = max(offered, stream.move_end)
+        time = max(offered, stream.move_end, self.placed_at)
         checkpoint = False
         fill = False
         spill = False
@@ -415,6 +437,7 @@ class Engine:
         if fill or spill:
             switch += timing.fill
         accepted = max(time, lane.ready_at) + switch + timing.start
+        self.placed_at = accepted
 
         if mode == "fresh":
             stream.data = bytearray()
@@ -438,7 +461,7 @@ class Engine:
         lane.segment = segment
         self.counts["segments"] += 1
         self.last_start = {"lane": lane.index, "mode": mode, "checkpoint": checkpoint, "restore": restore,
-                           "fill": fill, "spill": spill, "hold": accepted - offered}
+                           "fill": fill, "spill": spill, "hold": accepted - offered, "decided": time}
         return segment, accepted
 
     def spill(self):

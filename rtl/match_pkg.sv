@@ -32,6 +32,7 @@ package match_pkg;
   localparam logic [7:0] CFG_MAX_LENGTH = 8'h00;
   localparam logic [7:0] CFG_MAX_DISTANCE = 8'h01;
   localparam logic [7:0] CFG_STREAM_RESET = 8'h02;
+  localparam logic [7:0] CFG_OPEN_SEGMENT = 8'h03;
 
   // Spill port commands, in the header beat
   localparam logic [1:0] CMD_SPILL = 2'd1;

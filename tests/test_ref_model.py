@@ -127,7 +127,7 @@ def test_max_distance_clamp(value, distance):
 
 def test_other_addresses_have_no_effect():
     engine = model.Engine()
-    engine.config(0, 0x03, 5)
+    engine.config(0, 0x04, 5)
     engine.config(0, 0xFF, 5)
     assert (engine.max_length, engine.max_distance) == (32, 4096)
 
@@ -317,3 +317,65 @@ def test_vector_files_round_trip(tmp_path):
 def test_committed_cases(stimulus):
     expected = model.read_hex(str(stimulus).replace(".stim.hex", ".expect.hex"))
     assert model.expect_words(model.run_words(model.read_hex(stimulus)).finish()) == expected
+
+
+# OPEN_SEGMENT
+def test_open_segment_takes_settings_at_the_write():
+    engine = model.Engine()
+    send(engine, 3, UNIQUE, last=False)
+    engine.config(3, model.MAX_LENGTH_ADDRESS, 5)
+    send(engine, 3, UNIQUE[:1])
+    engine.config(3, model.MAX_LENGTH_ADDRESS, 9)
+    engine.config(3, model.OPEN_SEGMENT_ADDRESS, 0)
+    engine.config(3, model.MAX_LENGTH_ADDRESS, 3)
+    send(engine, 3, UNIQUE)
+    assert tokens_of(engine, 3)[42:] == [model.match_token(3, 9, 41)] * 4 + [model.match_token(3, 4, 41),
+                                                                           model.end_token(3, False, 0)]
+
+
+def test_stream_reset_after_open_segment_applies_next_segment():
+    engine = model.Engine()
+    send(engine, 1, b"hello world!")
+    engine.config(1, model.OPEN_SEGMENT_ADDRESS, 0)
+    engine.config(1, model.STREAM_RESET_ADDRESS, 0)
+    send(engine, 1, b"hello world!")
+    send(engine, 1, b"hello world!")
+    tokens = tokens_of(engine, 1)
+    assert tokens[13:15] == [model.match_token(1, 12, 12), model.end_token(1, False, 0)]
+    assert tokens[15:] == [model.literal_token(1, byte) for byte in b"hello world!"] + [model.end_token(1, False, 0)]
+
+
+def test_open_segment_of_an_open_stream_has_no_effect():
+    engine = model.Engine()
+    send(engine, 1, b"abc", last=False)
+    engine.config(0, model.MAX_LENGTH_ADDRESS, 3)
+    engine.config(1, model.OPEN_SEGMENT_ADDRESS, 0)
+    send(engine, 1, b"abcabcabc")
+    assert engine.counts["segments"] == 1
+    assert tokens_of(engine, 1)[3:] == [model.match_token(1, 9, 3), model.end_token(1, False, 0)]
+
+
+def test_open_segment_keeps_the_port_for_other_streams():
+    # Stream 9 is restored behind the port while stream 1 goes on, and waits only for its lane
+    engine = model.Engine()
+    for tag in range(5):
+        send(engine, tag, bytes([tag]) * 8, last=False)
+    engine.config(9, model.OPEN_SEGMENT_ADDRESS, 0)
+    written = engine.clock
+    assert engine.open_tags() == [4, 9, 2, 3]
+    send(engine, 2, bytes(64), last=False)
+    assert engine.clock < written + 100
+    ready = engine.streams[9].segment.ready
+    send(engine, 9, b"x")
+    assert engine.clock == ready
+
+
+def test_second_placement_waits_for_the_first():
+    engine = model.Engine()
+    for tag in range(4):
+        send(engine, tag, bytes([tag]) * 8)
+    send(engine, 5, b"five")
+    engine.config(6, model.OPEN_SEGMENT_ADDRESS, 0)
+    first = engine.streams[6].segment.ready
+    engine.config(7, model.OPEN_SEGMENT_ADDRESS, 0)
+    assert engine.clock >= first

@@ -76,6 +76,10 @@ module lane_input
   logic [TIMER_STAGES-1:0] timer_byte;
   logic [TIMER_STAGES-1:0] timer_end;
   logic [5:0]  eligible_count;
+  logic [5:0]  eligible_next;
+  logic        overdue;
+  logic        overdue_next;
+  logic        report_overdue;
   logic        end_waiting;
   logic        byte_due;
   logic        end_due;
@@ -140,13 +144,22 @@ module lane_input
   assign open_next = segment_begin || (segment_open && !(item_valid && (item_kind != FEED_BYTE)));
   assign lookahead_next = segment_begin ? 6'd0 : (lookahead_count + 6'(take_byte) - 6'(enter_valid && !enter_end));
 
+  // feed_ready also reports overdue positions to the parser, which then stops taking
+  // the stream's beats. It is low in the first overdue cycle, and in every overdue
+  // cycle after one in which no item was offered. Bytes that keep coming are still
+  // taken, so the lookahead fills as before, and ready with an empty feed bus means
+  // that nothing is overdue.
+  assign overdue = (eligible_count != 6'd0);
+  assign overdue_next = (eligible_next != 6'd0);
+  assign report_overdue = overdue_next && (!overdue || !feed_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
     end else if (take && (feed_kind != FEED_BYTE)) begin
       ready <= 1'b0;
     end else if (open_next) begin
-      ready <= (lookahead_next + 6'(take)) < 6'(LOOKAHEAD_LIMIT);
+      ready <= ((lookahead_next + 6'(take)) < 6'(LOOKAHEAD_LIMIT)) && !report_overdue;
     end else begin
       ready <= idle_next && drained_next;
     end
@@ -169,6 +182,7 @@ module lane_input
   // Position entry
   assign enter_valid = entry_allowed && ((eligible_count != 6'd0) || byte_due || end_waiting || end_due);
   assign enter_end = (eligible_count == 6'd0) && !byte_due;
+  assign eligible_next = segment_begin ? 6'd0 : (eligible_count + 6'(byte_due) - 6'(enter_valid && !enter_end));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -184,7 +198,7 @@ module lane_input
       next_position <= begin_position;
       next_history <= begin_history;
     end else begin
-      eligible_count <= eligible_count + 6'(byte_due) - 6'(enter_valid && !enter_end);
+      eligible_count <= eligible_next;
       end_waiting <= (end_waiting || end_due) && !(enter_valid && enter_end);
       lookahead_count <= lookahead_next;
       if (enter_valid && !enter_end) begin

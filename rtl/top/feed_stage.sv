@@ -14,6 +14,7 @@ module feed_stage (
   output logic [27:0] feed_data,
 
   output logic        lane_idle,
+  output logic        lane_blocked,
   output logic        start_taken
 );
 
@@ -36,9 +37,11 @@ module feed_stage (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_idle <= 1'b0;
+      lane_blocked <= 1'b0;
       start_taken <= 1'b0;
     end else begin
       lane_idle <= !feed_valid && feed_ready;
+      lane_blocked <= !feed_ready;
       start_taken <= feed_valid && feed_ready && (feed_kind == FEED_START);
     end
   end

@@ -1,11 +1,11 @@
 // Ingress parser: beat decode, configuration registers, lane placement and the byte feed
 //
-// We keep one registered ready bit per stream, set while the stream has an open segment
-// whose lane can stage another beat, so a beat is taken in the cycle it is offered and
-// in_ready is only a select by in_tag. A beat that opens a segment waits at the port
-// while the start controller places its stream, flushes or switches a lane where needed,
-// and then sets the stream's bit. Staged beats are cut into one byte a cycle, so byte q
-// reaches the lane through the column register at exactly due(q) + 4.
+// We keep one registered ready bit per lane and one for a waiting segment start, so a
+// beat is taken in the cycle it is offered and in_ready is only a compare with in_tag.
+// A data beat that opens a segment waits at the port while the start controller places
+// its stream, and an OPEN_SEGMENT write starts the same placement from the in_ register
+// while the port goes on. Staged beats are cut into one byte a cycle, so byte q reaches
+// the lane through the column register at exactly due(q) + 4.
 module ingress_parser
   import match_pkg::*;
 (
@@ -26,6 +26,7 @@ module ingress_parser
   output logic [3:0][27:0]     feed_data,
 
   input  logic [3:0]           lane_idle,
+  input  logic [3:0]           lane_blocked,
   input  logic [3:0]           lane_start_taken,
   output logic [3:0]           segment_end,
 
@@ -86,6 +87,8 @@ module ingress_parser
   logic [3:0]            in_reg_lane_hit;
   logic [3:0]            in_reg_hold;
   logic                  in_reg_held;
+  logic                  in_reg_stays;
+  logic                  write_closes;
 
   // in_ register
   logic                  in_reg_valid;
@@ -136,6 +139,15 @@ module ingress_parser
   logic [3:0]            open_next;
   logic                  grant_next;
   logic                  lane_can_start;
+  logic                  open_grant;
+
+  // Backlog of each lane after back-pressure
+  logic [3:0]            backlog;
+  logic [3:0]            backlog_next;
+  logic [3:0]            parser_holds;
+  logic [3:0]            parser_held;
+  logic [3:0]            lane_idle_before;
+  logic [3:0]            caught_up;
 
   // Byte register, then the output register that drives the bus to the column
   logic [3:0]            byte_valid;
@@ -156,6 +168,20 @@ module ingress_parser
   logic                  start_restore;
   logic                  start_keep;
   logic                  start_fresh;
+  logic                  start_open;
+  logic [5:0]            start_max_length;
+  logic [12:0]           start_max_distance;
+  logic                  start_busy;
+  logic                  open_write;
+  logic                  reset_write;
+  logic [3:0]            open_hit;
+  logic                  open_noop;
+  logic                  open_consume;
+  logic                  reset_blocked;
+  logic                  place_now;
+  logic                  place_flush;
+  logic [1:0]            place_lane;
+  logic [5:0]            place_tag;
   logic                  peek_valid;
   logic                  peek_config;
   logic [5:0]            peek_tag;
@@ -170,6 +196,7 @@ module ingress_parser
   logic [1:0]            held_lane;
   logic [1:0]            oldest_lane;
   logic                  start_path_clear;
+  logic [3:0]            lane_path_clear;
   logic [3:0]            held_marked;
   logic [3:0]            lane_open_ready;
 
@@ -222,7 +249,33 @@ module ingress_parser
     end
   end
 
-  assign in_reg_held = |in_reg_hold;
+  assign in_reg_held = (|in_reg_hold) || in_reg_stays;
+
+  // Writes that go through the start controller
+  //
+  // OPEN_SEGMENT and STREAM_RESET close the port for the cycle after they are taken,
+  // so the controller decides on them before the next beat is taken. A write that has
+  // to wait stays here with the port closed. STREAM_RESET waits while a switch is
+  // being agreed with the store, so the store never sees a mark between the request
+  // and its reply, and a reset of the stream that loses the lane finds it moving.
+  assign open_write = in_reg_valid && in_reg_config && (in_reg_data[7:0] == CFG_OPEN_SEGMENT);
+  assign reset_write = in_reg_valid && in_reg_config && (in_reg_data[7:0] == CFG_STREAM_RESET);
+  assign write_closes = in_valid && port_open && in_config
+                        && ((in_data[7:0] == CFG_STREAM_RESET) || (in_data[7:0] == CFG_OPEN_SEGMENT));
+  assign start_busy = (start_state != START_IDLE);
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      open_hit[lane] = lane_open[lane] && (lane_tag[lane] == in_reg_tag);
+    end
+  end
+
+  // A stream whose segment is open, or is being placed, ignores OPEN_SEGMENT
+  assign open_noop = open_write && ((|open_hit) || (start_busy && (start_tag == in_reg_tag)));
+  assign open_consume = open_noop || (open_write && place_now);
+  assign reset_blocked = reset_write && ((start_state == START_FLUSH) || (start_state == START_SWITCH)
+                                         || (start_state == START_REPLY));
+  assign in_reg_stays = (open_write && !open_consume) || reset_blocked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -277,7 +330,7 @@ module ingress_parser
     if (!rst_n) begin
       mark_valid <= 1'b0;
     end else begin
-      mark_valid <= in_reg_valid && in_reg_config && (in_reg_data[7:0] == CFG_STREAM_RESET);
+      mark_valid <= reset_write && !reset_blocked;
     end
   end
 
@@ -289,11 +342,11 @@ module ingress_parser
     if (!rst_n) begin
       reset_mark <= '0;
     end else begin
-      if (in_reg_valid && in_reg_config && (in_reg_data[7:0] == CFG_STREAM_RESET)) begin
-        reset_mark[in_reg_tag] <= 1'b1;
+      if (place_now) begin
+        reset_mark[place_tag] <= 1'b0;
       end
-      if (start_state == START_SEND && start_path_clear) begin
-        reset_mark[start_tag] <= 1'b0;
+      if (reset_write && !reset_blocked) begin
+        reset_mark[in_reg_tag] <= 1'b1;
       end
     end
   end
@@ -465,8 +518,36 @@ module ingress_parser
       hold_if_idle[lane] = in_reg_hold[lane] && next_valid_next[lane] && cut_valid_next[lane]
                            && !done_next[lane];
       hold_if_accept[lane] = next_valid_next[lane] && cut_valid_next[lane] && !done_next[lane];
-      open_if_idle[lane] = lane_open[lane] && !((start_state == START_FLUSH) && start_path_clear
-                                                && (start_lane == 2'(lane)));
+      open_if_idle[lane] = (lane_open[lane] && !(place_flush && (place_lane == 2'(lane))))
+                           || (open_grant && (start_lane == 2'(lane)));
+    end
+  end
+
+  // Backlog
+  //
+  // A lane that reports an overdue position (feed_ready low while its segment is open)
+  // has its ready bit cleared until the parser and the column hold none of its bytes
+  // and the column has seen the lane ready with an empty bus for two cycles. The lane
+  // reports ready with an empty bus only once nothing is overdue, and the first of the
+  // two cycles can still be the one after its last byte was taken.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      parser_holds[lane] = in_reg_lane_hit[lane] || cut_valid[lane] || next_valid[lane] || byte_valid[lane]
+                           || feed_valid[lane];
+      caught_up[lane] = !parser_holds[lane] && !parser_held[lane] && lane_idle[lane] && lane_idle_before[lane];
+      backlog_next[lane] = (lane_open[lane] && lane_blocked[lane]) || (backlog[lane] && !caught_up[lane]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      backlog <= '0;
+      parser_held <= '0;
+      lane_idle_before <= '0;
+    end else begin
+      backlog <= backlog_next;
+      parser_held <= parser_holds;
+      lane_idle_before <= lane_idle;
     end
   end
 
@@ -478,22 +559,23 @@ module ingress_parser
     for (int lane = 0; lane < 4; lane++) begin
       if (accept_lane[lane]) begin
         open_next[lane] = !in_last;
-        lane_ready_next[lane] = !in_last && room_if_accept[lane];
+        lane_ready_next[lane] = !in_last && room_if_accept[lane] && !backlog_next[lane];
         hold_next[lane] = hold_if_accept[lane];
       end else begin
         open_next[lane] = open_if_idle[lane];
-        lane_ready_next[lane] = open_if_idle[lane] && room_if_idle[lane];
+        lane_ready_next[lane] = open_if_idle[lane] && room_if_idle[lane] && !backlog_next[lane];
         hold_next[lane] = hold_if_idle[lane];
       end
     end
   end
 
-  assign grant_next = ((start_state == START_IDLE_LANE) && lane_can_start)
+  assign open_grant = (start_state == START_IDLE_LANE) && lane_can_start && start_open;
+  assign grant_next = ((start_state == START_IDLE_LANE) && lane_can_start && !start_open)
                       || ((start_state == START_GRANT) && !accept_start);
 
-  // config_ready is low only while the in_ register holds a beat. It resets high, so a
-  // configuration beat offered during reset is taken in the first cycle after the
-  // synchronized release.
+  // config_ready is low while the in_ register holds a beat that waits, and for a cycle
+  // after an OPEN_SEGMENT or STREAM_RESET write. It resets high, so a configuration beat
+  // offered during reset is taken in the first cycle after the synchronized release.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_ready <= '0;
@@ -504,7 +586,7 @@ module ingress_parser
     end else begin
       lane_ready <= lane_ready_next;
       start_ready <= grant_next;
-      config_ready <= !(|hold_next);
+      config_ready <= !(|hold_next) && !write_closes && !in_reg_stays;
       in_reg_hold <= hold_next;
       lane_open <= open_next;
     end
@@ -536,7 +618,7 @@ module ingress_parser
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (stage_push[lane]) begin
+        if (stage_push[lane] || (place_now && open_write && (place_lane == 2'(lane)))) begin
           for (int other = 0; other < 4; other++) begin
             if (other != lane) begin
               lane_older[lane][other] <= 1'b0;
@@ -564,7 +646,9 @@ module ingress_parser
     peek_last <= in_last;
   end
 
-  // Placement
+  // Placement, for an OPEN_SEGMENT write in the in_ register or a data beat at the port
+  assign place_tag = open_write ? in_reg_tag : peek_tag;
+
   always_comb begin
     moving_hit = 1'b0;
     free_any = 1'b0;
@@ -573,7 +657,7 @@ module ingress_parser
     oldest_lane = 2'd0;
     for (int lane = 3; lane >= 0; lane--) begin
       peek_open[lane] = lane_open[lane] && (lane_tag[lane] == peek_tag);
-      held_hit[lane] = !lane_open[lane] && lane_held[lane] && (lane_tag[lane] == peek_tag);
+      held_hit[lane] = !lane_open[lane] && lane_held[lane] && (lane_tag[lane] == place_tag);
       if (held_hit[lane]) begin
         held_lane = 2'(lane);
       end
@@ -581,7 +665,7 @@ module ingress_parser
         free_any = 1'b1;
         free_lane = 2'(lane);
       end
-      if (moving_valid[lane] && (moving_tag[lane] == peek_tag)) begin
+      if (moving_valid[lane] && (moving_tag[lane] == place_tag)) begin
         moving_hit = 1'b1;
       end
       if (lane_older[lane] == (4'b1111 & ~(4'b0001 << lane))) begin
@@ -593,34 +677,50 @@ module ingress_parser
   assign start_seen = peek_valid && !peek_config && !((peek_bytes == 4'd0) && !peek_last)
                       && !(|peek_open);
 
-  // A start or flush item goes out once everything taken for the lane is cut
-  assign start_path_clear = !in_reg_valid && (pending[start_lane] == 2'd0) && byte_take[start_lane];
+  // A data beat is placed only with the in_ register empty, so every write taken before
+  // it has acted. A stream that is moving out of a lane waits here (rule 1).
+  assign place_now = (start_state == START_IDLE) && !moving_hit
+                     && ((open_write && !open_noop) || (start_seen && !in_reg_valid));
+  assign place_flush = place_now && !(|held_hit) && !free_any;
+  assign place_lane = (|held_hit) ? held_lane : (free_any ? free_lane : oldest_lane);
+
+  // A start or flush item goes out once everything taken for the lane is cut. Each
+  // lane's condition is formed apart and only then selected, which keeps the start
+  // lane's multiplexer off the cut register's enables.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_path_clear[lane] = !in_reg_lane_hit[lane] && (pending[lane] == 2'd0) && byte_take[lane];
+    end
+  end
+
+  assign start_path_clear = lane_path_clear[start_lane];
 
   // The lane can take bytes at once when it is idle with nothing in flight for it
   assign lane_can_start = lane_idle[start_lane] && !byte_valid[start_lane] && !feed_valid[start_lane]
                           && out_take[start_lane];
 
   always_comb begin
-    command_load = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      command_load[lane] = ((start_state == START_FLUSH) || (start_state == START_SEND))
+                           && (start_lane == 2'(lane)) && lane_path_clear[lane];
+    end
     command_kind = FEED_FLUSH;
     command_data = '0;
-    if (start_state == START_FLUSH && start_path_clear) begin
-      command_load[start_lane] = 1'b1;
-      command_data[0] = 1'b1;
-    end else if (start_state == START_SEND && start_path_clear) begin
-      command_load[start_lane] = 1'b1;
+    if (start_state == START_SEND) begin
       command_kind = FEED_START;
       command_data[5:0] = start_tag;
       command_data[6] = start_checkpoint;
       command_data[7] = start_restore;
       command_data[8] = start_keep;
-      command_data[14:9] = max_length;
-      command_data[27:15] = max_distance;
+      command_data[14:9] = start_max_length;
+      command_data[27:15] = start_max_distance;
+    end else begin
+      command_data[0] = 1'b1;
     end
   end
 
-  // Mark of each lane's stream, a cycle behind, which is early enough because the
-  // port is held and the in_ register empty from the placement decision on
+  // Mark of each lane's stream, a cycle behind, which is early enough because no
+  // STREAM_RESET acts between the placement decision and the store's reply
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       held_marked[lane] <= reset_mark[lane_tag[lane]];
@@ -638,24 +738,30 @@ module ingress_parser
       start_restore <= 1'b0;
       start_keep <= 1'b0;
       start_fresh <= 1'b0;
+      start_open <= 1'b0;
+      start_max_length <= 6'(MAX_MATCH);
+      start_max_distance <= 13'(WINDOW_BYTES);
     end else begin
       case (start_state)
+        // Settings and the mark are taken here, so writes after the decision apply
+        // from the stream's next segment
         START_IDLE: begin
-          if (start_seen && !in_reg_valid && !moving_hit) begin
-            start_tag <= peek_tag;
-            start_fresh <= reset_mark[peek_tag];
+          if (place_now) begin
+            start_tag <= place_tag;
+            start_lane <= place_lane;
+            start_open <= open_write;
+            start_fresh <= reset_mark[place_tag];
             start_keep <= 1'b0;
+            start_max_length <= max_length;
+            start_max_distance <= max_distance;
             if (|held_hit) begin
-              start_lane <= held_lane;
               start_checkpoint <= 1'b0;
               start_restore <= 1'b0;
-              start_keep <= !reset_mark[peek_tag];
+              start_keep <= !reset_mark[place_tag];
               start_state <= START_SEND;
             end else if (free_any) begin
-              start_lane <= free_lane;
               start_state <= START_SWITCH;
             end else begin
-              start_lane <= oldest_lane;
               start_state <= START_FLUSH;
             end
           end
@@ -695,8 +801,12 @@ module ingress_parser
           end
         end
 
+        // An OPEN_SEGMENT placement ends by opening the lane's segment, and a data beat's
+        // by granting the waiting beat
         START_IDLE_LANE: begin
-          if (lane_can_start) begin
+          if (lane_can_start && start_open) begin
+            start_state <= START_IDLE;
+          end else if (lane_can_start) begin
             start_state <= START_GRANT;
           end
         end

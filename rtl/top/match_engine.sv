@@ -43,6 +43,7 @@ module match_engine
   logic [3:0][1:0]      parser_feed_kind;
   logic [3:0][27:0]     parser_feed_data;
   logic [3:0]           lane_idle;
+  logic [3:0]           lane_blocked;
   logic [3:0]           lane_start_taken;
   logic [3:0]           segment_end;
   logic                 parser_in_ready;
@@ -143,6 +144,7 @@ module match_engine
     .feed_kind(parser_feed_kind),
     .feed_data(parser_feed_data),
     .lane_idle(lane_idle),
+    .lane_blocked(lane_blocked),
     .lane_start_taken(lane_start_taken),
     .segment_end(segment_end),
     .switch_valid(switch_valid),
@@ -174,6 +176,7 @@ module match_engine
     .feed_kind(feed_kind[0]),
     .feed_data(feed_data[0]),
     .lane_idle(lane_idle[0]),
+    .lane_blocked(lane_blocked[0]),
     .start_taken(lane_start_taken[0])
   );
 
@@ -189,6 +192,7 @@ module match_engine
     .feed_kind(feed_kind[1]),
     .feed_data(feed_data[1]),
     .lane_idle(lane_idle[1]),
+    .lane_blocked(lane_blocked[1]),
     .start_taken(lane_start_taken[1])
   );
 
@@ -204,6 +208,7 @@ module match_engine
     .feed_kind(feed_kind[2]),
     .feed_data(feed_data[2]),
     .lane_idle(lane_idle[2]),
+    .lane_blocked(lane_blocked[2]),
     .start_taken(lane_start_taken[2])
   );
 
@@ -219,6 +224,7 @@ module match_engine
     .feed_kind(feed_kind[3]),
     .feed_data(feed_data[3]),
     .lane_idle(lane_idle[3]),
+    .lane_blocked(lane_blocked[3]),
     .start_taken(lane_start_taken[3])
   );
 
