@@ -415,9 +415,12 @@ slot                A slot that is being restored, checkpointed, filled or spill
                     its spill is confirmed.
 stream              A stream is in one place at a time (see Directory). A beat of a
                     stream that is moving out of a lane waits at the port until the
-                    move ends. A beat of a stream that is being filled or spilled
-                    cannot arrive, because the beat that started that switch holds
-                    the port until it ends.
+                    move ends. A data beat of a stream that is being filled or
+                    spilled waits at the port, because it needs a placement while
+                    one is in progress, or its lane cannot take bytes yet. A
+                    STREAM_RESET of such a stream is taken, and its next segment
+                    starts fresh. A context that the switch leaves in chip memory
+                    is then never read again.
 egress slot         Each lane owns its slot of the egress beat, so tokens of
                     different lanes never compete. Their order across lanes is free,
                     and a stream's order is kept by the moving state.
