@@ -409,3 +409,67 @@ top        fabric_clk scan_in[103:100]  4          268 or 269 (1,075)
 No chain may exceed 400 flops. Lane i takes the top's ``scan_in[20i+19:20i]``.
 The top's core flop count still moves with its RTL (7,264 to 7,324 so far),
 and 20 chains hold up to 8,000.
+
+Layout targets
+--------------
+
+Sign-off times each level on its own, with the lanes as Liberty views at the
+top, and it counts clock skew over a level's own registers. Three scripts of
+ours cover what that leaves out. They run on the routed stage (``6_final``)
+by default, and ``CHECK_STAGE=4_place`` or ``5_clock`` gives estimates from
+an earlier stage.
+
+================== ===================================== ==============================
+Target             Measures                              Limit
+================== ===================================== ==============================
+``flat-timing``    setup and hold slack of the flat      no negative slack
+                   engine, both modes, slow and fast
+``clock-skew``     skew and insertion delay from the     100 ps skew, 595 ps insertion
+                   clock ports through the lanes
+``layout-targets`` SLVT share, partition utilization,    28%, 50 to 54%, 12 um
+                   channels between partitions
+================== ===================================== ==============================
+
+Flat timing links the top's netlist with every lane bound to the lane's own
+netlist, not its view, and reads each level's parasitics, the lane's once for
+each instance at its path. Each level's netlist and SPEF are written from its
+stage database, extracted when it is routed and estimated from the placement
+before. Other files can be given in ``LANE_FLAT_NETLIST``, ``LANE_FLAT_SPEF``,
+``TOP_FLAT_NETLIST`` and ``TOP_FLAT_SPEF``. Every mode and corner runs in a
+session of its own, with the top's constraints of that mode. The lane's
+typical-only macros get the lane's 10% derates there, because the top's
+constraints only name the store macros. Each report gives setup and hold WNS
+and TNS, and the worst paths through a lane pin, whether they run into a lane,
+out of one or from lane to lane. Before the clock tree is built the clocks are
+ideal.
+
+The clock check uses the functional constraints at the slow corner with the
+derates taken off, so it measures the tree itself. The sinks are every
+register clock pin and every macro clock pin, at the top and in all four
+lanes. Clock gates pass the clock on and are not sinks. Insertion delay is the
+latest arrival of the rising edge at a sink, and skew is the latest less the
+earliest over all sinks of the clock. For example, a lane register clocked at
+520 ps and a lane window macro clocked at 400 ps give 120 ps of skew even when
+every top register lies between them. The report also gives the skew over
+registers alone, since the macros are clocked early on purpose, and counts the
+hold buffers of each level (the repair names them ``hold`` and a number). A
+netlist without a clock tree fails the check.
+
+The SLVT share counts standard cells that have a signal pin, so taps, fill and
+decap cells are left out, and takes the flavor from the cell name (``_SL``).
+It is given for the lane, the top's own cells and the whole engine, which
+holds the lane's cells four times. Partition utilization is the figure defined
+under Sizes, measured on the lane the same way as by the floorplan check. It
+is not sign-off's ``utilisation_pct``. A channel is the gap between two lanes
+that face each other with no macro or fence of the top between them, so the
+engine has two, between lanes 0 and 1 and between lanes 2 and 3. The gap from
+a lane to the store column is not a channel between partitions, and the
+floorplan check holds it to its own 6 to 12 um.
+
+``make layout-checks-cases`` shows each check failing on a bad input that it
+writes. Flat timing gets a core clock 500 ps shorter, and its worst setup slack
+must fall by at least 400 ps. The clock check gets 3 ns on the clock buffer of
+one lane register, which must show as the latest arrival. The layout targets
+get a lane with every cell swapped to SLVT, a lane with half its cells
+removed, and the top with one lane moved 3 um away from its neighbour. The
+cases need a stage with a clock tree.
