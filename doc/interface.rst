@@ -368,7 +368,10 @@ Chip memory completes the commands in the order given, so a fill that follows a
 spill of the same stream returns the spilled data. It sends the first beat of a
 fill's or a sync's answer only once every earlier command has completed, and a
 completed spill survives a fabric reset. A spill is therefore confirmed when the
-first beat of the next answer arrives at the fill port. Until then the store
+first beat of the next answer has crossed the link to the core side. A fabric
+reset that falls after the beat is taken at the fill port but before it crosses
+makes the store send the spill again, and chip memory then writes the same data
+twice. Until the spill is confirmed the store
 keeps the spilled slot's content and keeps the slot busy. A spill that makes room
 for a fill is confirmed by that fill's first beat. A spill that makes room for a
 checkpoint (a switch that only checkpoints, with no free slot) is followed by a

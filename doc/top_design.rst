@@ -325,9 +325,7 @@ push_header    out   1     the beat is a command header
 pop_valid      in    1     fill beat from the FIFO (low while the link is down)
 pop_ready      out   1     taken
 pop_data       in    128   fill data
-pop_last       in    1     last beat of a fill
 link_up        in    1     both halves of the link are up
-spill_drained  in    1     every pushed beat has left the spill port
 ============== ===== ===== ==============================================================
 
 Store column registers
@@ -396,18 +394,38 @@ ENGINE_CHOOSE      Needed when the new stream comes from chip memory, or when on
                    so the state waits a cycle and checks that the slot has not changed.
 ENGINE_SPILL       Sends the header, then reads each slot word once and sends its two
                    halves.
-ENGINE_SPILL_WAIT  Waits for ``spill_drained``. The victim then goes to ``memory``.
-ENGINE_FILL        Sends the fill header and writes each pair of fill beats as a word.
-                   After the 256th beat the new stream goes to ``lane i``.
+ENGINE_CONFIRM     Sends the fill header right behind the spill, or a sync header
+                   when the switch only checkpoints, and waits for the first beat of
+                   the answer. That beat confirms the spill a cycle after it shows at
+                   the FIFO output, and the victim goes to ``memory``. A sync's
+                   single beat is taken and dropped here, and a fill's first beat is
+                   left for ENGINE_FILL.
+ENGINE_FILL        Sends the fill header unless ENGINE_CONFIRM has sent it, and
+                   writes each pair of fill beats as a word. After the 256th beat the
+                   new stream goes to ``lane i``.
 ENGINE_TRANSFER    Sends the restore header and the restore words, and writes the
                    checkpoint words.
 ENGINE_FINISH      A checkpointed move is marked written, and a slot that was only
                    restored goes free.
 ================== ====================================================================
 
-If ``link_up`` falls in ENGINE_SPILL, ENGINE_SPILL_WAIT or ENGINE_FILL, the
-command starts again from its header once the link is back, with the slot still
-busy.
+A spill beat that has left the port is not safe yet, because chip memory may
+lose the beats that it has taken but not completed when the fabric is reset.
+Chip memory sends the first beat of an answer only after every earlier command
+has completed, so the store keeps the victim's words and holds the slot busy
+until that beat arrives. The sync exists for the switch that has no fill to
+wait for. The beat is registered (``answer_seen``) before it confirms, so the
+FIFO's pointer compare does not reach the table write enables, and the beat
+waits in the FIFO for that cycle.
+
+If ``link_up`` falls in ENGINE_SPILL or ENGINE_CONFIRM, the spill is not
+confirmed, so the engine sends it again in full once the link is back, and then
+the fill or sync header again. If it falls in ENGINE_FILL, only the fill goes
+out again, and its words are written again from word 0. The slot stays busy
+throughout. For example, the store spills stream A from slot 3 to fill stream
+B, and the fabric is reset after A's last beat has left the port but before
+B's first fill beat has arrived. The store then sends A's spill and B's fill
+header again, and slot 3 still holds A until B's first beat confirms the spill.
 
 A move ends when its checkpoint has been written and its end token count has run
 down to zero. The stream then goes to ``slot k`` and the slot goes idle and
@@ -460,12 +478,17 @@ Two asynchronous FIFOs of eight 129-bit entries carry spill beats with their
 header flag to the fabric clock, and fill beats with ``fill_last`` back. Pointers
 cross in Gray code through ``sync_cell``. The read data of each FIFO comes
 straight from the write side's registers through the read pointer's multiplexer,
-so the spill port's data and the store's fill data need a datapath-only maximum
-delay across the crossing rather than a false path.
+so the store's fill data needs a datapath-only maximum delay across the crossing
+rather than a false path. The spill FIFO's read data goes into a port register on
+the fabric clock, which drives ``spill_valid``, ``spill_header`` and
+``spill_data``. The FIFO is read when that register is empty or its beat is taken,
+so ``spill_ready`` reaches only the read pointer and the register's load enable.
+Without the register the path from a FIFO word, written on the core clock, ran to
+the pins and missed the scan shift budget by 2.1 ns in the first flat timing run.
+A beat in the register when the link goes down is dropped unsent.
 
-A spill beat leaves the FIFO only on a transfer at the spill port, so the core
-sees the FIFO empty (``spill_drained``) exactly when every beat it pushed has left
-the port.
+The store takes no status from the spill FIFO. It learns that a spill is safe
+from the answer that comes back through the fill FIFO (see Switch engine).
 
 Link handshake
 ~~~~~~~~~~~~~~
@@ -492,8 +515,8 @@ FABRIC_UP        acknowledge high, ports served from the FIFOs. If request falls
                  go to FABRIC_CLOSING.
 FABRIC_CLOSING   acknowledge high. Zero beats go out until the spill in flight
                  has 256 data beats, and fill beats are taken and dropped until
-                 every fill header sent has had its ``fill_last``. Then go to
-                 FABRIC_DOWN.
+                 every fill or sync header sent has had its ``fill_last``. Then go
+                 to FABRIC_DOWN.
 ================ ================================================================
 
 The count in CORE_DOWN makes the core wait 8 cycles before clearing its
@@ -516,9 +539,9 @@ synchronously, and the lanes take the synchronized core reset.
 Because the port handshakes close before any state register sees the reset, the
 logic behind them uses the synchronized reset as well: the parser's transfer
 condition includes it, and the fabric half of the link pops a spill beat, pushes
-a fill beat and counts a command only while it is high. Without this, a spill
-beat could leave the FIFO in the cycle the fabric reset asserts without a
-transfer at the port, and the core would count the spill complete.
+a fill beat and counts a command only while it is high. Without this, a beat
+could leave a FIFO, or a command be counted, in the cycle the fabric reset
+asserts without a transfer at the port.
 
 A core reset alone clears the parser, the merge, the store's directory and slot
 table and the core half of the link. The fabric side sees the request fall,
@@ -531,7 +554,8 @@ A fabric reset alone puts the fabric half in FABRIC_DOWN at once, with
 cycle after the release are taken (and dropped, since chip memory owes none after
 its own reset). The core sees the acknowledge fall, drops ``link_up``, clears its
 FIFO halves and comes back up through the handshake. The store keeps every slot
-and directory entry and repeats a cut spill or fill from its header.
+and directory entry, sends an unconfirmed spill again in full, and then the fill
+or sync whose answer was cut, each from its header.
 
 Sizes
 -----
@@ -564,7 +588,7 @@ link FIFOs                       8 entries a beat's pointer needs up to 3 fabric
 core handshake count             4 bits    8 cycles to clear, 15 to request
 fabric dwell in FABRIC_DOWN      8 cycles  the core pointers settle before acknowledge
 spill beats left                 9 bits    256 data beats
-fills owed                       2 bits    at most one fill is outstanding
+fills owed                       2 bits    at most one fill or sync is outstanding
 end tokens outstanding per lane  8 bits    a lane holds at most the 64 tokens of its FIFO
                                            and the positions in its pipeline
 restore word interval            4 cycles  decide, access register, read, output

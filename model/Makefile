@@ -15,7 +15,7 @@ CFLAGS := -std=c11 -O2 -mcx16
 .PHONY: model clean
 .SECONDARY:
 
-model: $(MODELS:%=$(BUILD)/%)
+model: $(MODELS:%=$(BUILD)/%) $(BUILD)/directory_earlier_rule
 	@status=0; \
 	for name in $(MODELS); do \
 	  log=$(BUILD)/$$name.log; \
@@ -30,7 +30,26 @@ model: $(MODELS:%=$(BUILD)/%)
 	    echo "$$name: PASS, $$(grep -E '^\s+[0-9]+ states,' $$log | sed 's/^\s*//')"; \
 	  fi; \
 	done; \
+	log=$(BUILD)/directory_earlier_rule.log; \
+	timeout $(TIME_LIMIT) $(BUILD)/directory_earlier_rule > $$log 2>&1; \
+	if grep -q "$(EARLIER_RULE_ERROR)" $$log; then \
+	  echo "directory with the earlier spill rule: fails as it must, $$(grep -E '^\s+[0-9]+ states,' $$log | sed 's/^\s*//')"; \
+	else \
+	  echo "directory with the earlier spill rule: FAIL, the lost spill was not found, see $$log"; status=1; \
+	fi; \
 	exit $$status
+
+# The directory model with a spill confirmed once its last beat has left the
+# port must find the spill that a fabric reset loses
+EARLIER_RULE_ERROR := fill of a word that chip memory never completed
+
+$(BUILD)/directory_earlier_rule.m: $(ROOT)/model/directory.m
+	mkdir -p $(BUILD)
+	sed 's/^  CONFIRM_BY_ANSWER: true;/  CONFIRM_BY_ANSWER: false;/' $< > $@
+	grep -q "CONFIRM_BY_ANSWER: false;" $@ || { rm -f $@; exit 1; }
+
+$(BUILD)/directory_earlier_rule.c: $(BUILD)/directory_earlier_rule.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 $(BUILD)/%.c: $(ROOT)/model/%.m
 	@command -v $(RUMUR) > /dev/null || { echo "rumur not found (apt-get install rumur)"; exit 1; }

@@ -6,6 +6,9 @@ const
   STREAMS: 3;
   WORDS: 2;
   DEPTH: 2;
+  -- false gives the earlier rule, a spill confirmed once its last beat has
+  -- left the spill port
+  CONFIRM_BY_ANSWER: true;
 
 type
   Lane: 0..LANES-1;
@@ -93,7 +96,7 @@ type
     data: Data;
   end;
 
-  LinkKind: enum { EMPTY, SPILL_HEADER, FILL_HEADER, SPILL_DATA };
+  LinkKind: enum { EMPTY, SPILL_HEADER, FILL_HEADER, SYNC_HEADER, SPILL_DATA };
 
   SpillBeat: record
     kind: LinkKind;
@@ -107,7 +110,7 @@ type
     data: Data;
   end;
 
-  MemoryOp: enum { MEMORY_IDLE, MEMORY_SPILL, MEMORY_FILL };
+  MemoryOp: enum { MEMORY_IDLE, MEMORY_SPILL, MEMORY_FILL, MEMORY_SYNC };
 
 var
   dir: array [Stream] of Entry;
@@ -125,6 +128,10 @@ var
   memory_op: MemoryOp;
   memory_stream: Stream;
   memory_word: WordCount;
+  staged: array [Word] of Data;
+  pending: boolean;
+  pending_stream: Stream;
+  pending_words: array [Word] of Data;
   last_fed: Lane;
   newest_slot: Slot;
   resets_left: 0..1;
@@ -335,11 +342,36 @@ procedure memory_done();
 begin
   undefine memory_stream;
   undefine memory_word;
+  undefine staged;
   memory_op := MEMORY_IDLE;
 end;
 
--- Slot reserved for the change: fill the new stream, or take the checkpoint
-procedure slot_reserved();
+procedure clear_pending();
+begin
+  undefine pending_stream;
+  undefine pending_words;
+  pending := false;
+end;
+
+-- Chip memory has taken every beat of a spill. It completes the spill later,
+-- and a fabric reset before then loses it. Once no reset can come, the spill
+-- completes at once, because the wait could only delay the next answer.
+procedure spill_taken();
+begin
+  assert !pending "second spill taken before the first completed";
+  if resets_left > 0 then
+    pending := true;
+    pending_stream := memory_stream;
+    pending_words := staged;
+  else
+    memory[memory_stream] := staged;
+  end;
+  memory_done();
+end;
+
+-- Slot reserved for the change: fill the new stream, or take the checkpoint.
+-- The fill header is already out when a spill was confirmed by the fill.
+procedure slot_reserved(header_sent: boolean);
 begin
   if change.fill then
     slots[change.slot].job := FILL_IN;
@@ -347,7 +379,7 @@ begin
     dir[change.new].place := FILLING;
     dir[change.new].slot := change.slot;
     change.phase := FILL_PHASE;
-    change.header := false;
+    change.header := header_sent;
     change.received := 0;
   else
     slots[change.slot].job := WRITING;
@@ -388,6 +420,7 @@ ruleset budget: 0..1 do
     closing := false;
     undefine memory;
     memory_done();
+    clear_pending();
     resets_left := budget;
   end;
 end;
@@ -605,7 +638,7 @@ begin
 
   if slots[k].state = FREE then
     slots[k].state := BUSY;
-    slot_reserved();
+    slot_reserved(false);
   else
     change.victim := slots[k].owner;
     assert dir[change.victim].place = IN_SLOT & dir[change.victim].slot = k "victim not in slot";
@@ -614,6 +647,7 @@ begin
     slots[k].job := SPILL_OUT;
     change.phase := SPILL_PHASE;
     change.sent := 0;
+    change.header := false;
   end;
 end;
 
@@ -634,8 +668,28 @@ begin
   change.sent := change.sent + 1;
 end;
 
+-- The fill, or a sync when the change only checkpoints, follows the spill at
+-- once. Its answer confirms the spill.
+rule "command after spill enters link"
+  CONFIRM_BY_ANSWER
+  & change.active & change.phase = SPILL_PHASE & change.sent = WORDS + 1 & !change.header
+  & spill_link.kind = EMPTY & !closing
+==>
+begin
+  if change.fill then
+    spill_link.kind := FILL_HEADER;
+    spill_link.stream := change.new;
+  else
+    spill_link.kind := SYNC_HEADER;
+  end;
+  change.header := true;
+end;
+
+-- Chip memory takes a spill only after the one before it has completed.
 rule "memory takes spill port beat"
-  spill_link.kind = SPILL_DATA | (spill_link.kind != EMPTY & memory_op = MEMORY_IDLE)
+  spill_link.kind = SPILL_DATA
+  | (spill_link.kind = SPILL_HEADER & memory_op = MEMORY_IDLE & !pending)
+  | ((spill_link.kind = FILL_HEADER | spill_link.kind = SYNC_HEADER) & memory_op = MEMORY_IDLE)
 ==>
 begin
   switch spill_link.kind
@@ -647,14 +701,20 @@ begin
     memory_op := MEMORY_FILL;
     memory_stream := spill_link.stream;
     memory_word := 0;
+  case SYNC_HEADER:
+    memory_op := MEMORY_SYNC;
   case SPILL_DATA:
     if memory_op != MEMORY_SPILL then
       error "spill data outside a spill";
     end;
-    memory[memory_stream][memory_word] := spill_link.data;
-    if memory_word = WORDS - 1 then
+    if !closing then
+      staged[memory_word] := spill_link.data;
+    end;
+    if memory_word = WORDS - 1 & closing then
       memory_done();
-      if !closing then
+    elsif memory_word = WORDS - 1 then
+      spill_taken();
+      if !CONFIRM_BY_ANSWER then
         assert !spill_done "second spill done";
         spill_done := true;
       end;
@@ -665,6 +725,15 @@ begin
   clear_spill_link();
 end;
 
+rule "memory completes spill"
+  pending
+==>
+begin
+  memory[pending_stream] := pending_words;
+  clear_pending();
+end;
+
+-- Earlier rule only: the fabric reports that the last beat has left the port
 rule "spill done reaches core"
   spill_done
 ==>
@@ -678,7 +747,7 @@ begin
   undefine change.victim;
   undefine change.sent;
   slots[change.slot].job := RESERVED;
-  slot_reserved();
+  slot_reserved(false);
 end;
 
 -- Fill
@@ -693,12 +762,18 @@ begin
   change.header := true;
 end;
 
+-- An answer starts only once every earlier command has completed
 rule "memory sends fill beat"
-  memory_op = MEMORY_FILL & !fill_link.full
+  memory_op = MEMORY_FILL & !fill_link.full & (memory_word > 0 | !pending)
 ==>
 begin
   fill_link.full := true;
-  fill_link.data := memory[memory_stream][memory_word];
+  if !closing then
+    if isundefined(memory[memory_stream][memory_word].good) then
+      error "fill of a word that chip memory never completed";
+    end;
+    fill_link.data := memory[memory_stream][memory_word];
+  end;
   fill_link.last := memory_word = WORDS - 1;
   if memory_word = WORDS - 1 then
     memory_done();
@@ -707,11 +782,41 @@ begin
   end;
 end;
 
-rule "fill beat written to slot"
+rule "memory answers sync"
+  memory_op = MEMORY_SYNC & !fill_link.full & !pending
+==>
+begin
+  fill_link.full := true;
+  fill_link.last := true;
+  memory_done();
+end;
+
+-- The first beat of an answer confirms the spill before it. A sync's answer
+-- is that beat alone.
+rule "answer beat reaches core"
   fill_link.full & !closing
 ==>
 var k: Slot;
 begin
+  if change.active & change.phase = SPILL_PHASE then
+    if !(change.header & change.sent = WORDS + 1) then
+      error "answer beat during a spill";
+    end;
+    undefine dir[change.victim].slot;
+    dir[change.victim].place := IN_MEMORY;
+    undefine change.victim;
+    undefine change.sent;
+    slots[change.slot].job := RESERVED;
+    slot_reserved(true);
+    if !change.fill then
+      if !fill_link.last then
+        error "sync answer without fill_last";
+      end;
+      clear_fill_link();
+      return;
+    end;
+  end;
+
   if !(change.active & change.phase = FILL_PHASE & change.header & change.received < WORDS) then
     error "fill beat outside a fill";
   end;
@@ -874,7 +979,9 @@ end;
 -- Core reset alone
 
 -- A beat in the link may sit in either half of the FIFO, so the reset may or
--- may not remove it.
+-- may not remove it. No context refers to chip memory after the reset, so the
+-- model forgets its words, a spill that it has not completed, and the beats of
+-- the commands that the fabric side closes.
 ruleset drop: boolean do
   rule "core reset"
     resets_left > 0
@@ -883,6 +990,8 @@ ruleset drop: boolean do
     resets_left := resets_left - 1;
     reset_all();
     undefine memory;
+    undefine staged;
+    clear_pending();
     if drop then
       clear_spill_link();
     end;
@@ -894,10 +1003,6 @@ rule "fabric pads cut spill"
   closing & memory_op = MEMORY_SPILL & spill_link.kind = EMPTY
 ==>
 begin
-  memory[memory_stream][memory_word].good := false;
-  undefine memory[memory_stream][memory_word].stream;
-  undefine memory[memory_stream][memory_word].latest;
-  undefine memory[memory_stream][memory_word].word;
   if memory_word = WORDS - 1 then
     memory_done();
   else
@@ -916,12 +1021,14 @@ rule "link reopens to core"
   closing & spill_link.kind = EMPTY & memory_op = MEMORY_IDLE & !fill_link.full
 ==>
 begin
-  undefine memory;
   closing := false;
 end;
 
 -- Fabric reset alone
 
+-- Chip memory loses the spill beats that it has taken and not completed. The
+-- core sends the unconfirmed spill again, then the command whose answer was
+-- cut.
 rule "fabric reset"
   resets_left > 0
 ==>
@@ -930,10 +1037,12 @@ begin
   clear_spill_link();
   clear_fill_link();
   memory_done();
+  clear_pending();
   spill_done := false;
   closing := false;
   if change.active & change.phase = SPILL_PHASE then
     change.sent := 0;
+    change.header := false;
   end;
   if change.active & change.phase = FILL_PHASE then
     change.header := false;
@@ -995,3 +1104,6 @@ cover "swap in place" exists k: Slot do slots[k].state = BUSY & slots[k].job = S
 cover "start waits for a move" port.full & !change.active & dir[port.stream].place = MOVING;
 cover "core reset pads a spill" closing & memory_op = MEMORY_SPILL;
 cover "core reset discards a fill" closing & fill_link.full;
+cover "sync after a spill" spill_link.kind = SYNC_HEADER;
+cover "spill taken, not completed, next command out"
+  pending & resets_left > 0 & change.active & change.phase = SPILL_PHASE & change.header;

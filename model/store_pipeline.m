@@ -36,7 +36,7 @@ type
     newest: Slot;
   end;
 
-  OpKind: enum { NO_OP, START, REOPEN, MARK, SPILL_DONE, FILL_DONE, TRANSFER_DONE, MOVE_END };
+  OpKind: enum { NO_OP, START, REOPEN, MARK, SPILL_CONFIRMED, FILL_DONE, TRANSFER_DONE, MOVE_END };
   Choice: enum { NO_CHOICE, FREE_SLOT, VICTIM_SLOT };
 
   DirectoryWrite: record
@@ -328,7 +328,7 @@ begin
       error "STREAM_RESET of a stream in transfer";
     end;
 
-  case SPILL_DONE:
+  case SPILL_CONFIRMED:
     op.victim := t.slots[op.slot].owner;
     e := t.dir[op.victim];
     e.place := IN_MEMORY;
@@ -455,7 +455,7 @@ begin
       clear_change();
     end;
 
-  case SPILL_DONE:
+  case SPILL_CONFIRMED:
     change.step := change.fill ? FILL_RUNNING : TRANSFER_RUNNING;
 
   case FILL_DONE:
@@ -620,14 +620,15 @@ ruleset s: Stream do
   end;
 end;
 
--- Change steps, each one after the previous result
+-- Change steps, each one after the previous result. A spill is confirmed by
+-- the first beat of the answer to the fill or sync that follows it.
 
-rule "spill done enters"
+rule "spill confirmed enters"
   change.step = SPILL_RUNNING
 ==>
 var op: Op;
 begin
-  op := new_op(SPILL_DONE);
+  op := new_op(SPILL_CONFIRMED);
   op.stream := change.stream;
   op.slot := change.slot;
   op.fill := change.fill;

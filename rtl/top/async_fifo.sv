@@ -8,7 +8,6 @@ module async_fifo #(
   input  logic             write_valid,
   output logic             write_ready,
   input  logic [WIDTH-1:0] write_data,
-  output logic             write_side_empty,
 
   input  logic             read_clk,
   input  logic             read_clear,
@@ -32,7 +31,6 @@ module async_fifo #(
   // Write side
   assign write_ready = (write_gray != {~read_gray_synced[ADDRESS_BITS:ADDRESS_BITS-1],
                                        read_gray_synced[ADDRESS_BITS-2:0]});
-  assign write_side_empty = (write_gray == read_gray_synced);
   assign write_binary_next = write_binary + 1'b1;
 
   always_ff @(posedge write_clk) begin

@@ -5,9 +5,11 @@
 // of one move. The switch engine runs one lane switch at a time: it decides from the
 // directory, chooses and spills a slot where one is needed, fills the new stream
 // from chip memory, and then moves words between the slot and the lane, reading
-// restore word e before it writes checkpoint word e over it. A stream that leaves a
-// lane stays moving, with its slot held, until its last checkpoint word is written
-// and its end token has left the egress port.
+// restore word e before it writes checkpoint word e over it. A spill is followed at
+// once by the fill, or by a sync when the switch only checkpoints, and the first
+// beat of that answer confirms it. Until then the slot keeps the spilled stream. A
+// stream that leaves a lane stays moving, with its slot held, until its last
+// checkpoint word is written and its end token has left the egress port.
 module context_store
   import match_pkg::*;
 (
@@ -49,8 +51,7 @@ module context_store
   input  logic                 pop_valid,
   output logic                 pop_ready,
   input  logic [127:0]         pop_data,
-  input  logic                 link_up,
-  input  logic                 spill_drained
+  input  logic                 link_up
 );
 
   typedef enum logic [2:0] {
@@ -74,7 +75,7 @@ module context_store
     ENGINE_DECIDE,
     ENGINE_CHOOSE,
     ENGINE_SPILL,
-    ENGINE_SPILL_WAIT,
+    ENGINE_CONFIRM,
     ENGINE_FILL,
     ENGINE_TRANSFER,
     ENGINE_FINISH
@@ -87,6 +88,8 @@ module context_store
     SPILL_LOWER,
     SPILL_UPPER
   } spill_step_t;
+
+  localparam logic [1:0] CMD_SYNC = 2'd3;
 
   // Directory
   place_t [STREAMS-1:0]  dir_place;
@@ -164,7 +167,8 @@ module context_store
   logic                  decide_settled;
   place_t                new_place;
   logic                  choose_now;
-  logic                  spill_done;
+  logic                  spill_confirm;
+  logic                  answer_seen;
   logic                  fill_done;
   logic                  finish_now;
   logic                  engine_go;
@@ -229,10 +233,20 @@ module context_store
     end
   end
   assign choose_now = (engine_state == ENGINE_CHOOSE) && choice_valid;
-  assign spill_done = (engine_state == ENGINE_SPILL_WAIT) && link_up && spill_drained;
+  // The answer beat is registered before it confirms, which keeps the FIFO's pointer
+  // compare off the table write enables. The beat stays in the FIFO meanwhile.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_seen <= 1'b0;
+    end else begin
+      answer_seen <= (engine_state == ENGINE_CONFIRM) && fill_header_sent && pop_valid;
+    end
+  end
+
+  assign spill_confirm = (engine_state == ENGINE_CONFIRM) && answer_seen && link_up;
   assign fill_done = fill_take && (fill_beat == 8'd255);
   assign finish_now = (engine_state == ENGINE_FINISH);
-  assign engine_op = decide_now || choose_now || spill_done || fill_done || finish_now;
+  assign engine_op = decide_now || choose_now || spill_confirm || fill_done || finish_now;
 
   // End tokens per lane
   always_comb begin
@@ -369,11 +383,15 @@ module context_store
   assign spill_push_lower = (engine_state == ENGINE_SPILL) && (spill_step == SPILL_LOWER) && link_up;
   assign spill_push_upper = (engine_state == ENGINE_SPILL) && (spill_step == SPILL_UPPER) && link_up;
 
-  // Fill: header, then two beats a word, written as the upper half arrives
-  assign fill_push_header = (engine_state == ENGINE_FILL) && !fill_header_sent && link_up;
+  // Fill: header, then two beats a word, written as the upper half arrives. After a
+  // spill the same header goes out in CONFIRM, as a sync when there is no fill, and
+  // the answer to a sync is taken there.
+  assign fill_push_header = ((engine_state == ENGINE_FILL) || (engine_state == ENGINE_CONFIRM))
+                            && !fill_header_sent && link_up;
   assign fill_take = (engine_state == ENGINE_FILL) && fill_header_sent && pop_valid && engine_go;
   assign fill_write_issue = fill_take && fill_beat[0];
-  assign pop_ready = (engine_state == ENGINE_FILL) && fill_header_sent && engine_go;
+  assign pop_ready = fill_header_sent && engine_go
+                     && ((engine_state == ENGINE_FILL) || ((engine_state == ENGINE_CONFIRM) && !engine_fill && answer_seen));
 
   always_comb begin
     push_valid = 1'b0;
@@ -384,11 +402,15 @@ module context_store
       push_header = 1'b1;
       push_data[1:0] = CMD_SPILL;
       push_data[13:8] = engine_victim;
-    end else if (fill_push_header) begin
+    end else if (fill_push_header && engine_fill) begin
       push_valid = 1'b1;
       push_header = 1'b1;
       push_data[1:0] = CMD_FILL;
       push_data[13:8] = engine_new;
+    end else if (fill_push_header) begin
+      push_valid = 1'b1;
+      push_header = 1'b1;
+      push_data[1:0] = CMD_SYNC;
     end else if (spill_push_lower) begin
       push_valid = 1'b1;
       push_data = read_data[127:0];
@@ -643,7 +665,8 @@ module context_store
                   spill_word <= spill_word + 7'd1;
                   spill_step <= SPILL_READ;
                   if (spill_word == 7'd127) begin
-                    engine_state <= ENGINE_SPILL_WAIT;
+                    fill_header_sent <= 1'b0;
+                    engine_state <= ENGINE_CONFIRM;
                   end
                 end
               end
@@ -651,18 +674,24 @@ module context_store
           end
         end
 
-        ENGINE_SPILL_WAIT: begin
+        // A fabric reset may lose a spill that chip memory has taken, so an
+        // unconfirmed spill is sent again in full before its fill or sync.
+        ENGINE_CONFIRM: begin
           if (!link_up) begin
             spill_step <= SPILL_HEADER;
             spill_word <= 7'd0;
             engine_state <= ENGINE_SPILL;
-          end else if (engine_go && spill_done) begin
-            if (engine_fill) begin
-              fill_header_sent <= 1'b0;
+          end else begin
+            if (fill_push_header && push_ready) begin
+              fill_header_sent <= 1'b1;
+            end
+            if (engine_go && spill_confirm) begin
               fill_beat <= 8'd0;
-              engine_state <= ENGINE_FILL;
-            end else begin
-              engine_state <= ENGINE_TRANSFER;
+              if (engine_fill) begin
+                engine_state <= ENGINE_FILL;
+              end else begin
+                engine_state <= ENGINE_TRANSFER;
+              end
             end
           end
         end
@@ -782,8 +811,8 @@ module context_store
             end
           end
 
-          ENGINE_SPILL_WAIT: begin
-            if (spill_done) begin
+          ENGINE_CONFIRM: begin
+            if (spill_confirm) begin
               dir_place[engine_victim] <= PLACE_MEMORY;
               if (engine_fill) begin
                 dir_place[engine_new] <= PLACE_FILLING;

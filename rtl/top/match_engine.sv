@@ -99,7 +99,6 @@ module match_engine
   logic                 pop_ready;
   logic [127:0]         pop_data;
   logic                 link_up;
-  logic                 spill_drained;
   logic                 link_spill_valid;
   logic                 link_fill_ready;
 
@@ -414,8 +413,7 @@ module match_engine
     .pop_valid(pop_valid),
     .pop_ready(pop_ready),
     .pop_data(pop_data),
-    .link_up(link_up),
-    .spill_drained(spill_drained)
+    .link_up(link_up)
   );
 
   // Restore bus, again at each side of the column
@@ -461,7 +459,6 @@ module match_engine
     .pop_ready(pop_ready),
     .pop_data(pop_data),
     .link_up(link_up),
-    .spill_drained(spill_drained),
     .spill_valid(link_spill_valid),
     .spill_ready(spill_ready),
     .spill_data(spill_data),

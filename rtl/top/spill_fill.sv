@@ -4,9 +4,10 @@
 // A request and acknowledge pair keeps the two halves of the link in step across a
 // reset of either side: the core drops its request when it is reset or sees the
 // acknowledge fall, and the fabric drops the acknowledge when it is reset or, after
-// a core reset, once it has padded the spill in flight and discarded the fill beats
-// still owed. Each side clears its FIFO pointers only while the other side cannot
-// be reading them, and the link is up only when both agree again.
+// a core reset, once it has padded the spill in flight and discarded the answer
+// beats still owed to fills and syncs. Each side clears its FIFO pointers only while
+// the other side cannot be reading them, and the link is up only when both agree
+// again.
 module spill_fill
   import match_pkg::*;
 (
@@ -24,7 +25,6 @@ module spill_fill
   input  logic           pop_ready,
   output logic [127:0]   pop_data,
   output logic           link_up,
-  output logic           spill_drained,
 
   // Fabric side, the north ports
   output logic           spill_valid,
@@ -36,6 +36,8 @@ module spill_fill
   input  logic [127:0]   fill_data,
   input  logic           fill_last
 );
+
+  localparam logic [1:0] CMD_SYNC = 2'd3;
 
   typedef enum logic [1:0] {
     CORE_DOWN,
@@ -68,14 +70,16 @@ module spill_fill
   logic          spill_fifo_read_valid;
   logic          spill_fifo_read_ready;
   logic [128:0]  spill_fifo_read_data;
-  logic          spill_fifo_empty;
   logic          fill_fifo_write_valid;
   logic          fill_fifo_write_ready;
   logic          fill_fifo_read_valid;
   logic [127:0]  fill_fifo_read_data;
-  logic          fill_fifo_empty_unused;
+  logic          answer_header;
   logic          spill_sent;
   logic          fill_taken;
+  logic          port_valid;
+  logic [127:0]  port_data;
+  logic          port_header;
 
   // Core half of the handshake
   //
@@ -187,7 +191,6 @@ module spill_fill
     .write_valid(push_valid && link_up),
     .write_ready(spill_fifo_write_ready),
     .write_data({push_header, push_data}),
-    .write_side_empty(spill_fifo_empty),
     .read_clk(fabric_clk),
     .read_clear(fabric_clear),
     .read_valid(spill_fifo_read_valid),
@@ -196,7 +199,6 @@ module spill_fill
   );
 
   assign push_ready = link_up && spill_fifo_write_ready;
-  assign spill_drained = link_up && spill_fifo_empty;
 
   // Fill FIFO, fabric to core
   async_fifo #(
@@ -208,7 +210,6 @@ module spill_fill
     .write_valid(fill_fifo_write_valid),
     .write_ready(fill_fifo_write_ready),
     .write_data(fill_data),
-    .write_side_empty(fill_fifo_empty_unused),
     .read_clk(core_clk),
     .read_clear(core_clear),
     .read_valid(fill_fifo_read_valid),
@@ -221,18 +222,39 @@ module spill_fill
 
   // Spill port
   //
-  // While closing after a core reset, the port sends zero beats until the spill in
-  // flight has its 256 data beats. Nothing is read from the FIFO then.
+  // The port is driven from a register on the fabric clock, so no path runs from
+  // the FIFO's words, which are written on the core clock, to the pins. A beat in
+  // the register when the link goes down is dropped: it has not been sent, and the
+  // store sends its command again. While closing after a core reset, the port sends
+  // zero beats until the spill in flight has its 256 data beats, and nothing is read
+  // from the FIFO.
+  assign spill_fifo_read_ready = (fabric_state == FABRIC_UP) && fabric_rst_n && (!port_valid || spill_ready);
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      port_valid <= 1'b0;
+    end else if (fabric_state != FABRIC_UP) begin
+      port_valid <= 1'b0;
+    end else if (!port_valid || spill_ready) begin
+      port_valid <= spill_fifo_read_valid;
+    end
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    if (spill_fifo_read_ready) begin
+      port_header <= spill_fifo_read_data[128];
+      port_data <= spill_fifo_read_data[127:0];
+    end
+  end
+
   always_comb begin
     spill_valid = 1'b0;
     spill_data = '0;
     spill_header = 1'b0;
-    spill_fifo_read_ready = 1'b0;
     if (fabric_state == FABRIC_UP) begin
-      spill_valid = spill_fifo_read_valid;
-      spill_data = spill_fifo_read_data[127:0];
-      spill_header = spill_fifo_read_valid && spill_fifo_read_data[128];
-      spill_fifo_read_ready = spill_ready && fabric_rst_n;
+      spill_valid = port_valid;
+      spill_data = port_data;
+      spill_header = port_valid && port_header;
     end else if (fabric_state == FABRIC_CLOSING) begin
       spill_valid = (spill_left != 9'd0);
     end
@@ -250,7 +272,11 @@ module spill_fill
   assign fill_fifo_write_valid = fill_valid && (fabric_state == FABRIC_UP) && fabric_rst_n;
   assign fill_taken = fill_valid && fill_ready && fabric_rst_n;
 
-  // Commands in flight
+  // Commands in flight. A fill is answered by 256 beats and a sync by one, each
+  // answer ending with fill_last.
+  assign answer_header = spill_sent && spill_header
+                         && ((spill_data[1:0] == CMD_FILL) || (spill_data[1:0] == CMD_SYNC));
+
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       spill_left <= 9'd0;
@@ -263,7 +289,7 @@ module spill_fill
           spill_left <= spill_left - 9'd1;
         end
       end
-      case ({spill_sent && spill_header && spill_data[1:0] == CMD_FILL, fill_taken && fill_last})
+      case ({answer_header, fill_taken && fill_last})
         2'b10: fills_owed <= fills_owed + 2'd1;
         2'b01: fills_owed <= (fills_owed != 2'd0) ? fills_owed - 2'd1 : 2'd0;
         default: fills_owed <= fills_owed;
