@@ -1,7 +1,7 @@
 # Testbench of match_engine: every run in Verilator, or in the four-state simulator
 
-BENCH_RUNS ?= workload paced interleave5 interleave8 partial_word store_full config_mid distances spill_fill \
-	backpressure resets
+BENCH_RUNS ?= workload restores paced interleave store_full config_mid distances spill_fill backpressure resets \
+	store_spill backlog
 BENCH_DIR := $(BUILD)/tb
 BENCH_THREADS ?= 2
 BENCH_PERIOD_NS := 0.909
@@ -16,7 +16,7 @@ define bench_loop
 		$(1) > $(BENCH_DIR)/$(2)$$run.log 2>&1; \
 		seconds=$$(awk -v start=$$start -v stop=$$(date +%s.%N) 'BEGIN { print stop - start }'); \
 		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(BENCH_DIR)/$(2)$$run.log | tail -n 1); \
-		figures=$$(grep -E "^FIGURE (latency|lane|restore|port|rehash)" $(BENCH_DIR)/$(2)$$run.log | cut -d' ' -f2- | paste -sd, -); \
+		figures=$$(grep -E "^FIGURE (latency|lane|restore|port|rehash|backlog)" $(BENCH_DIR)/$(2)$$run.log | cut -d' ' -f2- | paste -sd, -); \
 		printf "%-14s %-60s %6.1f s  %s\n" "$$run" "$${verdict:-no verdict}" "$$seconds" "$$figures"; \
 		if [ "$$verdict" != "BENCH PASS" ]; then \
 			failed=1; \

@@ -71,6 +71,7 @@ module match_engine_tb;
   int   memory_ready_percent = 100;
   int   memory_fill_delay = 4;
   int   memory_bubble_percent = 0;
+  int   memory_spill_delay = 150;
   int   link_commands;
   logic link_busy;
 
@@ -88,6 +89,7 @@ module match_engine_tb;
     .ready_percent(memory_ready_percent),
     .fill_delay(memory_fill_delay),
     .bubble_percent(memory_bubble_percent),
+    .spill_delay(memory_spill_delay),
     .commands(link_commands),
     .busy(link_busy)
   );
@@ -117,6 +119,13 @@ module match_engine_tb;
   int    seed = 1;
   int    watchdog_cycles = 120000;
   int    error_count = 0;
+
+  // +flip=NAME turns one expectation of a check around, to show that the check can fail
+  string flip = "";
+
+  function automatic logic flipped(string name);
+    return flip == name;
+  endfunction
 
   // Clocks; an odd picosecond goes to the low phase
   initial begin
@@ -852,6 +861,394 @@ module match_engine_tb;
     end
   endtask
 
+  localparam int ADDRESS_MAX_LENGTH = 0;
+  localparam int ADDRESS_STREAM_RESET = 2;
+  localparam int ADDRESS_OPEN_SEGMENT = 3;
+  localparam int CHECKER_RING = 8192;
+
+  // Bytes that the port took for a stream, sent again on a stream. The beats are read from the checker's
+  // record when they are pushed, so every byte copied must have been accepted by then.
+  task automatic push_sent(int tag, int source, int position, int count);
+    wait_requests();
+    for (int offset = 0; offset < count; offset += 8) begin
+      logic [63:0] data;
+      int bytes;
+      data = '0;
+      bytes = (count - offset > 8) ? 8 : count - offset;
+      for (int i = 0; i < bytes; i++) begin
+        data[8 * i +: 8] = u_tokens.ring_byte[source * CHECKER_RING + ((position + offset + i) & (CHECKER_RING - 1))];
+      end
+      push_beat(1, 0, tag, bytes, 1'b0, data);
+    end
+  endtask
+
+  // Each stream repeats 48 of its last 64 bytes in a segment of its own, which must match into its history
+  task automatic push_return(int tag);
+    u_tokens.watch_segment(tag, u_tokens.WATCH_HISTORY);
+    push_sent(tag, tag, u_tokens.sent[tag] - 64, 48);
+    push_segment(tag, 8, 1'b1, STYLE_TEXT);
+  endtask
+
+  function automatic string command_list(int from);
+    string text;
+    text = "";
+    for (int i = from; i < u_memory.log_count; i++) begin
+      text = {text, (i > from) ? ", " : "", u_memory.command_name(u_memory.log_kind[i]),
+              $sformatf(" %0d", u_memory.log_tag[i])};
+    end
+    return (text == "") ? "nothing" : text;
+  endfunction
+
+  // Slot word e holds the positions b with (b / 32) mod 128 = e, and spill beat 2e + h carries half h of it
+  task automatic check_spilled_image(int tag);
+    int base;
+    int last;
+    int mismatches;
+    base = u_tokens.fresh_base[tag];
+    last = u_tokens.sent[tag];
+    mismatches = 0;
+    for (int position = (last - 4096 > base) ? last - 4096 : base; position < last; position++) begin
+      int offset;
+      int beat;
+      logic [7:0] expected;
+      logic [7:0] spilled;
+      offset = position - base;
+      beat = 2 * ((offset / 32) % 128) + (offset % 32) / 16;
+      expected = u_tokens.ring_byte[tag * CHECKER_RING + ((flipped("slot_image") ? position + 1 : position) & (CHECKER_RING - 1))];
+      spilled = u_memory.store[tag * 256 + beat][8 * (offset % 16) +: 8];
+      if (spilled !== expected) begin
+        mismatches++;
+        if (mismatches <= 3) begin
+          fail($sformatf("chip memory holds %02h for byte %0d of stream %0d (spill beat %0d), the stream sent %02h",
+                         spilled, offset, tag, beat, expected));
+        end
+      end
+    end
+    $display("NOTE stream %0d: spilled image checked for bytes %0d to %0d, %0d differ", tag,
+             ((last - 4096 > base) ? last - 4096 : base) - base, last - base - 1, mismatches);
+  endtask
+
+  // Four streams return in one group of open segments, so that they take the four lanes. Each repeats 56
+  // of its last 64 bytes, which must match into its history.
+  task automatic push_group_return(int tag0, int tag1, int tag2, int tag3);
+    int tags [4];
+    int position [4];
+    tags = '{tag0, tag1, tag2, tag3};
+    wait_requests();
+    for (int s = 0; s < 4; s++) begin
+      u_tokens.watch_segment(tags[s], u_tokens.WATCH_HISTORY);
+      position[s] = u_tokens.sent[tags[s]] - 64;
+    end
+    for (int beat = 0; beat < 7; beat++) begin
+      for (int s = 0; s < 4; s++) begin
+        logic [63:0] data;
+        for (int i = 0; i < 8; i++) begin
+          data[8 * i +: 8] = u_tokens.ring_byte[tags[s] * CHECKER_RING + ((position[s] + 8 * beat + i) & (CHECKER_RING - 1))];
+        end
+        push_beat(1, 0, tags[s], 8, beat == 6, data);
+      end
+    end
+  endtask
+
+  // Behind 4,200 random bytes of stream 0, streams 0 to 11 take the lanes and then every slot, in groups of
+  // four open segments. Stream 12 is new and takes lane 0, whose stream needs a slot although none is free
+  // and chip memory holds nothing: the store must spill stream 0, whose slot was written longest ago, sync,
+  // and only then write the checkpoint.
+  //
+  // Stream 0 then comes back with 512 new random bytes, which spills stream 1, and two groups of restores
+  // leave stream 0's slot written longest ago. Stream 1's return then spills stream 0 for its fill into the
+  // same slot, and a fabric reset after the spill's last beat, before the fill is answered, makes chip
+  // memory lose it. The store must send it again. When stream 0 comes back, its first bytes repeat what its
+  // first copy holds where the second differs, so a fill of the first copy gives matches that do not decode.
+  // Every stream comes back at least once and must match into its history.
+  task automatic run_store_spill();
+    int victim;
+    int log_from;
+    int received;
+    memory_spill_delay = 200;
+    memory_fill_delay = 20;
+    watchdog_cycles = 150000;
+    victim = flipped("victim") ? 1 : 0;
+    start_up();
+    u_tokens.latency_expected = flipped("latency") ? 47 : 48;
+
+    push_segment(0, 4200, 1'b1, STYLE_RANDOM);
+    for (int group = 0; group < 3; group++) begin
+      push_interleaved(4 * group, 4, 12, 1'b1, STYLE_TEXT);
+    end
+    wait_program();
+    wait_drained(40000);
+    if (u_memory.log_count != 0) begin
+      fail($sformatf("the spill port carried %s before the store was full", command_list(0)));
+    end
+    log_from = u_memory.log_count;
+    push_segment(12, 96, 1'b1, STYLE_TEXT);
+    wait_program();
+    wait_drained(40000);
+    if (u_memory.log_count - log_from != 2 || u_memory.log_kind[log_from] != 1 || u_memory.log_tag[log_from] != victim
+        || u_memory.log_kind[log_from + 1] != 3) begin
+      fail($sformatf("for the checkpoint that stream 12's start needs, the spill port carried %s, expected spill %0d, sync 0",
+                     command_list(log_from), victim));
+    end
+    check_spilled_image(victim);
+
+    push_return(0);
+    push_segment(0, 512, 1'b1, STYLE_RANDOM);
+    wait_program();
+    wait_drained(40000);
+    push_group_return(2, 3, 4, 5);
+    push_group_return(6, 7, 8, 12);
+    wait_program();
+    wait_drained(40000);
+    if (!u_memory.stored[0] || !u_memory.stored[1]) begin
+      fail($sformatf("streams 0 and 1 should both have been spilled by now (%s)", command_list(0)));
+      return;
+    end
+
+    received = u_memory.spills_received;
+    push_return(1);
+    while (u_memory.spills_received == received) begin
+      @(posedge fabric_clk);
+    end
+    if (u_memory.received_tag != 0) begin
+      fail($sformatf("stream 1's fill spilled stream %0d, the slot written longest ago held stream 0", u_memory.received_tag));
+    end
+    repeat (20) @(posedge fabric_clk);
+    #0.2;
+    if (!u_memory.spill_waiting(0)) begin
+      fail("the spill of stream 0 completed before the fabric reset, so the case was not reached");
+    end
+    fabric_reset();
+    wait_program();
+    wait_drained(40000);
+
+    u_tokens.watch_segment(0, u_tokens.WATCH_HISTORY);
+    push_sent(0, 0, u_tokens.sent[0] - 4160, 48);
+    push_sent(0, 0, u_tokens.sent[0] - 64, 48);
+    push_segment(0, 8, 1'b1, STYLE_RANDOM);
+    for (int tag = 9; tag < 12; tag++) begin
+      push_return(tag);
+    end
+    wait_program();
+    wait_drained(40000);
+    if (u_memory.spills_lost == 0) begin
+      fail("the fabric reset lost no spill in chip memory");
+    end
+  endtask
+
+  // OPEN_SEGMENT's rules, on streams first to first + 7
+  task automatic open_segment_rules(int first);
+    push_interleaved(first, 4, 75, 1'b1, STYLE_TEXT);
+    push_interleaved(first + 4, 4, 75, 1'b1, STYLE_TEXT);
+    wait_program();
+    wait_drained(40000);
+
+    // No effect on an open segment, whose MAX_LENGTH stays 4
+    wait_requests();
+    push_config(0, ADDRESS_MAX_LENGTH, 4);
+    push_segment(first + 4, 64, 1'b0, STYLE_TEXT);
+    wait_requests();
+    push_config(0, ADDRESS_MAX_LENGTH, 32);
+    push_config(first + 4, ADDRESS_OPEN_SEGMENT, 0);
+    wait_program();
+    u_tokens.expect_unbroken(first + 4, flipped("open_effect"));
+    push_sent(first + 4, first + 4, u_tokens.sent[first + 4] - 64, 64);
+    push_segment(first + 4, 8, 1'b1, STYLE_TEXT);
+    wait_program();
+    wait_drained(40000);
+
+    // The settings accepted before the write hold, and the data beat sent at once waits for the restore
+    push_config(0, ADDRESS_MAX_LENGTH, 5);
+    push_config(first, ADDRESS_OPEN_SEGMENT, 0);
+    push_config(0, ADDRESS_MAX_LENGTH, 32);
+    u_tokens.watch_segment(first, u_tokens.WATCH_HISTORY);
+    u_tokens.expect_longest(first, flipped("open_settings") ? 32 : 5);
+    push_sent(first, first, u_tokens.sent[first] - 64, 48);
+    push_segment(first, 8, 1'b1, STYLE_TEXT);
+    wait_program();
+    wait_drained(40000);
+
+    // Lanes 1 to 3 run on while lane 0 switches behind the port, and the data beat sent 1,500 cycles later
+    // finds the lane ready
+    push_interleaved(first + 5, 3, 4, 1'b0, STYLE_TEXT);
+    wait_requests();
+    push_config(first + 1, ADDRESS_OPEN_SEGMENT, 0);
+    push_interleaved(first + 5, 3, 220, 1'b0, STYLE_TEXT);
+    u_tokens.expect_announced(first + 1);
+    if (flipped("open_ahead")) begin
+      u_tokens.expect_announce_wait(first + 1);
+    end
+    push_return(first + 1);
+    push_interleaved(first + 5, 3, 2, 1'b1, STYLE_TEXT);
+    wait_program();
+    wait_drained(40000);
+
+    // A STREAM_RESET after the write applies from the stream's next segment
+    push_config(first + 2, ADDRESS_OPEN_SEGMENT, 0);
+    push_config(first + 2, ADDRESS_STREAM_RESET, 0);
+    push_return(first + 2);
+    if (flipped("open_reset")) begin
+      u_tokens.watch_segment(first + 2, u_tokens.WATCH_FRESH);
+    end
+    wait_program();
+    wait_drained(40000);
+    u_tokens.watch_segment(first + 2, u_tokens.WATCH_FRESH);
+    push_sent(first + 2, first + 2, u_tokens.sent[first + 2] - 64, 48);
+    push_segment(first + 2, 8, 1'b1, STYLE_TEXT);
+    wait_program();
+    wait_drained(40000);
+  endtask
+
+  // Four lanes run segments of segment bytes, staggered so that one lane switches at a time. Each switch
+  // is announced by OPEN_SEGMENT right after the old segment's in_last, and the new stream's first beat
+  // follows after pause rounds of the other three lanes. The lanes' rate is measured from start_round to
+  // stop_round, in rounds of one beat for each running lane.
+  localparam int PAUSE_ROUNDS = 210;
+  localparam int LANE_SWITCHES = 2;
+
+  real announced_rate = 0.0;
+
+  task automatic announced_workload(int segment);
+    int lane_tag [4];
+    int spare [4];
+    int left [4];
+    int pause [4];
+    int restart [4];
+    int switches [4];
+    int spare_head;
+    int start_index;
+    int stop_index;
+    int last_pause_end;
+    int program_base;
+    int accepted_base;
+    int round;
+
+    push_interleaved(4, 4, 64, 1'b1, STYLE_TEXT);
+    wait_program();
+    wait_drained(40000);
+
+    program_base = program_count;
+    accepted_base = accepted;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_tag[lane] = lane;
+      spare[lane] = 4 + lane;
+      left[lane] = 2048 * (lane + 1) + 1024;
+      pause[lane] = 0;
+      restart[lane] = 0;
+      switches[lane] = 0;
+    end
+    spare_head = 0;
+    start_index = -1;
+    stop_index = -1;
+    last_pause_end = -1;
+    round = 0;
+    while (stop_index < 0 || round < last_pause_end + 150) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (pause[lane] > 0) begin
+          pause[lane]--;
+          continue;
+        end
+
+        // A new segment starts with two beats, so that its lane does not wait for the next round
+        for (int beat = 0; beat <= restart[lane]; beat++) begin
+          left[lane] -= 8;
+          push_segment(lane_tag[lane], 8, left[lane] == 0, STYLE_TEXT);
+        end
+        restart[lane] = 0;
+        if (left[lane] == 0) begin
+          int next;
+          next = spare[spare_head];
+          spare[spare_head] = lane_tag[lane];
+          spare_head = (spare_head + 1) % 4;
+          wait_requests();
+          push_config(next, ADDRESS_OPEN_SEGMENT, 0);
+          u_tokens.expect_announced(next);
+          lane_tag[lane] = next;
+          switches[lane]++;
+          left[lane] = (switches[lane] < LANE_SWITCHES) ? segment : 1 << 30;
+          pause[lane] = flipped("late_announce") ? 0 : PAUSE_ROUNDS;
+          restart[lane] = 1;
+          last_pause_end = round + PAUSE_ROUNDS;
+        end
+      end
+      // A step of 1 ps lets the simulator settle, which one time step of thousands of rounds would not
+      wait_requests();
+      #0.001;
+      round++;
+      if (round == 100) begin
+        start_index = program_count - program_base;
+      end
+      if (stop_index < 0 && switches[0] + switches[1] + switches[2] + switches[3] == 4 * LANE_SWITCHES
+          && round == last_pause_end + 100) begin
+        stop_index = program_count - program_base;
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      push_segment(lane_tag[lane], 8, 1'b1, STYLE_TEXT);
+    end
+    wait_requests();
+    $display("NOTE announced workload: %0d rounds, %0d beats, rate window from beat %0d to %0d", round,
+             program_count - program_base, start_index, stop_index);
+    watchdog_cycles = core_cycle + 16 * (program_count - program_base) + 100000;
+
+    while (accepted - accepted_base < start_index) begin
+      step();
+    end
+    u_tokens.open_rate_window();
+    while (accepted - accepted_base < stop_index) begin
+      step();
+    end
+    u_tokens.close_rate_window();
+    wait_program();
+    wait_drained(40000);
+    u_tokens.check_rate(announced_rate);
+  endtask
+
+  task automatic run_open_segment();
+    start_up();
+    u_tokens.latency_expected = flipped("latency") ? 47 : 48;
+    if (flipped("open_bound")) begin
+      u_tokens.ready_cycles = 1000;
+    end
+    open_segment_rules(40);
+    start_up();
+    announced_workload(8192);
+  endtask
+
+  // The example of the specification: literal data at the port's full rate and out_ready low for 100
+  // cycles. The backlog must end within BACKLOG_BOUND cycles of out_ready's return, which is 64 cycles for
+  // the token FIFO to empty, 54 for the held bytes (38 in the lookahead and two beats in the parser) to
+  // enter one a cycle, and 10 for the registers between the FIFO, the port and the entry credit.
+  localparam int BACKLOG_BOUND = 64 + 54 + 10;
+
+  task automatic backlog_phase(int first, int streams, int beats);
+    int accepted_before;
+    accepted_before = accepted;
+    push_interleaved(first, streams, beats, 1'b1, STYLE_RANDOM);
+    while (accepted < accepted_before + beats * streams / 3) begin
+      step();
+    end
+    for (int s = 0; s < streams; s++) begin
+      u_tokens.watch_backlog(first + s);
+    end
+    out_hold = 1'b1;
+    wait_cycles(100);
+    out_hold = 1'b0;
+    wait_program();
+    wait_drained(40000);
+    u_tokens.check_backlog(flipped("backlog_bound") ? 40 : BACKLOG_BOUND, 500);
+  endtask
+
+  task automatic run_backlog();
+    start_up();
+    u_tokens.latency_expected = flipped("latency") ? 47 : 48;
+    if (flipped("backlog_hold")) begin
+      u_tokens.backlog_hold_cycles = 0;
+    end
+    backlog_phase(0, 1, 800);
+    backlog_phase(1, 4, 400);
+  endtask
+
   // Watchdog
   initial begin
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
@@ -868,18 +1265,19 @@ module match_engine_tb;
     if (!u_memory.idle()) begin
       fail("chip memory has a spill, fill or resend outstanding at the end");
     end
-    $display("NOTE %0d cycles, %0d beats, %0d tokens, %0d internal flushes, %0d spills, %0d fills",
-             core_cycle, accepted, u_tokens.tokens_seen, u_tokens.flush_count, u_memory.spills_done, u_memory.fills_done);
+    $display("NOTE %0d cycles, %0d beats, %0d tokens, %0d internal flushes, %0d spills, %0d fills, %0d syncs, %0d spills lost",
+             core_cycle, accepted, u_tokens.tokens_seen, u_tokens.flush_count, u_memory.spills_done, u_memory.fills_done,
+             u_memory.syncs_done, u_memory.spills_lost);
     $display("FIGURE cycles %0d", core_cycle);
     if (u_tokens.latency_count > 0) begin
       $display("FIGURE latency_cycles %0d", u_tokens.latency_max);
       $display("FIGURE latency_spread_cycles %0d", u_tokens.latency_max - u_tokens.latency_min);
     end
-    if (test_name == "workload" && u_tokens.tokens_seen > 0) begin
+    if (test_name == "restores" && u_tokens.tokens_seen > 0) begin
       if (u_tokens.rate_segments == 0) begin
         fail("no segment of 1,000 bytes or more to measure the lane rate");
       end else begin
-        $display("FIGURE lane_bytes_per_cycle %0.4f", u_tokens.lane_rate_min);
+        $display("FIGURE lane_rate_between_waits %0.4f", u_tokens.lane_rate_min);
         if (u_tokens.lane_rate_min < 1.0) begin
           fail($sformatf("a lane took %0.4f bytes per cycle between restores", u_tokens.lane_rate_min));
         end
@@ -887,7 +1285,18 @@ module match_engine_tb;
       $display("FIGURE port_held_cycles %0d", u_tokens.port_held_cycles);
       $display("FIGURE rehash_drops %0d", u_tokens.rehash_drops);
     end
-    if ((test_name == "workload" || test_name == "store_full") && u_tokens.tokens_seen > 0) begin
+    if (test_name == "workload" && u_tokens.tokens_seen > 0) begin
+      $display("FIGURE lane_bytes_per_cycle %0.4f", announced_rate);
+      if (announced_rate < 1.0) begin
+        fail($sformatf("a lane took %0.4f bytes per cycle outside its own switches", announced_rate));
+      end
+      $display("FIGURE port_held_cycles %0d", u_tokens.port_held_cycles);
+    end
+    if (test_name == "backlog") begin
+      $display("FIGURE backlog_end_cycles %0d", u_tokens.backlog_end_cycles);
+      $display("FIGURE backlog_port_cycles %0d", u_tokens.backlog_port_cycles);
+    end
+    if ((test_name == "restores" || test_name == "store_full" || test_name == "workload") && u_tokens.tokens_seen > 0) begin
       $display("FIGURE restore_cycles %0d", u_tokens.restore_cycles);
       if (u_tokens.restore_cycles > 1500) begin
         fail($sformatf("a segment start waited %0d cycles for its lane", u_tokens.restore_cycles));
@@ -907,25 +1316,28 @@ module match_engine_tb;
     #0.01;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("flip=%s", flip));
     void'($urandom(seed));
     case_name = test_name;
     void'($value$plusargs("case=%s", case_name));
-    $display("NOTE run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
+    $display("NOTE run %s, seed %0d, core period %0.3f ns%s", test_name, seed, core_period_ns,
+             (flip == "") ? "" : {", flipped expectation ", flip});
     if (case_name != test_name) begin
       run_vectors(case_name);
     end else begin
       case (test_name)
-        "workload": run_vectors("workload");
+        "restores": run_vectors("workload");
         "paced": run_vectors("paced_beat16 paced_bubbles paced_pauses");
-        "interleave5": run_vectors("interleave5");
-        "interleave8": run_vectors("interleave8");
-        "partial_word": run_vectors("tail_distance4096");
+        "interleave": run_vectors("interleave5 interleave8");
         "store_full": run_vectors("store_full_restore_lru");
-        "config_mid": run_vectors("config_midsegment");
-        "distances": run_vectors("distance_1_4096 overlap_runs");
+        "config_mid": run_vectors("config_midsegment open_segment");
+        "distances": run_vectors("tail_distance4096 distance_1_4096 overlap_runs");
         "spill_fill": run_vectors("spill_fill");
         "backpressure": run_backpressure();
         "resets": run_resets();
+        "store_spill": run_store_spill();
+        "workload": run_open_segment();
+        "backlog": run_backlog();
         default: fail($sformatf("unknown run '%s'", test_name));
       endcase
     end

@@ -30,11 +30,18 @@ module token_checker (
   localparam int PRINT_LIMIT = 20;
   localparam int DRAIN_CYCLES = 8;
   localparam int HOLD_MARGIN = 8;
+  localparam int LATENCY_DESIGN = 48;
+  localparam int ENTRY_DELAY = 23;
+  localparam int ANNOUNCE_CYCLES = 1500;
+  localparam int SWITCHES = 256;
+  localparam int RATE_CYCLES = 1 << 16;
+  localparam int BACKLOG_BEATS = 4096;
 
   // Byte ring per stream
   logic [7:0]  ring_byte    [STREAMS * RING];
   logic [31:0] ring_info    [STREAMS * RING];
   int          ring_arrival [STREAMS * RING];
+  int          ring_accept  [STREAMS * RING];
 
   // Segment ends announced by in_last, per stream
   int          end_position [STREAMS * ENDS];
@@ -47,6 +54,47 @@ module token_checker (
   logic port_open     [STREAMS];
   logic pending_start [STREAMS];
   int   reset_epoch   [STREAMS];
+  int   open_max_length   [STREAMS];
+  int   open_max_distance [STREAMS];
+  int   open_epoch        [STREAMS];
+
+  // Segments opened ahead by OPEN_SEGMENT: the write, the first offer and the acceptance of the first data beat
+  logic announced      [STREAMS];
+  logic announce_ahead [STREAMS];
+  logic announce_flip  [STREAMS];
+  int   announce_entry [STREAMS];
+  int   switch_stream   [SWITCHES];
+  int   switch_position [SWITCHES];
+  int   switch_from     [SWITCHES];
+  int   switch_offer    [SWITCHES];
+  int   switch_to       [SWITCHES];
+  int   switch_lane     [SWITCHES];
+  int   switch_count;
+  int   ready_cycles;
+
+  // Lane rate: bytes due in each cycle of the window, per lane
+  int   rate_bytes [LANES][RATE_CYCLES];
+  int   rate_from;
+  int   rate_to;
+  real  lane_rate [LANES];
+
+  // Backlog after a stall, per watched stream
+  logic backlog_watch [STREAMS];
+  logic backlog_armed;
+  int   backlog_stall;
+  int   backlog_release;
+  int   backlog_entry_end   [STREAMS];
+  int   backlog_late        [STREAMS];
+  int   backlog_late_after  [STREAMS];
+  int   backlog_on_time     [STREAMS];
+  int   backlog_beat_count  [STREAMS];
+  int   backlog_beat_cycle  [STREAMS * BACKLOG_BEATS];
+  int   backlog_end_cycles;
+  int   backlog_port_cycles;
+
+  // Entry is held at the latest this many cycles after out_ready falls, because by then the FIFO's free
+  // entries cannot exceed the positions on their way to it
+  int   backlog_hold_cycles;
 
   // Token view per stream
   int   decoded       [STREAMS];
@@ -111,6 +159,9 @@ module token_checker (
   int   watch_reach         [STREAMS];
   int   watch_previous_end  [STREAMS];
   int   watch_previous_lane [STREAMS];
+  int   watch_longest       [STREAMS];
+  int   watch_longest_expect [STREAMS];
+  int   unbroken            [STREAMS];
   int   watches_done;
   int   last_end_cycle      [STREAMS];
   int   last_end_lane       [STREAMS];
@@ -131,6 +182,7 @@ module token_checker (
   int flush_count;
   int rate_segments;
   real lane_rate_min;
+  int latency_expected;
 
   initial begin
     cycle = 0;
@@ -141,6 +193,12 @@ module token_checker (
       expect_seen[s] = 0;
       watch_kind[s] = WATCH_NONE;
       watch_open[s] = 1'b0;
+      watch_longest_expect[s] = 0;
+      unbroken[s] = 0;
+      backlog_watch[s] = 1'b0;
+      announce_ahead[s] = 1'b0;
+      announce_flip[s] = 1'b0;
+      announce_entry[s] = -1;
       last_end_cycle[s] = -1;
       last_end_lane[s] = -1;
     end
@@ -168,6 +226,23 @@ module token_checker (
     held_count = 0;
     wait_start = 0;
     wait_link_commands = 0;
+    latency_expected = 0;
+    switch_count = 0;
+    ready_cycles = ANNOUNCE_CYCLES;
+    rate_from = -1;
+    rate_to = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_rate[lane] = 0.0;
+      for (int c = 0; c < RATE_CYCLES; c++) begin
+        rate_bytes[lane][c] = 0;
+      end
+    end
+    backlog_armed = 1'b0;
+    backlog_stall = -1;
+    backlog_release = -1;
+    backlog_end_cycles = 0;
+    backlog_port_cycles = 0;
+    backlog_hold_cycles = 64;
   end
 
   function automatic int ring_index(int stream, int position);
@@ -195,6 +270,7 @@ module token_checker (
       pending_start[s] = 1'b0;
       segment_bytes[s] = 0;
       segment_held_idle[s] = 0;
+      announced[s] = 1'b0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       lane_stream[lane] = -1;
@@ -277,8 +353,83 @@ module token_checker (
       8'h00: max_length = (value < 32'd3) ? 3 : ((value > 32'd32) ? 32 : int'(value));
       8'h01: max_distance = (value < 32'd1) ? 1 : ((value > 32'd4096) ? 4096 : int'(value));
       8'h02: reset_epoch[in_tag] = (reset_epoch[in_tag] + 1) & 8'hff;
+      8'h03: open_ahead(int'(in_tag));
       default: ;
     endcase
+  endtask
+
+  // A segment takes the settings in force when it opens, by OPEN_SEGMENT or by its first data beat
+  task automatic open_at_port(int stream);
+    port_open[stream] = 1'b1;
+    pending_start[stream] = 1'b0;
+    open_max_length[stream] = max_length;
+    open_max_distance[stream] = max_distance;
+    open_epoch[stream] = reset_epoch[stream];
+  endtask
+
+  task automatic open_ahead(int stream);
+    if (port_open[stream] && !pending_start[stream]) begin
+      return;
+    end
+    open_at_port(stream);
+    announced[stream] = 1'b1;
+    if (switch_count == SWITCHES) begin
+      fail("too many OPEN_SEGMENT writes for the bench's list");
+      announce_entry[stream] = -1;
+      return;
+    end
+    announce_entry[stream] = switch_count;
+    switch_stream[switch_count] = stream;
+    switch_position[switch_count] = sent[stream];
+    switch_from[switch_count] = cycle;
+    switch_offer[switch_count] = -1;
+    switch_to[switch_count] = -1;
+    switch_lane[switch_count] = -1;
+    switch_count++;
+  endtask
+
+  // The first data beat after OPEN_SEGMENT waits only while the placement runs. A source that offers it
+  // ANNOUNCE_CYCLES after the write must find the lane ready, and the lane must be ready by then anyway.
+  task automatic note_offer();
+    int entry;
+    if (!in_valid || in_config || !announced[in_tag]) begin
+      return;
+    end
+    entry = announce_entry[in_tag];
+    if (entry >= 0 && switch_offer[entry] < 0) begin
+      switch_offer[entry] = cycle;
+    end
+  endtask
+
+  task automatic close_announce(int stream);
+    int entry;
+    int ahead;
+    int waited;
+    announced[stream] = 1'b0;
+    entry = announce_entry[stream];
+    if (entry < 0) begin
+      return;
+    end
+    switch_to[entry] = cycle;
+    ahead = switch_offer[entry] - switch_from[entry];
+    waited = cycle - switch_offer[entry];
+    if (announce_ahead[stream] && ahead < ANNOUNCE_CYCLES) begin
+      fail($sformatf("source error: stream %0d's first data beat offered %0d cycles after its OPEN_SEGMENT, not %0d",
+                     stream, ahead, ANNOUNCE_CYCLES));
+    end
+    announce_ahead[stream] = 1'b0;
+    if (announce_flip[stream]) begin
+      announce_flip[stream] = 1'b0;
+      if (waited == 0) begin
+        fail($sformatf("flipped expectation: stream %0d's first data beat was accepted when first offered", stream));
+      end
+    end else if (ahead >= ANNOUNCE_CYCLES && waited > 0) begin
+      fail($sformatf("stream %0d's first data beat, offered %0d cycles after its OPEN_SEGMENT, waited %0d cycles at the port",
+                     stream, ahead, waited));
+    end else if (cycle > switch_from[entry] + ready_cycles && waited > 0) begin
+      fail($sformatf("stream %0d's first data beat accepted %0d cycles after its OPEN_SEGMENT, the lane must be ready after %0d",
+                     stream, cycle - switch_from[entry], ready_cycles));
+    end
   endtask
 
   task automatic take_data();
@@ -295,9 +446,20 @@ module token_checker (
       return;
     end
     starts = !port_open[stream] || pending_start[stream];
-    pending_start[stream] = 1'b0;
     if (starts) begin
+      open_at_port(stream);
+    end
+    if (starts || announced[stream]) begin
       record_held(wait_cycles);
+    end
+    if (announced[stream]) begin
+      close_announce(stream);
+    end
+    if (backlog_watch[stream] && backlog_stall >= 0) begin
+      if (backlog_beat_count[stream] < BACKLOG_BEATS) begin
+        backlog_beat_cycle[stream * BACKLOG_BEATS + backlog_beat_count[stream]] = cycle;
+        backlog_beat_count[stream]++;
+      end
     end
     if (sent[stream] + count - (decoded[stream] - WINDOW) > RING) begin
       fail($sformatf("stream %0d has %0d bytes without tokens, beyond the bench's ring", stream, sent[stream] - decoded[stream]));
@@ -306,8 +468,10 @@ module token_checker (
       int index;
       index = ring_index(stream, sent[stream]);
       ring_byte[index] = in_data[8 * i +: 8];
-      ring_info[index] = {3'b0, in_last, reset_epoch[stream][7:0], max_distance[12:0], max_length[5:0], (i == count - 1)};
+      ring_info[index] = {3'b0, in_last, open_epoch[stream][7:0], open_max_distance[stream][12:0], open_max_length[stream][5:0],
+                          (i == count - 1)};
       ring_arrival[index] = cycle + i;
+      ring_accept[index] = cycle;
       sent[stream]++;
       bytes_outstanding++;
     end
@@ -316,12 +480,10 @@ module token_checker (
         fail($sformatf("stream %0d has more than %0d segment ends without end tokens", stream, ENDS));
       end else begin
         end_position[stream * ENDS + (end_tail[stream] % ENDS)] = sent[stream];
-        end_info[stream * ENDS + (end_tail[stream] % ENDS)] = {7'b0, (count == 0), reset_epoch[stream][7:0]};
+        end_info[stream * ENDS + (end_tail[stream] % ENDS)] = {7'b0, (count == 0), open_epoch[stream][7:0]};
         end_tail[stream]++;
       end
       port_open[stream] = 1'b0;
-    end else begin
-      port_open[stream] = 1'b1;
     end
   endtask
 
@@ -365,6 +527,9 @@ module token_checker (
       if (k == 0) begin
         first_due = due;
       end
+      if (rate_from >= 0 && due >= rate_from && due - rate_from < RATE_CYCLES && segment_lane[stream] >= 0) begin
+        rate_bytes[segment_lane[stream]][due - rate_from]++;
+      end
       due_previous[stream] = due;
       decoded[stream]++;
       bytes_outstanding--;
@@ -385,6 +550,35 @@ module token_checker (
       fail($sformatf("token %08h on lane %0d, first byte due at %0d, left before the lane's FIFO emptied after the stall at %0d",
                      token, lane, first_due, hold_cycle[lane]));
       hold_owed[lane] = 1'b0;
+    end
+  endtask
+
+  // Backlog. A token that leaves late entered stage H at the fixed path's distance before it left, so the
+  // last late token marks the end of the backlog. Every token whose first byte was accepted after the hold
+  // began must leave exactly on time.
+  task automatic backlog_token(int stream, logic [31:0] token, int first_due, int accept);
+    int latency;
+    if (!backlog_watch[stream] || backlog_stall < 0) begin
+      return;
+    end
+    latency = cycle - first_due;
+    if (latency != LATENCY_DESIGN) begin
+      backlog_late[stream]++;
+      if (cycle - (LATENCY_DESIGN - ENTRY_DELAY) > backlog_entry_end[stream]) begin
+        backlog_entry_end[stream] = cycle - (LATENCY_DESIGN - ENTRY_DELAY);
+      end
+    end
+    if (accept < backlog_stall + backlog_hold_cycles) begin
+      return;
+    end
+    if (latency == LATENCY_DESIGN) begin
+      backlog_on_time[stream]++;
+    end else begin
+      backlog_late_after[stream]++;
+      if (backlog_late_after[stream] <= 3) begin
+        fail($sformatf("token %08h of stream %0d, from a beat accepted at cycle %0d after the hold began, leaves %0d cycles after its due cycle %0d, not %0d",
+                       token, stream, accept, latency, first_due, LATENCY_DESIGN));
+      end
     end
   endtask
 
@@ -447,6 +641,12 @@ module token_checker (
     end
     segment_epoch[stream] = epoch;
     open_watch(stream, lane, position);
+    for (int i = switch_count - 1; i >= 0; i--) begin
+      if (switch_stream[i] == stream && switch_position[i] == position && switch_lane[i] < 0) begin
+        switch_lane[i] = lane;
+        break;
+      end
+    end
   endtask
 
   // A directed run watches the segment of a stream that starts at the stream's next byte. A fresh
@@ -458,6 +658,37 @@ module token_checker (
     watch_open[stream] = 1'b0;
     watch_reach[stream] = 0;
     watch_lane[stream] = -1;
+    watch_longest[stream] = 0;
+    watch_longest_expect[stream] = 0;
+  endtask
+
+  // The watched segment repeats runs longer than 32 bytes, so its longest match shows its MAX_LENGTH
+  task automatic expect_longest(int stream, int length);
+    watch_longest_expect[stream] = length;
+  endtask
+
+  // The open segment of a stream must run on to its in_last without an internal flush. Flipped, it must not.
+  task automatic expect_unbroken(int stream, logic flip);
+    unbroken[stream] = flip ? 2 : 1;
+  endtask
+
+  task automatic end_unbroken(int stream, logic flush);
+    if (unbroken[stream] == 1 && flush) begin
+      fail($sformatf("segment of stream %0d ended by a flush after an OPEN_SEGMENT that must have no effect", stream));
+    end
+    if (unbroken[stream] == 2 && !flush) begin
+      fail($sformatf("flipped expectation: segment of stream %0d ran on to its in_last", stream));
+    end
+    unbroken[stream] = 0;
+  endtask
+
+  // The first data beat of a segment opened ahead must be offered ANNOUNCE_CYCLES after the write
+  task automatic expect_announced(int stream);
+    announce_ahead[stream] = 1'b1;
+  endtask
+
+  task automatic expect_announce_wait(int stream);
+    announce_flip[stream] = 1'b1;
   endtask
 
   task automatic open_watch(int stream, int lane, int position);
@@ -505,6 +736,10 @@ module token_checker (
     if (watch_kind[stream] == WATCH_HISTORY && watch_reach[stream] == 0) begin
       fail($sformatf("restored segment of stream %0d from position %0d has no match into its history", stream, watch_from[stream]));
     end
+    if (watch_longest_expect[stream] > 0 && watch_longest[stream] != watch_longest_expect[stream]) begin
+      fail($sformatf("segment of stream %0d from position %0d has matches up to %0d bytes, its MAX_LENGTH is %0d",
+                     stream, watch_from[stream], watch_longest[stream], watch_longest_expect[stream]));
+    end
     watch_kind[stream] = WATCH_NONE;
     watch_open[stream] = 1'b0;
     watches_done++;
@@ -520,6 +755,7 @@ module token_checker (
   task automatic take_literal(int stream, int lane, logic [31:0] token);
     int first_due;
     int index;
+    int accept;
     if (token[23:8] != 16'd0) begin
       fail($sformatf("literal %08h of stream %0d has bits 23:8 set", token, stream));
     end
@@ -531,9 +767,11 @@ module token_checker (
     if (ring_byte[index] != token[7:0]) begin
       fail($sformatf("literal %08h of stream %0d at position %0d, byte sent was %02h", token, stream, decoded[stream], ring_byte[index]));
     end
+    accept = ring_accept[index];
     consume(stream, 1, first_due);
     check_hold(lane, token, first_due);
     note_latency(lane, token, first_due);
+    backlog_token(stream, token, first_due, accept);
   endtask
 
   task automatic take_match(int stream, int lane, logic [31:0] token);
@@ -541,6 +779,7 @@ module token_checker (
     int distance;
     int history;
     int first_due;
+    int accept;
     length = int'(token[17:12]);
     distance = int'(token[11:0]) + 1;
     history = decoded[stream] - fresh_base[stream];
@@ -576,9 +815,14 @@ module token_checker (
         end
       end
     end
+    accept = ring_accept[ring_index(stream, decoded[stream])];
+    if (watch_open[stream] && length > watch_longest[stream]) begin
+      watch_longest[stream] = length;
+    end
     consume(stream, length, first_due);
     check_hold(lane, token, first_due);
     note_latency(lane, token, first_due);
+    backlog_token(stream, token, first_due, accept);
   endtask
 
   task automatic take_end(int stream, int lane, logic [31:0] token);
@@ -617,6 +861,9 @@ module token_checker (
                        stream, decoded[stream], sent[stream], end_tail[stream] - end_head[stream]));
       end
       pending_start[stream] = 1'b1;
+    end
+    if (unbroken[stream] != 0) begin
+      end_unbroken(stream, flush);
     end
     if (!flush && !empty_beat && segment_bytes[stream] > 0) begin
       note_latency(lane, token, due_previous[stream] + 1);
@@ -736,6 +983,149 @@ module token_checker (
     end
   endtask
 
+  // The first stall after arming starts the backlog watch, and out_ready's return ends the stall
+  task automatic watch_stall();
+    if (!backlog_armed) begin
+      return;
+    end
+    if (backlog_stall < 0 && !out_ready) begin
+      backlog_stall = cycle;
+    end else if (backlog_stall >= 0 && backlog_release < 0 && out_ready) begin
+      backlog_release = cycle;
+      backlog_armed = 1'b0;
+    end
+  endtask
+
+  task automatic watch_backlog(int stream);
+    backlog_watch[stream] = 1'b1;
+    backlog_armed = 1'b1;
+    backlog_stall = -1;
+    backlog_release = -1;
+    backlog_entry_end[stream] = -1;
+    backlog_late[stream] = 0;
+    backlog_late_after[stream] = 0;
+    backlog_on_time[stream] = 0;
+    backlog_beat_count[stream] = 0;
+  endtask
+
+  // Once the stall has held entry, no beat of the stream may be accepted until its last held position has
+  // entered, and that must happen within bound cycles of out_ready's return
+  task automatic check_backlog(int bound, int min_on_time);
+    for (int s = 0; s < STREAMS; s++) begin
+      int hold_from;
+      int first_after;
+      int held_beats;
+      int end_cycles;
+      if (!backlog_watch[s]) begin
+        continue;
+      end
+      backlog_watch[s] = 1'b0;
+      if (backlog_stall < 0 || backlog_release < 0) begin
+        fail($sformatf("stream %0d: no stall of out_ready seen while its backlog was watched", s));
+        continue;
+      end
+      if (backlog_late[s] == 0) begin
+        fail($sformatf("stream %0d: no token was held by the stall from cycle %0d to %0d", s, backlog_stall, backlog_release));
+        continue;
+      end
+      hold_from = backlog_stall + backlog_hold_cycles;
+      first_after = -1;
+      held_beats = 0;
+      for (int i = 0; i < backlog_beat_count[s]; i++) begin
+        int accept;
+        accept = backlog_beat_cycle[s * BACKLOG_BEATS + i];
+        if (accept < hold_from) begin
+          continue;
+        end
+        if (first_after < 0) begin
+          first_after = accept;
+        end
+        if (accept <= backlog_entry_end[s]) begin
+          held_beats++;
+          if (held_beats <= 3) begin
+            fail($sformatf("stream %0d: beat accepted at cycle %0d during its backlog, which lasts until cycle %0d",
+                           s, accept, backlog_entry_end[s]));
+          end
+        end
+      end
+      end_cycles = backlog_entry_end[s] - backlog_release;
+      $display("NOTE stream %0d: out_ready low from cycle %0d to %0d, backlog ends at %0d (%0d after), next beat at %0d, %0d beats inside, %0d tokens on time and %0d late after the hold",
+               s, backlog_stall, backlog_release, backlog_entry_end[s], end_cycles, first_after, held_beats, backlog_on_time[s],
+               backlog_late_after[s]);
+      if (end_cycles > backlog_end_cycles) begin
+        backlog_end_cycles = end_cycles;
+      end
+      if (first_after >= 0 && first_after - backlog_release > backlog_port_cycles) begin
+        backlog_port_cycles = first_after - backlog_release;
+      end
+      if (end_cycles > bound) begin
+        fail($sformatf("stream %0d: backlog ends %0d cycles after out_ready returned, the bound is %0d", s, end_cycles, bound));
+      end
+      if (first_after < 0 || first_after - backlog_release > bound) begin
+        fail($sformatf("stream %0d: no beat accepted within %0d cycles after out_ready returned (next at %0d)", s, bound, first_after));
+      end
+      if (backlog_on_time[s] < min_on_time) begin
+        fail($sformatf("stream %0d: %0d tokens measured on time after the backlog, the run needs %0d", s, backlog_on_time[s], min_on_time));
+      end
+    end
+  endtask
+
+  // Lane rate over the window, less each lane's own switches from OPEN_SEGMENT to the first data beat
+  task automatic open_rate_window();
+    rate_from = cycle;
+  endtask
+
+  task automatic close_rate_window();
+    rate_to = cycle;
+    if (rate_to - rate_from >= RATE_CYCLES) begin
+      fail($sformatf("rate window of %0d cycles is longer than the bench's %0d", rate_to - rate_from, RATE_CYCLES));
+      rate_to = rate_from + RATE_CYCLES - 1;
+    end
+  endtask
+
+  task automatic check_rate(output real rate_min);
+    rate_min = 0.0;
+    if (rate_from < 0 || rate_to < rate_from) begin
+      fail("the lane rate window was not opened and closed");
+      return;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      int cycles;
+      int bytes;
+      int switches;
+      cycles = 0;
+      bytes = 0;
+      switches = 0;
+      for (int c = rate_from; c <= rate_to; c++) begin
+        logic own;
+        own = 1'b0;
+        for (int i = 0; i < switch_count; i++) begin
+          if (switch_lane[i] == lane && switch_to[i] >= 0 && c >= switch_from[i] && c <= switch_to[i]) begin
+            own = 1'b1;
+          end
+        end
+        if (!own) begin
+          cycles++;
+          bytes += rate_bytes[lane][c - rate_from];
+        end
+      end
+      for (int i = 0; i < switch_count; i++) begin
+        if (switch_lane[i] == lane && switch_from[i] >= rate_from && switch_from[i] <= rate_to) begin
+          switches++;
+        end
+      end
+      lane_rate[lane] = (cycles > 0) ? real'(bytes) / real'(cycles) : 0.0;
+      $display("NOTE lane %0d: %0d bytes in %0d cycles from %0d to %0d less %0d own switches, %0.4f bytes per cycle",
+               lane, bytes, cycles, rate_from, rate_to, switches, lane_rate[lane]);
+      if (lane == 0 || lane_rate[lane] < rate_min) begin
+        rate_min = lane_rate[lane];
+      end
+      if (switches == 0) begin
+        fail($sformatf("lane %0d made no announced switch inside the rate window", lane));
+      end
+    end
+  endtask
+
   // Reset asserts between edges; nothing may be offered from that moment. A pulse may end before the
   // next edge, so the streams are cleared here as well.
   always @(negedge core_rst_n) begin
@@ -763,6 +1153,8 @@ module token_checker (
         take_egress();
       end
       watch_contention();
+      watch_stall();
+      note_offer();
       if (in_valid && in_ready) begin
         if (in_config) begin
           take_config();
@@ -826,6 +1218,9 @@ module token_checker (
       end
       if (latency_max > LATENCY_LIMIT) begin
         fail($sformatf("latency %0d cycles, limit %0d", latency_max, LATENCY_LIMIT));
+      end
+      if (latency_expected > 0 && (latency_min != latency_expected || latency_max != latency_expected)) begin
+        fail($sformatf("latency from %0d to %0d cycles, the run expects exactly %0d", latency_min, latency_max, latency_expected));
       end
     end
   endtask
