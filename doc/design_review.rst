@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was shown with a failing case,
-and the plan was changed as stated. Rows R1 to R14 are the review's findings.
+and the plan was changed as stated. Rows R1 to R14 are the review's findings,
+and rows R15 to R18 came from a second review of the plan after the first
+netlists, worked the same way on paper and then run as tests on the design.
 Rows D1 onward were found while the specification, the reference model and the
 RTL were written, and follow the same form.
 
@@ -70,7 +72,7 @@ RTL were written, and follow the same form.
      - Rehash at one word per 8 cycles loads the banks fully and drops about 4.5% of the inserts.
      - medium
      - One word per 10 cycles (80% load), 16-entry queues, and the drop count reported.
-     - bench: workload figures rehash_drops and restore_cycles
+     - bench: restores run, figures rehash_drops and restore_cycles
    * - R12
      - The latency count left out the top's and the column's registers, so byte 7 of a beat would leave 63 cycles after its beat.
      - medium
@@ -83,9 +85,29 @@ RTL were written, and follow the same form.
      - global route congestion on M6 at the first top placement (not yet run)
    * - R14
      - Lane 0 switches to E. E's beats fill lane 0's staging, the next beat for E holds ``in_ready`` low, and lanes 1 to 3 starve for the whole switch.
-     - medium, not fully fixed
-     - Two staged beats per lane, and segments of 16 KB or more asked of the integrator. Staging a whole switch would need about 1,300 bytes of flops per lane, so it is not done.
-     - bench: workload figure port_held_cycles
+     - medium
+     - Two staged beats per lane at first, which left the lanes starved during a switch (see R17). OPEN_SEGMENT now starts the switch behind the port.
+     - bench: workload run, lane_bytes_per_cycle
+   * - R15
+     - The store spills stream A for a fill of stream B into the same slot. A's last beat leaves the spill port and B's fill header follows. A fabric reset now also resets chip memory's side of the link, which still holds A's beats uncompleted, so they are lost. Only B's fill is repeated, it overwrites A's last copy, and A's next fill returns old bytes, whose matches do not decode.
+     - high
+     - A spill is confirmed only by the first beat of the next answer from chip memory, a fill's or that of a new sync command. Until then the slot keeps its content and stays busy, and after a fabric reset the unconfirmed spill is sent again before the cut fill or sync. The directory model found the fault with the old rule and passes with the new one.
+     - directory model; bench: store_spill run (fails on the old store: the fill of stream 0 gets an older copy)
+   * - R16
+     - Streams 0 to 11 each send a segment, so four sit in lanes and eight fill the store. Stream 12, never seen before, takes lane 0, whose old tail must be checkpointed, but every slot is occupied and no stream is in chip memory yet, so no rule causes a spill.
+     - high
+     - Already handled: a switch that only checkpoints spills the idle slot written longest ago and then writes the checkpoint. With R15 it also sends a sync and waits for its answer first.
+     - bench: store_spill run, which also checks the spill and sync on the spill port and chip memory's copy
+   * - R17
+     - With 16 KB segments, each lane switch holds the only ingress port for about 1,330 cycles while the other three lanes run dry: 4 x 1,330 cycles lost per 16,384, about 75% of the rate. A throughput figure that leaves out every restore interval hides this.
+     - high
+     - The configuration write OPEN_SEGMENT starts a stream's placement behind the port, which goes on taking the other streams' beats. The throughput figure now counts every cycle except the lane's own switch.
+     - bench: workload run, lane_bytes_per_cycle 1.0000 (0.6876 on the old parser)
+   * - R18
+     - A lane on literals with continuous input sees ``out_ready`` low for 100 cycles. Once the FIFO empties, entry resumes at one position a cycle and the feed also brings one byte a cycle, so the 54 bytes waiting in the lookahead and the parser never drain, and latency stays up to 81 cycles after the contention is over.
+     - medium
+     - The lane reports a backlog through ``feed_ready``, and the parser takes none of the lane's beats until the backlog has drained, so latency returns to 48 cycles.
+     - bench: backlog run (latency stayed at 68 cycles on the old design)
    * - D1
      - The head banks power up with any content. Stale stamps are harmless to correctness, but they make the tokens depend on power-up state, so no model can predict them and a four-state simulation carries unknowns into the distances.
      - medium
@@ -109,8 +131,8 @@ RTL were written, and follow the same form.
    * - D5
      - After a back-pressure burst, a source that keeps the lane busy leaves the lookahead backlog in place, so the bytes it sends afterwards stay late by the burst's length. Holding entry until the FIFO is empty does not drain it.
      - medium
-     - None in the design: those bytes wait behind contention, which the latency limit excludes. The latency returns to its fixed value once the source leaves the lane idle for the backlog's length.
-     - bench: back-pressure run, latency counted after the backlog has drained
+     - At first none, on the grounds that those bytes wait behind contention. R18 showed that the latency then stays up after the contention is over, and the lane's backlog now drains before the port takes its beats again.
+     - bench: backlog run
    * - D6
      - Protocol model: a STREAM_RESET for stream A enters the store's table pipeline, and in the next cycle a segment start that takes A's lane reads A's entry before the mark is written. A is checkpointed and keeps its history through the reset.
      - high
@@ -124,7 +146,7 @@ RTL were written, and follow the same form.
    * - D8
      - Protocol model: a spill counted complete when its last beat enters the FIFO is lost by a fabric reset that empties the FIFO, and a later fill returns words that chip memory never received.
      - high
-     - A spill is complete only when the fabric side reports that its last beat has left the port. Until then the slot stays busy, and a fabric reset repeats it.
+     - A spill is complete only when the fabric side reports that its last beat has left the port. Until then the slot stays busy, and a fabric reset repeats it. R15 later moved that point to chip memory's next answer.
      - directory model; bench: resets run, fabric reset near the end of a spill, then a restore of the spilled stream
    * - D9
      - Testbench: a registered ``in_ready`` that looks at each beat for a cycle takes at most one beat every two cycles, exactly the four lanes' demand, and takes a paced beat one cycle after it is offered, so its bytes fall due a cycle late and the matches of paced sources come out shorter than the model's.
