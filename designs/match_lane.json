@@ -16,16 +16,17 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
+      "+test=restores",
       "+test=paced",
-      "+test=interleave5",
-      "+test=interleave8",
-      "+test=partial_word",
+      "+test=interleave",
       "+test=store_full",
       "+test=config_mid",
       "+test=distances",
       "+test=spill_fill",
       "+test=backpressure",
-      "+test=resets"
+      "+test=resets",
+      "+test=store_spill",
+      "+test=backlog"
     ]
   },
   "spec": "doc/interface.rst",
