@@ -101,6 +101,27 @@ def filler(rng, count):
     return bytes(rng.choice(FILLER) for _ in range(count))
 
 
+def queue_history(rng, banks, lead=2):
+    """Bytes whose positions hash in runs of 16 into one bank each, every position into a bucket of its own."""
+    while True:
+        data = bytearray(rng.randrange(256) for _ in range(lead + 16 * len(banks) + 3))
+        for index, bank in enumerate(banks):
+            for position in range(16 * index, 16 * index + 16):
+                data[position + 2] = (data[position + 2] & ~3) | bank
+        buckets = [model.hash3(*data[index:index + 3]) for index in range(len(data) - 2)]
+        if len(set(buckets)) == len(buckets):
+            return bytes(data)
+
+
+def probes(rng, history, positions):
+    """Three bytes of each position, then a byte that ends the repeat."""
+    out = bytearray()
+    for position in positions:
+        out += history[position:position + 3]
+        out.append(rng.choice([value for value in range(256) if value != history[position + 3]]))
+    return bytes(out)
+
+
 # Case builder
 class Case:
     def __init__(self, name, seed, paced=False):
@@ -617,9 +638,70 @@ def open_segment():
     return case
 
 
+def rehash_queues():
+    case = Case("rehash_queues", 114)
+    rng = case.rng
+    for tag in range(24, 28):
+        case.source(tag, mixed_source())
+
+    # Histories of 69 bytes whose rehash sends four groups in a row to each bank, so
+    # that every queue is written in all 16 slots while it still holds older entries
+    histories = {tag: queue_history(rng, (0, 1, 2, 3)) for tag in range(20, 24)}
+
+    # 20 to 22 go through lane 0, and 23 through lane 1 while 24 holds lane 0
+    for tag in (20, 21, 22):
+        case.send_data(tag, histories[tag])
+    case.send(24)
+    case.send_data(23, histories[23])
+
+    # Each history is restored into a lane that never held it, 20 to 22 into lanes 1
+    # to 3 and 23 into lane 0, and a filler stream then keeps that lane. Each probe
+    # repeats one rehashed position at an odd position, so a lost or misplaced insert
+    # turns its match into literals.
+    for tag, filler in ((20, 25), (21, 26), (22, 27)):
+        case.send_data(tag, probes(rng, histories[tag], range(64)))
+        case.send(filler)
+    case.send(24, 8, last=True)
+    case.send_data(23, probes(rng, histories[23], range(64)))
+    case.close_open()
+
+    for tag, history in histories.items():
+        for position in range(64):
+            case.expect_after_end(tag, 1, 2 * position, model.match_token(tag, 3, len(history) + 3 * position))
+    return case
+
+
+def reset_in_switch():
+    case = Case("reset_in_switch", 115)
+    for tag in range(40, 45):
+        case.source(tag, mixed_source())
+
+    def rounds(tags, count):
+        for _ in range(count):
+            for tag in tags:
+                case.send(tag)
+
+    # A STREAM_RESET taken while an OPEN_SEGMENT switch is agreed with the store waits
+    # in the parser, and the beat right behind it must wait at the port too. The source
+    # pauses first, so that the beat's lane has room. The first switch takes a free
+    # lane, and the second flushes the lane fed longest ago.
+    rounds((40,), 6)
+    case.config(model.OPEN_SEGMENT_ADDRESS, 0, tag=41, gap=60)
+    case.config(model.STREAM_RESET_ADDRESS, 0, tag=60)
+    rounds((40,), 200)
+    rounds((41, 40), 60)
+    rounds((42, 43, 41, 40), 40)
+    case.config(model.OPEN_SEGMENT_ADDRESS, 0, tag=44, gap=60)
+    case.config(model.STREAM_RESET_ADDRESS, 0, tag=61)
+    rounds((43, 41, 40), 200)
+    rounds((44, 43, 41, 40), 40)
+    case.close_open()
+    return case
+
+
 CASES = (workload, paced_beat16, paced_bubbles, paced_pauses, interleave5, interleave8,
          tail_distance4096, store_full_restore_lru, spill_fill, config_midsegment, distance_1_4096, overlap_runs,
-         open_segment)
+         open_segment, rehash_queues, reset_in_switch)
 
 
 def write(path, name, words, width):

@@ -8,6 +8,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
+import gen_cases  # noqa: E402
 import ref_model as model  # noqa: E402
 
 # 40 distinct bytes whose 40 triples, wrapping once, all hash to different buckets
@@ -200,6 +201,16 @@ def test_rehash_merges_one_bucket():
     lane = model.Lane(0)
     assert lane.rehash(bytearray(b"a" * 64)) == 0
     assert lane.buckets[model.hash3(*b"aaa")] == [61, 60, 59, 58]
+
+
+def test_rehash_of_queue_history_keeps_every_insert():
+    # Runs of 16 positions into one bank fill each queue to 13 entries and drop none
+    history = gen_cases.queue_history(random.Random(1), (0, 1, 2, 3))
+    assert [model.hash3(*history[p:p + 3]) & 3 for p in range(64)] == [p // 16 for p in range(64)]
+    lane = model.Lane(0)
+    assert lane.rehash(bytearray(history)) == 0
+    for position in range(len(history) - 2):
+        assert lane.buckets[model.hash3(*history[position:position + 3])] == [position, 0, 0, 0]
 
 
 def test_restore_reports_drops():
