@@ -12,3 +12,21 @@ proc route_nets_on {nets layers} {
 proc build_clock_tree {max_skew args} {
   clock_tree_synthesis {*}$args -max_skew $max_skew
 }
+
+# Parasitics of the routed metal, handed straight to the timer
+proc extract_routed {} {
+  extract_parasitics -for_timing
+}
+
+# Hold repair of the ends that miss the margin, without padding those that
+# meet it
+proc repair_hold_misses {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+# Setup and hold repair on extracted wires of a routed design, each round
+# routed and extracted again
+proc repair_routed {setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -hold_args [list -hold_missed_only] -skip_antennas
+}
