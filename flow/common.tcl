@@ -42,9 +42,30 @@ proc load_stage {stage} {
   read_timing_setup
 }
 
+# Slow and fast corners in one session, so that setup is repaired at the first
+# and hold at the second
+proc load_stage_corners {stage {corners {slow fast}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $::build_dir/$stage.odb
+  read_timing_setup
+}
+
 proc save_stage {stage} {
   write_db $::build_dir/$stage.odb
   write_def $::build_dir/$stage.def
+}
+
+# Slew and load repair that also reaches the scan enable tree, which the
+# functional constraints hold at a constant and so leave without slews
+proc repair_design_with_scan {args} {
+  unset_case_analysis [get_ports $::scan_enable_port]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports $::scan_enable_port]
 }
 
 # Every placement and legalization keeps the padding of the manufacturability
@@ -71,10 +92,14 @@ proc count_cells {pattern} {
 }
 
 # Figures of a placed stage, one per line, for the run table
-proc report_figures {stage} {
-  estimate_parasitics -placement
-  set cells [expr {[count_cells *] - [count_cells TAPCELL*]}]
-  set slvt [count_cells *_ASAP7_75t_SL]
+# The parasitics are estimated from the placement unless the stage gives
+# another source, or none to keep those already read.
+proc report_figures {stage {parasitics -placement}} {
+  if {$parasitics ne ""} {
+    estimate_parasitics $parasitics
+  }
+  set cells [expr {[count_cells *] - [count_cells TAPCELL*] - [count_cells FILLER*]}]
+  set slvt [expr {[count_cells *_ASAP7_75t_SL] - [count_cells FILLER*_ASAP7_75t_SL]}]
   set figures [dict create \
     stage $stage \
     wns_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] \
@@ -130,12 +155,48 @@ proc master_size {pattern} {
 }
 
 # Macro at a lower left corner given in microns, moved down and left onto the
-# site and row grid of the core
+# site and row grid of the core, then up or down onto the tracks of its pins.
+# Off the tracks, the router found no way into 1,952 macro pins.
 proc put_macro {inst x y orient} {
   set x [expr {$::core_left + floor(($x - $::core_left) / $::site_width + 1e-6) * $::site_width}]
   set y [expr {$::core_bottom + floor(($y - $::core_bottom) / $::row_height + 1e-6) * $::row_height}]
+  lassign [pin_track_offsets $inst $y $orient] up down
+  set height [expr {double([[$inst getMaster] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set core_top [expr {double([[[ord::get_db_block] getCoreArea] yMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set y [expr {$y + $up + $height <= $core_top + 1e-6 ? $y + $up : $y - $down}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
+}
+
+# Distances up and down from a macro at y to where its signal pins on a
+# horizontal layer sit on that layer's tracks
+proc pin_track_offsets {inst y orient} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"} {
+          continue
+        }
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$orient in {MX R180}} {
+          set centre [expr {[$master getHeight] - $centre}]
+        }
+        set tracks [[$block findTrackGrid $layer] getGridY]
+        set first [lindex $tracks 0]
+        set pitch [expr {[lindex $tracks 1] - $first}]
+        set offset [expr {(round($y * $dbu) + $centre - $first) % $pitch}]
+        return [list [expr {double(($pitch - $offset) % $pitch) / $dbu}] [expr {double($offset) / $dbu}]]
+      }
+    }
+  }
+  return {0 0}
 }
 
 # Unconstrained endpoints, unclocked registers and loops stop the flow
@@ -203,6 +264,11 @@ proc clock_nets {ports} {
       lappend queue [$bterm getNet]
     }
   }
+  return [clock_nets_from {*}$queue]
+}
+
+proc clock_nets_from {args} {
+  set queue $args
   set found [dict create]
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]

@@ -1,4 +1,4 @@
-# Layout of the lane and the top through placement
+# Layout of the lane and the top
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LEF_DIR := $(PLATFORM_DIR)/lef
@@ -56,17 +56,17 @@ $(eval $(call flow_stage,match_lane,$(LANE_FLOW),2_power,power,$(LANE_FLOW)/1_fl
 $(eval $(call flow_stage,match_lane,$(LANE_FLOW),3_global_place,global_place,$(LANE_FLOW)/2_power.odb,$(LANE_SDC),$(LANE_NETLIST)))
 $(eval $(call flow_stage,match_lane,$(LANE_FLOW),4_place,place,$(LANE_FLOW)/3_global_place.odb,$(LANE_SDC),$(LANE_NETLIST)))
 
-# Lane views for the top, each corner in a session of its own so that no view
-# takes another corner's delays
+# Lane views for the top, from the routed lane, each corner in a session of
+# its own so that no view takes another corner's delays
 LANE_VIEW_CORNERS := slow fast typical
 LANE_VIEW_FILES := $(LANE_FLOW)/views/match_lane.lef $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_FLOW)/views/match_lane_$(corner).lib)
 
-$(LANE_FLOW)/views/inputs.sha256: FORCE $(LANE_FLOW)/4_place.odb
-	$(call content_stamp,$(LANE_FLOW)/4_place.odb flow/match_lane/setup.tcl flow/match_lane/views.tcl $(FLOW_COMMON) $(LANE_VIEWS_SDC) constraints/match_lane.func.sdc,$(PNR_VERSION))
+$(LANE_FLOW)/views/inputs.sha256: FORCE $(LANE_FLOW)/9_final.odb
+	$(call content_stamp,$(LANE_FLOW)/9_final.odb flow/match_lane/setup.tcl flow/match_lane/views.tcl $(FLOW_COMMON) $(LANE_VIEWS_SDC) constraints/match_lane.func.sdc,$(PNR_VERSION))
 
 lane_view_env = $(call flow_env,match_lane,$(LANE_FLOW),$(LANE_VIEWS_SDC),$(LANE_NETLIST)) VIEW_CORNER=$(1)
 
-$(LANE_FLOW)/views/match_lane.lef: $(LANE_FLOW)/views/inputs.sha256 $(LANE_FLOW)/4_place.odb
+$(LANE_FLOW)/views/match_lane.lef: $(LANE_FLOW)/views/inputs.sha256 $(LANE_FLOW)/9_final.odb
 	$(call pnr_stage,$(call lane_view_env,slow),flow/match_lane/views.tcl,$(LANE_FLOW)/views/slow.log)
 	$(call pnr_stage,$(call lane_view_env,fast),flow/match_lane/views.tcl,$(LANE_FLOW)/views/fast.log)
 	$(call pnr_stage,$(call lane_view_env,typical),flow/match_lane/views.tcl,$(LANE_FLOW)/views/typical.log)
@@ -84,6 +84,23 @@ $(eval $(call flow_stage,match_engine,$(TOP_FLOW),4_place,place,$(TOP_FLOW)/3_gl
 $(eval $(call flow_stage,match_lane,$(LANE_FLOW),5_clock,clock,$(LANE_FLOW)/4_place.odb,$(LANE_SDC),$(LANE_NETLIST)))
 $(eval $(call flow_stage,match_engine,$(TOP_FLOW),5_clock,clock,$(TOP_FLOW)/4_place.odb $(TOP_FENCES),$(TOP_SDC),$(TOP_NETLIST)))
 
+# Lane routing, fill and the final database
+$(eval $(call flow_stage,match_lane,$(LANE_FLOW),6_global_route,global_route,$(LANE_FLOW)/5_clock.odb,$(LANE_SDC),$(LANE_NETLIST)))
+$(eval $(call flow_stage,match_lane,$(LANE_FLOW),7_route,route,$(LANE_FLOW)/6_global_route.odb,$(LANE_SDC),$(LANE_NETLIST)))
+$(eval $(call flow_stage,match_lane,$(LANE_FLOW),8_fill,fill,$(LANE_FLOW)/7_route.odb,$(LANE_SDC),$(LANE_NETLIST)))
+$(eval $(call flow_stage,match_lane,$(LANE_FLOW),9_final,final,$(LANE_FLOW)/8_fill.odb,$(LANE_SDC),$(LANE_NETLIST)))
+
+# GDS of the final lane, the kit's cells merged by KLayout; the macros have no
+# layout in the kit and stay empty cells
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LANE_MACROS := fakeregfile_128x64 fakeram_256x64
+
+$(LANE_FLOW)/9_final.gds: $(LANE_FLOW)/9_final.odb scripts/gds_merge.py
+	python3 scripts/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(TECH_LEF) $(CELL_LEF) $(LANE_MACRO_LEF) --gds $(CELL_GDS) --def $(LANE_FLOW)/9_final.def \
+		--empty $(LANE_MACROS) --out $@ > $(LANE_FLOW)/9_final.gds.log 2>&1 || { tail -n 20 $(LANE_FLOW)/9_final.gds.log; exit 1; }
+	@tail -n 1 $(LANE_FLOW)/9_final.gds.log
+
 # The first stage of each level also needs its rules and netlist built
 $(LANE_FLOW)/1_floorplan.sha256: $(LANE_FLOW)/dfm/rules.tcl $(LANE_NETLIST)
 $(TOP_FLOW)/1_floorplan.sha256: $(TOP_FLOW)/dfm/rules.tcl $(TOP_NETLIST) $(LANE_VIEW_FILES)
@@ -100,6 +117,7 @@ LANE_MACRO_LEF := $(KIT_LEF_DIR)/fakeregfile_128x64.lef $(KIT_LEF_DIR)/fakeram_2
 TOP_MACRO_LEF := $(KIT_LEF_DIR)/fakeram7_256x256.lef $(LANE_FLOW)/views/match_lane.lef
 $(eval $(call flow_rule_check,match_lane,$(LANE_FLOW),3_global_place,$(LANE_MACRO_LEF)))
 $(eval $(call flow_rule_check,match_lane,$(LANE_FLOW),4_place,$(LANE_MACRO_LEF)))
+$(eval $(call flow_rule_check,match_lane,$(LANE_FLOW),9_final,$(LANE_MACRO_LEF)))
 $(eval $(call flow_rule_check,match_engine,$(TOP_FLOW),4_place,$(TOP_MACRO_LEF)))
 
 # The rule check must fail on a bad input of each rule
@@ -132,8 +150,10 @@ $(4): $(1)/$(2).odb
 endef
 
 LANE_PICTURE := $(LANE_FLOW)/match_lane_placed.png
+LANE_ROUTED_PICTURE := $(LANE_FLOW)/match_lane_routed.png
 TOP_PICTURE := $(TOP_FLOW)/match_engine_placed.png
 $(eval $(call flow_picture,$(LANE_FLOW),4_place,$(LANE_MACRO_LEF),$(LANE_PICTURE)))
+$(eval $(call flow_picture,$(LANE_FLOW),9_final,$(LANE_MACRO_LEF),$(LANE_ROUTED_PICTURE)))
 $(eval $(call flow_picture,$(TOP_FLOW),4_place,$(TOP_MACRO_LEF),$(TOP_PICTURE)))
 
 # Floorplan and scan targets of a placed level
@@ -145,7 +165,7 @@ define floorplan_check
 endef
 
 # Targets
-.PHONY: lane-floorplan lane-place lane-views lane-clock top-place top-clock place pictures
+.PHONY: lane-floorplan lane-place lane-views lane-clock lane-global-route lane-route lane-final lane-picture top-place top-clock place pictures
 .PHONY: rule-check-cases floorplan-check ci-lane-gpl ci-floorplan-check
 
 lane-floorplan: $(LANE_FLOW)/2_power.odb
@@ -154,6 +174,10 @@ lane-views: $(LANE_VIEW_FILES)
 top-place: $(TOP_FLOW)/4_place.odb $(TOP_FLOW)/4_place.rules
 place: lane-place top-place
 lane-clock: $(LANE_FLOW)/5_clock.odb
+lane-global-route: $(LANE_FLOW)/6_global_route.odb
+lane-route: $(LANE_FLOW)/7_route.odb
+lane-final: $(LANE_FLOW)/9_final.odb $(LANE_FLOW)/9_final.gds $(LANE_FLOW)/9_final.rules
+lane-picture: $(LANE_ROUTED_PICTURE)
 top-clock: $(TOP_FLOW)/5_clock.odb
 pictures: $(LANE_PICTURE) $(TOP_PICTURE)
 

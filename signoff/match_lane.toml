@@ -7,8 +7,8 @@ flow_dir = "build/match_lane/flow"
 
 [files]
 synth = "build/match_lane/synth/match_lane.v"
-def = "$flow_dir/6_final.def"
-gds = "$flow_dir/6_final.gds"
+def = "$flow_dir/9_final.def"
+gds = "$flow_dir/9_final.gds"
 
 [[mode]]
 name = "func"

@@ -62,6 +62,32 @@ foreach {first second} $windows {
   incr copy
 }
 
+# The mouth of a compare channel takes about 600 nets on its vertical tracks.
+# Filled to the placement density, a channel drew in enough of the align and
+# compare logic that 726 nets had to cross there, so a soft blockage keeps the
+# placer's logic in the band, where the macro pins are the only wires into the
+# channel. It reaches mouth_clearance into the band because cells crowded at
+# the mouth left 118 router violations where the pin wires turn. Repairs may
+# still put buffers there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round($mouth_clearance * $dbu)}]
+set middle [expr {round($die_height / 2 * $dbu)}]
+foreach {first second} $windows {
+  if {$second eq ""} {
+    continue
+  }
+  set bottom [[$first getBBox] yMin]
+  set top [[$first getBBox] yMax]
+  if {$bottom > $middle} {
+    set bottom [expr {$bottom - $clearance}]
+  } else {
+    set top [expr {$top + $clearance}]
+  }
+  set channel [odb::dbBlockage_create $block [[$first getBBox] xMax] $bottom [[$second getBBox] xMin] $top]
+  $channel setSoft
+}
+
 check_macros
 
 # Rows, keep-outs and taps

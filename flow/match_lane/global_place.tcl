@@ -6,11 +6,11 @@ set_routing_layers -signal $signal_layers
 
 # First placement, for the chain order
 set_padding
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Chains by location, then placement again with the scan wires in
 stitch_scan_chains $scan_domains $build_dir/scan_chains.txt
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 legalize
 global_connect
 check_supplies

@@ -4,8 +4,9 @@ load_stage 3_global_place
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
-# Electrical repair, then legal places
-repair_design
+# A buffer at every port, then electrical repair and legal places
+buffer_ports
+repair_design_with_scan
 legalize
 
 # Setup repair at the slow corner

@@ -26,8 +26,12 @@ proc macro_lefs {} {
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
-set die_sites 3510
-set die_rows 360
+# Over the macros only M5, which is vertical, is free, so the height is set
+# by the band between the two macro rows, which carries every horizontal wire
+# between the west and the inner strip (35 um at 444 rows). The width then
+# gives 52% partition utilization.
+set die_sites 2840
+set die_rows 444
 set bank_master fakeregfile_*
 set window_master fakeram_*
 set halo 1.62
@@ -35,6 +39,7 @@ set bank_channel 10.8
 set compare_channel 10.8
 set cluster_gap 5.4
 set copy_gap [expr {2 * $halo}]
+set mouth_clearance 4
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -64,5 +69,21 @@ set setup_margin 10
 set clock_ports {core_clk}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set hold_margin 5
+# Hold is repaired 10 ps past its limit, because flat timing through the top
+# can read hold inside a lane a few picoseconds worse than the lane alone.
+set hold_margin 10
+set hold_cells {HB*xp67_ASAP7*}
 set clock_max_skew 40
+set macro_clock_early 60
+set macro_buffer_delay 30
+set tap_window 10
+set gate_tolerance 10
+
+# Routing
+set macro_pin_strip 0.1
+set macro_pin_cover M5
+set route_setup_margin 5
+set route_slew_margin 10
+set route_repair_rounds 2
+set marker_rounds 2
+set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}

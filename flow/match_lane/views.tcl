@@ -7,9 +7,11 @@ set corner $::env(VIEW_CORNER)
 set views $::env(LANE_VIEWS)
 file mkdir $views
 read_corner $corner
-read_db $build_dir/4_place.odb
+read_db $build_dir/9_final.odb
+set clock_tree_built 1
 read_timing_setup
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_routed
 
 write_timing_model -library_name match_lane_$corner -cell_name match_lane $views/match_lane_$corner.lib
 
