@@ -338,7 +338,9 @@ Rule                         How we read and apply it
 Padding                      A cell with six or more signal pins (supplies not counted, 50 of
                              the 212 cells of each threshold flavor) gets one site (0.054 um) of
                              padding on each side. The padding is set before global placement
-                             and before every legalization.
+                             and before every legalization. Fill, tap and decap cells, which
+                             carry no signal, may stand in a padding site, because the kit
+                             needs every row filled to keep its wells whole.
 Reserved M7 tracks           The tracks are those of the flow's M7 grid (first track 0.016 um
                              from the die's west edge, pitch 0.064 um), numbered from 0 at that
                              edge. Tracks 3, 7, 11 and so on (0.208 um plus multiples of 0.256
@@ -359,10 +361,11 @@ reports three counts, each of which must be zero.
 =================================== ====================================================================
 Count                               What counts
 =================================== ====================================================================
-trunk_wire_off_layers               wire segments of trunk nets outside their layers; vias, and wire that
-                                    lies within the outline of a cell the net connects, are not counted
-padded_cells_with_neighbour         padded cells with another cell or a macro less than one site away
-                                    in their row
+trunk_wire_off_layers               wire segments of trunk nets outside their layers; vias, and pin access
+                                    (wire within 0.072 um, two M2 pitches, of the outline of a cell the
+                                    net connects), are not counted
+padded_cells_with_neighbour         padded cells with a cell that has a signal pin, or a macro, less than
+                                    one site away in their row
 shapes_on_reserved_tracks           wires, vias, supply wires and pins on the reserved layer whose
                                     extent overlaps a reserved track's width
 =================================== ====================================================================

@@ -8,6 +8,9 @@ import sys
 import odb
 
 
+PIN_ACCESS_REACH_UM = 0.072
+
+
 def load_block(lefs, def_path):
     db = odb.dbDatabase.create()
     for lef in lefs:
@@ -108,15 +111,21 @@ def trunk_wire_off_layers(block, tech, ports, rules):
     trunks = [net for net, drives_register in nets.values() if not drives_register]
     count = 0
     examples = []
+    # Pin access may reach this far past the outline of a cell that the net
+    # connects: two M2 pitches, enough for the landing of a via stack.
+    reach = round(PIN_ACCESS_REACH_UM * block.getDbUnitsPerMicron())
     for net in trunks:
-        cells = [rect(iterm.getInst().getBBox()) for iterm in net.getITerms()]
+        cells = []
+        for iterm in net.getITerms():
+            box = iterm.getInst().getBBox()
+            cells.append(odb.Rect(box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach))
         for box, layer, is_via in wire_shapes(net):
             if is_via:
                 continue
             level = layer.getRoutingLevel()
             if low <= level <= high:
                 continue
-            # The stub within a cell that the net connects is not trunk wire
+            # The stub that reaches a pin of a cell that the net connects is not trunk wire
             if any(box_inside(box, cell) for cell in cells):
                 continue
             count += 1
@@ -136,6 +145,11 @@ def padded_neighbours(block, rules):
     rows = {}
     for inst in block.getInsts():
         if not inst.isPlaced():
+            continue
+        # Fill, tap and decap cells carry no signal, and the kit needs them in
+        # the padding sites to keep the wells whole, so they are no neighbours.
+        master = inst.getMaster()
+        if not master.isBlock() and not any(term.getSigType() in ("SIGNAL", "CLOCK") for term in master.getMTerms()):
             continue
         box = inst.getBBox()
         rows.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), box.yMax(), inst))
