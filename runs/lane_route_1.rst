@@ -139,7 +139,7 @@ Hold buffers                         1,218 (slow corner only)   792 + 437 + 31
 Cells                                30,731                     31,351
 SLVT share                           6.24%                      7.62%
 Partition utilization                52.0%                      52.4%
-Rule check counts                    0, 0, 0 (placed)           25, 8,715, 0
+Rule check counts                    0, 0, 0 (placed)           25, 8,715, 0 (1, 0, 0 below)
 ==================================== ========================== ==========================
 
 Failed or unchecked
@@ -164,3 +164,25 @@ of the plan. The flow's own extraction works from the technology LEF's
 layers, so its figures and the timing views are estimates against sign-off's
 extraction. All macro paths rest on typical-only views. The top has not yet
 been placed around the new outline.
+
+Rule check after this run
+-------------------------
+
+The rule check then took two readings of the rules that the floorplan
+document now states: fill, tap and decap cells, which carry no signal, may
+stand in a padding site, and wire within two M2 pitches (0.072 um) of a cell
+that the net connects is pin access, not trunk wire. Its three bad inputs
+still fail. On the same routed lane (``make build/match_lane/flow/9_final.rules``)
+it reads:
+
+.. code-block:: text
+
+    trunk_wire_off_layers 1
+    padded_cells_with_neighbour 0
+    shapes_on_reserved_tracks 0
+    # trunk: clknet_4_1__f_core_clk on M3
+
+The one piece left is a real M3 jog of 0.114 um in the middle of a trunk
+net, 3.5 um from any of its cells. It is not fixed, and the lane's rule
+check stays open with it.
+
