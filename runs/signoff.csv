@@ -1,0 +1,23 @@
+name,figure,value
+match_lane,bench_backlog_end_cycles,58
+match_lane,bench_backlog_port_cycles,69
+match_lane,bench_cycles,35589
+match_lane,bench_lane_bytes_per_cycle,1
+match_lane,bench_lane_rate_between_waits,1
+match_lane,bench_latency_cycles,48
+match_lane,bench_latency_spread_cycles,0
+match_lane,bench_port_held_cycles,9342
+match_lane,bench_rehash_drops,1304
+match_lane,bench_restore_cycles,1318
+match_lane,cell_area_um2,5297.25
+match_lane,core_area_um2,18090.9
+match_lane,die_area_um2,18384.8
+match_lane,excepted_endpoints,0
+match_lane,exceptions,2
+match_lane,hold_slack_ns,0.008877
+match_lane,period_ns,0.909
+match_lane,power_mw,91.1772
+match_lane,setup_slack_ns,0.02641
+match_lane,synth_cells,25905
+match_lane,timed_endpoints,32256
+match_lane,wire_length_um,343718
