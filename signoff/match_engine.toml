@@ -44,7 +44,7 @@ model = ["rtl/macros/fakeram_256x64.v"]
 [[macro]]
 name = "match_lane"
 lef = "$lane_views/match_lane.lef"
-gds = "build/match_lane/flow/6_final.gds"
+gds = "build/match_lane/flow/9_final.gds"
 lib = { slow = "$lane_views/match_lane_slow.lib", typical = "$lane_views/match_lane_typical.lib", fast = "$lane_views/match_lane_fast.lib" }
 
 # Scan

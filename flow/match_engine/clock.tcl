@@ -1,8 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/match_engine/setup.tcl
 source $::env(FLOW_DIR)/match_engine/fences.tcl
-source $::env(SCRIPTS_DIR)/scan_stitch.tcl
-load_stage 4_place
+load_stage_corners 4_place
 set_routing_layers -signal $signal_layers
 
 set block [ord::get_db_block]
@@ -10,62 +9,498 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-set root_net [[$block findBTerm core_clk] getNet]
+set core_net [[$block findBTerm core_clk] getNet]
+set fabric_net [[$block findBTerm fabric_clk] getNet]
+set lanes [find_macros $lane_master *]
+set store [find_macros $store_master $store_pattern]
 
-proc clock_buffer {name x y input} {
+# Places to keep clock buffers out of: macros with their halos, and the fences,
+# whose legalizer would push a buffer that is not in the group far away
+set keep_out {}
+foreach inst [concat $lanes $store] {
+  set box [$inst getBBox]
+  lappend keep_out [list [expr {double([$box xMin]) / $dbu - $halo}] [expr {double([$box yMin]) / $dbu - $halo}] \
+    [expr {double([$box xMax]) / $dbu + $halo}] [expr {double([$box yMax]) / $dbu + $halo}]]
+}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend keep_out [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  }
+}
+
+proc free_spot {x y} {
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set moved 0
+    foreach box $::keep_out {
+      lassign $box x1 y1 x2 y2
+      if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} {
+        continue
+      }
+      set moves {}
+      foreach move [list [list [expr {$x1 - 1}] $y [expr {$x - $x1}]] [list [expr {$x2 + 1}] $y [expr {$x2 - $x}]] \
+          [list $x [expr {$y1 - 1}] [expr {$y - $y1}]] [list $x [expr {$y2 + 1}] [expr {$y2 - $y}]]] {
+        lassign $move to_x to_y
+        if {$to_x > $::core_left + 1 && $to_x < $::core_right - 2 && $to_y > $::core_bottom && $to_y < $::core_top - 1} {
+          lappend moves $move
+        }
+      }
+      lassign [lindex [lsort -real -index 2 $moves] 0] x y
+      set moved 1
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  return [list $x $y]
+}
+
+# Fixed cells that a clock buffer must not overlap, in database units
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore] && [$inst getPlacementStatus] in {FIRM FIXED LOCKED}} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc overlaps_fixed {x1 y1 x2 y2} {
+  foreach box $::fixed_boxes {
+    lassign $box a1 b1 a2 b2
+    if {$x1 < $a2 && $a1 < $x2 && $y1 < $b2 && $b1 < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Buffers of the H and the taps are fixed where they are put, on the nearest
+# free site, so that no later legalization moves them off their arm. The
+# legalizer moves other cells out of their way instead.
+proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_root_buffer] $name]
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
+  lassign [free_spot $x $y] x y
+  set master [[ord::get_db] findMaster $master]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set site [expr {round($::site_width * $dbu)}]
+  set left [expr {round($::core_left * $dbu) + round(($x - $::core_left) / $::site_width) * $site}]
+  set bottom [expr {round($::core_bottom * $dbu) + round(($y - $::core_bottom) / $::row_height) * round($::row_height * $dbu)}]
+  set row_height [expr {round($::row_height * $dbu)}]
+  set found ""
+  foreach rise {0 1 -1 2 -2 3 -3 4 -4} {
+    set trial_bottom [expr {$bottom + $rise * $row_height}]
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16 24 -24 32 -32 48 -48} {
+      set trial [expr {$left + $step * $site}]
+      if {[overlaps_fixed $trial $trial_bottom [expr {$trial + $width}] [expr {$trial_bottom + $height}]]} {
+        continue
+      }
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $trial_bottom && [$box xMin] <= $trial && $trial + $width <= [$box xMax]} {
+          set found [list $trial $trial_bottom [$row getOrient]]
+          break
+        }
+      }
+      if {$found ne ""} {
+        break
+      }
+    }
+    if {$found ne ""} {
+      break
+    }
+  }
+  if {$found eq ""} {
+    error "clock: no free site in a row near [format {%.1f %.1f} $x $y] um for $name"
+  }
+  lassign $found trial bottom orient
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $trial $bottom
+  $inst setPlacementStatus FIRM
+  lappend ::fixed_boxes [list $trial $bottom [expr {$trial + $width}] [expr {$bottom + $height}]]
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
 }
 
-# H-tree to the lane clock pins
-# The root sits at the die centre, one buffer at each side of the column
-# drives the vertical arm, and one buffer beside each lane pin drives it.
-# The arms are equal because the column is centred and the lanes mirrored.
-set lanes [find_macros $lane_master *]
-set centre_net [clock_buffer clock_h_root $centre_x $centre_y $root_net]
-foreach side {west east} {
-  set side_lanes {}
-  foreach lane $lanes {
-    set pin [$lane findITerm core_clk]
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set pin_x [expr {double($pin_x) / $dbu}]
-    if {($side eq "west") == ($pin_x < $centre_x)} {
-      lappend side_lanes [list $lane $pin $pin_x [expr {double($pin_y) / $dbu}]]
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# Store macro clock pins come off the net before the tree is built
+set macro_pins {}
+foreach inst $store {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $core_net} {
+      lappend macro_pins $iterm
+      $iterm disconnect
     }
   }
-  if {[llength $side_lanes] == 0} {
+}
+puts "clock: [llength $macro_pins] store macro clock pins held off the tree"
+
+# Buffers at most one spacing apart along an L-shaped path, vertical first,
+# the last one at the far end and named without a number
+proc chain {name master source from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set rise [expr {abs($y2 - $y1)}]
+  set length [expr {$rise + abs($x2 - $x1)}]
+  set steps [expr {max(1, int(ceil($length / $::clock_repeater_spacing)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set walk [expr {$length * $step / $steps}]
+    if {$walk <= $rise} {
+      set x $x1
+      set y [expr {$y1 + ($y2 >= $y1 ? 1 : -1) * $walk}]
+    } else {
+      set x [expr {$x1 + ($x2 >= $x1 ? 1 : -1) * ($walk - $rise)}]
+      set y $y2
+    }
+    set suffix [expr {$step == $steps ? "" : "_repeater$step"}]
+    set source [clock_buffer $name$suffix $master $x $y $source]
+  }
+  return $source
+}
+
+# H-tree
+# The die centre lies between the store macros, where no cell can stand, so
+# the trunk splits at the column's south end. The root by the south pin drives
+# a buffer at each south corner of the column, and from each a repeated trunk
+# runs north along the column's side to the arm buffer level with the centre.
+# Each arm runs north and south to a buffer beside each lane pin. The two
+# sides mirror each other, so the four lane pins are equally far from the root.
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set trunk_y [expr {$core_bottom + 1}]
+set root_net [clock_buffer clock_h_root $clock_trunk_buffer $pin_x $trunk_y $core_net]
+
+set lane_pins {}
+foreach lane $lanes {
+  set pin [$lane findITerm core_clk]
+  lassign [location $pin] x y
+  lappend lane_pins [list $lane $pin $x $y]
+}
+set arms [dict create]
+foreach side {west east} {
+  set side_pins {}
+  foreach entry $lane_pins {
+    if {($side eq "west") == ([lindex $entry 2] < $centre_x)} {
+      lappend side_pins $entry
+    }
+  }
+  if {[llength $side_pins] == 0} {
     continue
   }
-  set arm_x [expr {[lindex $side_lanes 0 2] + ($side eq "west" ? 1 : -1) * $clock_arm_offset}]
-  set arm_net [clock_buffer clock_h_$side $arm_x $centre_y $centre_net]
-  foreach entry $side_lanes {
-    lassign $entry lane pin pin_x pin_y
+  set lane_x [lindex $side_pins 0 2]
+  set arm_x [expr {$lane_x + ($side eq "west" ? 1 : -1) * ($column_gap + $clock_arm_offset)}]
+  set corner_net [clock_buffer clock_h_${side}_corner $clock_trunk_buffer $arm_x $trunk_y $root_net]
+  set arm_net [chain clock_h_$side $clock_trunk_buffer $corner_net [list $arm_x $trunk_y] [list $arm_x $centre_y]]
+  dict set arms $side [list $arm_net $arm_x]
+  foreach entry $side_pins {
+    lassign $entry lane pin x y
     $pin disconnect
-    set lane_net [clock_buffer clock_h_[string map {. _ [ _ ] _ \\ {}} [$lane getName]] $arm_x $pin_y $arm_net]
+    set driver_x [expr {$x + ($side eq "west" ? 1 : -1) * $clock_arm_offset}]
+    set lane_net [clock_buffer clock_h_[$lane getName] $clock_lane_buffer $driver_x $y $arm_net]
     $pin connect $lane_net
   }
 }
 
-# The top's own registers and macros hang on a tap at the centre, whose tree
-# the tree builder makes; the H itself is kept as it is
-set tap_net [clock_buffer clock_top_tap $centre_x [expr {$centre_y - 2}] $centre_net]
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal] && ![string match clock_h_* [[$iterm getInst] getName]]} {
+# Taps of the top's own registers
+# Sinks are grouped by where they lie: west of the lanes (parser), east of them
+# (merge), between the lanes and the die edges (feed and token stages), and in
+# the column north of the store macros or beside them. Each group's tap hangs
+# on the nearest H net through repeaters, and the tree builder makes the tree
+# below the tap. A clock gate gets a tap of its own beside it, because the
+# tree builder does not balance a gated branch against the free ones.
+set lane_outer_west 1e9
+set lane_west_edge 1e9
+set lane_east_edge -1e9
+set lane_outer_east -1e9
+foreach lane $lanes {
+  set box [$lane getBBox]
+  set lane_outer_west [expr {min($lane_outer_west, double([$box xMin]) / $dbu)}]
+  set lane_west_edge [expr {min($lane_west_edge, double([$box xMax]) / $dbu)}]
+  set lane_east_edge [expr {max($lane_east_edge, double([$box xMin]) / $dbu)}]
+  set lane_outer_east [expr {max($lane_outer_east, double([$box xMax]) / $dbu)}]
+}
+set store_top 0
+foreach inst $store {
+  set store_top [expr {max($store_top, double([[$inst getBBox] yMax]) / $dbu)}]
+}
+
+proc sink_group {x y} {
+  if {$x < $::lane_outer_west} {
+    return west
+  }
+  if {$x < $::lane_west_edge} {
+    return west_inner
+  }
+  if {$x > $::lane_outer_east} {
+    return east
+  }
+  if {$x > $::lane_east_edge} {
+    return east_inner
+  }
+  if {$y > $::store_top} {
+    return column_north
+  }
+  return [expr {$x < $::centre_x ? "column_west" : "column_east"}]
+}
+
+set groups [dict create]
+set gates {}
+foreach iterm [$core_net getITerms] {
+  if {![$iterm isInputSignal] || [string match clock_h_* [[$iterm getInst] getName]]} {
+    continue
+  }
+  if {[[[$iterm getInst] getMaster] getName] in $dfm_clock_gates} {
+    lappend gates $iterm
+    continue
+  }
+  lassign [location $iterm] x y
+  dict lappend groups [sink_group $x $y] $iterm
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# H net that feeds a group, and where the way to its tap starts
+proc tap_source {group} {
+  set side [expr {[string match *west* $group] || $group eq "column_north" ? "west" : "east"}]
+  lassign [dict get $::arms $side] net x
+  return [list $net $x $::centre_y]
+}
+
+proc add_tap {name iterms x y group} {
+  lassign [tap_source $group] source from_x from_y
+  set tap_net [chain $name $::clock_trunk_buffer $source [list $from_x $from_y] [list $x $y]]
+  foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $tap_net
   }
+  puts [format "clock: %s with %d sinks at %.1f %.1f um" $name [llength $iterms] $x $y]
+  return [[ord::get_db_block] findInst $name]
 }
-set_dont_touch [get_cells clock_h_*]
-set fabric_net [[$block findBTerm fabric_clk] getNet]
+
+set branches [dict create]
+dict for {group iterms} $groups {
+  lassign [centroid $iterms] x y
+  switch $group {
+    west - east - west_inner - east_inner {
+      set y $centre_y
+    }
+    column_west - column_east {
+      set x [lindex [dict get $arms [expr {$group eq "column_west" ? "west" : "east"}]] 1]
+    }
+    column_north {
+      set x $centre_x
+    }
+  }
+  dict set branches $group [add_tap clock_tap_$group $iterms $x $y $group]
+}
+set index 0
+foreach iterm $gates {
+  lassign [location $iterm] x y
+  dict set branches gate$index [add_tap clock_tap_gate$index [list $iterm] $x $y [sink_group $x $y]]
+  incr index
+}
+
+# Tree below the taps and from the fabric pin
+# A gated branch gets a tree only if its net is listed.
+set tree_nets [list $fabric_net]
+dict for {name tap} $branches {
+  lappend tree_nets [[$tap findITerm Y] getNet]
+}
+foreach {name entry} [clock_nets $clock_ports] {
+  lassign $entry net leaf
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $dfm_clock_gates} {
+    lappend tree_nets $net
+  }
+}
+
+# The fences are opened while the tree is built, or its buffers for a fenced
+# module's registers would be put outside the fence, far from them. The
+# buffers whose loads all lie in a group then join it.
+foreach region [$block getRegions] {
+  $region setRegionType INCLUSIVE
+}
 build_clock_tree $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -clk_nets [list [$tap_net getName] [$fabric_net getName]]
+  -clk_nets [lmap net $tree_nets {$net getName}]
+foreach region [$block getRegions] {
+  $region setRegionType EXCLUSIVE
+}
+set_dont_touch [get_cells {clock_h_* clock_tap_*}]
+set_propagated_clock [all_clocks]
+
+# Each store macro hangs on the input net of the nearest leaf buffer, one
+# level above the registers, so its clock comes about one buffer early and
+# most of its 50 ps hold requirement is met without buffers.
+set leaves {}
+foreach {name entry} [clock_nets $clock_ports] {
+  lassign $entry net leaf
+  set driver [$net getFirstOutput]
+  if {$leaf && $driver ne "NULL" && [is_repeater [$driver getInst]]} {
+    lappend leaves [$driver getInst]
+  }
+}
+foreach iterm $macro_pins {
+  lassign [location $iterm] x y
+  set best $core_net
+  set best_distance 1e30
+  foreach buffer $leaves {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs(double($buffer_x) / $dbu - $x) + abs(double($buffer_y) / $dbu - $y)}]
+    set input [[$buffer findITerm A] getNet]
+    if {$distance < $best_distance && $input ne "NULL"} {
+      set best $input
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "clock: [[$iterm getInst] getName] on %s, %.1f um away" [$best getName] $best_distance]
+}
+
+# Buffers on legal sites first, because the delay to a lane pin changes with
+# the length of its stub
+fill_groups
+legalize
+
+# Balance
+# Every branch (a tap of the top, or a lane with its own insertion from its
+# view) can only be made later, so each gets delay buffers ahead of it, one
+# at a time, until its registers' mean lies within half a buffer of the
+# latest branch as first measured. The target stays fixed, or a branch that
+# overshoots would raise it for all the others.
+foreach lane $lanes {
+  dict set branches [$lane getName] [$block findInst clock_h_[$lane getName]]
+}
+
+proc branch_registers {} {
+  set owner [dict create]
+  dict for {name root} $::branches {
+    if {[[$root getMaster] isBlock]} {
+      continue
+    }
+    set queue [list [[$root findITerm Y] getNet]]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue end]
+      set queue [lrange $queue 0 end-1]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_repeater $inst] || $master in $::dfm_clock_gates} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend queue [$output getNet]
+            }
+          }
+        } elseif {[[$inst getMaster] isCore]} {
+          dict set owner [$inst getName] $name
+        }
+      }
+    }
+  }
+  return $owner
+}
+
+proc branch_arrivals {owner insertion} {
+  set values [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set name [[sta::sta_to_db_inst [get_property $pin instance]] getName]
+    if {[dict exists $owner $name]} {
+      dict lappend values [dict get $owner $name] [arrival $pin]
+    }
+  }
+  foreach lane $::lanes {
+    dict lappend values [$lane getName] [expr {[arrival [get_pins [$lane getName]/core_clk]] + $insertion}]
+  }
+  set means [dict create]
+  dict for {name list} $values {
+    dict set means $name [list [expr {[tcl::mathop::+ {*}$list] / [llength $list]}] \
+      [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list] [llength $list]]
+  }
+  return $means
+}
+
+proc delay_branch {root index} {
+  set block [ord::get_db_block]
+  set input [$root findITerm A]
+  set source [$input getNet]
+  lassign [$root getLocation] x y
+  set name [$root getName]_delay$index
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_delay_buffer] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $root setDoNotTouch 0
+  $input disconnect
+  [$inst findITerm A] connect $source
+  [$inst findITerm Y] connect $net
+  $input connect $net
+  $root setDoNotTouch 1
+  $inst setDoNotTouch 1
+}
+
+set insertion [lane_insertion]
+puts [format "clock: lane insertion %.1f ps from its slow view" $insertion]
+set owner [branch_registers]
+set delays [dict create]
+for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set means [branch_arrivals $owner $insertion]
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[lmap {name figures} $means {lindex $figures 0}]]
+    dict for {name figures} $means {
+      puts [format "clock: %s at %.1f ps (%.1f to %.1f, %d registers) before balance" $name {*}$figures]
+    }
+  }
+  set added 0
+  dict for {name figures} $means {
+    if {[lindex $figures 0] < $target - $clock_balance_step / 2 && $round < $clock_balance_rounds} {
+      dict incr delays $name
+      delay_branch [dict get $branches $name] [dict get $delays $name]
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+}
+dict for {name figures} $means {
+  set count [expr {[dict exists $delays $name] ? [dict get $delays $name] : 0}]
+  puts [format "clock: %s at %.1f ps (%.1f to %.1f, %d registers) after %d delay buffers, target %.1f" \
+    $name {*}$figures $count $target]
+}
+
+# Repairs would size or remove buffers placed by hand
+set_dont_touch [get_cells {clock_h_* clock_tap_*}]
 
 # Trunk nets on their layers
 set trunks [trunk_nets $clock_ports]
@@ -78,9 +513,17 @@ set clock_tree_built 1
 read_sdc $design_sdc
 set_propagated_clock [all_clocks]
 
+# Slew and load with room for routing, then setup at the slow corner and
+# hold at the fast one. The design repair comes here and not after global
+# routing, where it also buffers every net that runs over a lane. It takes
+# the nets of scan_en too, which the case analysis of the functional mode
+# would otherwise leave to one driver.
 estimate_parasitics -placement
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use_cells
 fill_groups
 legalize
 global_connect
@@ -88,5 +531,7 @@ check_supplies
 
 report_clock_skew
 report_clock_latency
+report_clock_balance 5_clock
 report_figures 5_clock
+write_verilog $build_dir/5_clock.v
 save_stage 5_clock

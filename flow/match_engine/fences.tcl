@@ -16,10 +16,21 @@ proc create_fence {name x1 y1 x2 y2} {
 # Only registers keep their module's name after synthesis, so a group takes
 # the registers of its module by name and then, working back from them, every
 # cell whose loads all lie in the group or on the group's own ports. Logic
-# shared with another module stays free.
+# shared with another module stays free. Clock buffers are taken the same way,
+# or the legalizer would push the leaves of a fenced module's tree out of its
+# region. Cells placed by hand (dont_touch) stay where they were put, so a
+# chain of clock repeaters toward a fence is never drawn into it.
 proc fill_group {name pattern ports} {
   set block [ord::get_db_block]
   set group [$block findGroup $name]
+
+  # Repairs change what a cell drives, so every member but the module's own
+  # registers is judged again
+  foreach inst [$group getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      $group removeInst $inst
+    }
+  }
   set members [dict create]
   foreach inst [$group getInsts] {
     dict set members [$inst getName] 1
@@ -50,7 +61,7 @@ proc fill_group {name pattern ports} {
     set work [lrange $work 0 end-1]
     if {![dict exists $members [$inst getName]]} {
       if {[$inst getGroup] ne "NULL" || ![[$inst getMaster] isCore] || [[$inst getMaster] isSequential]
-          || ![loads_in_group $inst $members $ports]} {
+          || [$inst isDoNotTouch] || ![loads_in_group $inst $members $ports]} {
         continue
       }
       $group addInst $inst
@@ -58,7 +69,7 @@ proc fill_group {name pattern ports} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
       foreach driver [$net getITerms] {

@@ -127,8 +127,19 @@ check_macros
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo -halo_width_y $halo
 
-# Pins by edge, the core clock at the middle of the south edge
-place_pin -pin_name core_clk -layer $north_south_pin_layer -location [list $column_centre 0] -force_to_die_boundary
+# Pins by edge
+# The clock pins are on M7, so that no trunk wire has to start on a lower
+# layer, each on the M7 track nearest the column's centre line that keeps clear
+# of the reserved ones. The core clock enters at the middle of the south edge
+# and the fabric clock at the middle of the north edge, above the FIFOs.
+set m7_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $clock_pin_layer]]
+set m7_pitch [expr {double([lindex [$m7_grid getGridX] 1] - [lindex [$m7_grid getGridX] 0]) / $dbu}]
+set clock_x [expr {double([lindex [$m7_grid getGridX] 0]) / $dbu + round(($column_centre - double([lindex [$m7_grid getGridX] 0]) / $dbu) / $m7_pitch) * $m7_pitch}]
+while {![clear_of_reserved $clock_x [expr {$dfm_reserved_width / 2}]]} {
+  set clock_x [expr {$clock_x + $m7_pitch}]
+}
+place_pin -pin_name core_clk -layer $clock_pin_layer -location [list $clock_x 0] -force_to_die_boundary
+place_pin -pin_name fabric_clk -layer $clock_pin_layer -location [list $clock_x $die_height] -force_to_die_boundary
 
 # Scan pins of the top's own chains in pairs under the column, where most of
 # its registers are; the lanes' scan pins follow their lanes
@@ -157,7 +168,7 @@ proc port_names {patterns} {
 }
 set_io_pin_constraint -pin_names [port_names {in_*}] -region left:*
 set_io_pin_constraint -pin_names [port_names {out_*}] -region right:*
-set_io_pin_constraint -pin_names [port_names {spill_* fill_* fabric_clk}] -region top:*
+set_io_pin_constraint -pin_names [port_names {spill_* fill_*}] -region top:*
 set_io_pin_constraint -pin_names [port_names {core_rst_n fabric_rst_n scan_*}] -region bottom:*
 place_pins -hor_layers $edge_pin_layer -ver_layers $north_south_pin_layer
 

@@ -5,7 +5,8 @@ load_stage 3_global_place
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
-# Electrical repair, then legal places
+# A buffer at every port, then electrical repair and legal places
+buffer_ports
 repair_design
 fill_groups
 legalize

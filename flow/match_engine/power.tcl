@@ -35,13 +35,58 @@ add_pdn_connect -grid top -layers {M5 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Lanes are fed by via stacks onto their M5 straps, the store macros on their
-# M4 bars
-define_pdn_grid -name lanes -voltage_domains CORE -macro -cells match_lane -halo 0
+# M4 bars. The top's straps stop half a micron short of a lane, or their ends
+# come closer to the lane's own M5 than the spacing rule allows.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells match_lane -halo $lane_strap_gap
 add_pdn_connect -grid lanes -layers {M5 M8}
 define_pdn_grid -name store -voltage_domains CORE -macro -cells {fakeram7_256x256} -halo $halo
 add_pdn_connect -grid store -layers {M4 M5}
 
 pdngen
+
+# Short strap ends beside the lanes get their own via stacks, out of phase
+# with the regular straps, and their M7 pads would sit on reserved tracks.
+# Such a stack is taken out down to M5; the strap end still joins the rails.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set stacks {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $dfm_reserved_layer} {
+        continue
+      }
+      set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set half_width [expr {([$box xMax] - [$box xMin]) / 2.0 / $dbu}]
+      if {![clear_of_reserved $centre $half_width]} {
+        lappend stacks [list $swire [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+set removed 0
+foreach stack $stacks {
+  lassign $stack swire centre low high
+  foreach box [$swire getWires] {
+    set layer [expr {[$box isVia] ? "" : [[$box getTechLayer] getName]}]
+    if {$layer in {M5 M4 M3 M2 M1}} {
+      continue
+    }
+    if {[$box isVia]} {
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      if {[[$via getBottomLayer] getRoutingLevel] < 5} {
+        continue
+      }
+    }
+    if {abs(([$box xMin] + [$box xMax]) / 2 - $centre) <= 1 && [$box yMax] >= $low && [$box yMin] <= $high} {
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+puts "power: [llength $stacks] via stacks off phase, $removed shapes taken out"
 check_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS

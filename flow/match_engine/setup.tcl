@@ -40,6 +40,7 @@ set fifo_fence_height 32.0
 set signal_layers M2-M7
 set edge_pin_layer M4
 set north_south_pin_layer M5
+set clock_pin_layer M7
 
 # Power grid
 set strap_layer M5
@@ -49,6 +50,7 @@ set bus_layer_width 2.0
 set bus_layer_pitch 10.8
 set bump_layer_width 2.0
 set bump_layer_pitch 12.5
+set lane_strap_gap 0.5
 
 # Placement
 set place_density 0.62
@@ -66,6 +68,80 @@ set sync_first_stage_pattern *first_stage*
 set clock_ports {core_clk fabric_clk}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_lane_buffer BUFx24_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_arm_offset 3.0
+set clock_repeater_spacing 70.0
+set clock_balance_step 25.0
+set clock_balance_rounds 30
 set hold_margin 5
+set hold_cells {HB*xp67_ASAP7*}
 set clock_max_skew 40
+
+# Clock arrival at the lanes' registers
+# The lane's slow view gives the spread from its clock pin to its registers as
+# its clock tree paths, in ps here.
+proc lane_tree_paths {} {
+  set handle [open $::env(LANE_VIEWS)/match_lane_slow.lib]
+  set text [read $handle]
+  close $handle
+  set scale [expr {[regexp {time_unit\s*:\s*"1ns"} $text] ? 1000.0 : 1.0}]
+  set pin [string first {pin("core_clk")} $text]
+  set paths {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first $kind $text $pin]
+    set values {0}
+    if {$at >= 0 && [regexp -start $at {values\("([^"]*)"} $text all numbers]} {
+      set values [lmap number [split $numbers ,] {expr {[string trim $number] * $scale}}]
+    }
+    lappend paths [expr {$kind eq "min_clock_tree_path" ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values]}]
+  }
+  return $paths
+}
+
+proc lane_insertion {} {
+  lassign [lane_tree_paths] low high
+  return [expr {($low + $high) / 2.0}]
+}
+
+# Late clock arrival in ps at the slow corner
+proc arrival {pin} {
+  return [expr {double([get_property $pin arrival_max_rise])}]
+}
+
+# Skew and insertion of core_clk through the hierarchy: the top's own
+# registers, and each lane's pin plus its tree paths
+proc report_clock_balance {stage} {
+  set top {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {![[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] isBlock]} {
+      lappend top [arrival $pin]
+    }
+  }
+  lassign [lane_tree_paths] low high
+  set lanes {}
+  foreach inst [find_macros $::lane_master *] {
+    set at [arrival [get_pins [$inst getName]/core_clk]]
+    lappend lanes [expr {$at + $low}] [expr {$at + $high}]
+    puts [format "balance: %s pin %.1f ps, registers %.1f to %.1f ps" [$inst getName] $at [expr {$at + $low}] [expr {$at + $high}]]
+  }
+  set all [concat $top $lanes]
+  set figures [dict create \
+    top_registers [llength $top] \
+    top_latency_ps [format "%.1f to %.1f" [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top]] \
+    lane_latency_ps [format "%.1f to %.1f" [tcl::mathfunc::min {*}$lanes] [tcl::mathfunc::max {*}$lanes]] \
+    skew_ps [format %.1f [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]] \
+    insertion_ps [format %.1f [tcl::mathfunc::max {*}$all]]]
+  set out [open $::build_dir/$stage.clock_balance w]
+  dict for {key value} $figures {
+    puts $out "$key $value"
+    puts "balance: $key $value"
+  }
+  close $out
+}
+
+# Routing
+set route_slew_margin 35
+set route_cap_margin 25
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
