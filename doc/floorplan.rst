@@ -39,7 +39,8 @@ pin edges facing each other across the hash and bypass logic. The bucket
 read-modify-write (stage B) is the loop that sets the clock, so the bank read
 data, the bypass multiplexer and the write data stay inside that 10.8 um
 channel. Each window copy is a pair of 256x64 macros whose pin edges face each
-other across the align and compare logic of its way (stages W to C4). Ways 0
+other across a channel, and the align and compare logic of its way (stages W
+to C4) sits at the channel's mouth (marked A, C). Ways 0
 and 1 hang from the north edge and ways 2 and 3 stand on the south edge. The
 band between the two rows carries the distance stage, the window write
 assembly and the wires from the banks to the windows. The lane input,
@@ -51,6 +52,12 @@ turned by 90 degrees. A macro in R0 has its pins on the west edge and one in MY
 on the east edge. The scripts place the first macro of each pair (in name
 order) in MY and the second in R0.
 
+Each compare channel carries a soft blockage that reaches 4 um out of its
+mouth into the band. The mouth has about 600 vertical tracks, and without the
+blockage the placer filled the channel with align and compare logic until 726
+nets had to cross there. With it, the macro pins' wires are nearly the only
+ones into the channel. Repair buffers may still go in.
+
 Sizes
 ~~~~~
 
@@ -59,48 +66,55 @@ footprints and their halos, and it must be 52% within 2 points (50 to 54%).
 Sign-off's ``utilisation_pct`` counts cells, taps and macros over the whole
 core, so it always reads higher and is recorded beside it.
 
-The height stays at 360 rows, which the two macro rows and the band between
-them need, and the width follows from the measured cell area. The macros and
-their halos take a fixed 8,486 um2, so the core must hold that plus the cells
-at 52%. The placed netlist holds about 5,000 um2 of cells (scan flops and
-placement repair included), which needs 5,000 / 0.52 + 8,486 = 18,100 um2 of
-core, or 188.3 um of core width at 96.12 um of core height. With the margins
-that is a die of 189.4 um, and we take the next multiple of ten sites.
+The height is set by routing. The lane routes on M2 to M5, and M2 and M4, its
+only horizontal layers, are blocked over every macro. Every horizontal wire
+between the west of the lane and the inner strip therefore runs in the band
+between the two window rows. About 850 nets leave the west 84 um of the lane
+eastward, and a band of 10 um (360 rows) gives them only 536 tracks. At 444
+rows the band is 35 um, and global routing ends with no overflow.
+
+The width follows from the measured cell area. The macros and their halos take
+a fixed 8,486 um2, so the core must hold that plus the cells at 52%. The placed
+netlist holds about 5,000 um2 of cells (scan flops and placement repair
+included), which needs 5,000 / 0.52 + 8,486 = 18,100 um2 of core, or 152.4 um
+of core width at 118.80 um of core height. With the margins that is a die of
+153.5 um, and we take the nearest multiple of ten sites.
 
 =============================== ====================== =================================
 Item                            Value                  Derivation
 =============================== ====================== =================================
-Die                             189.54 x 97.20 um      3,510 sites by 360 rows
-Core                            188.46 x 96.12 um      two rows of margin on every side
-Core area                       18,115 um2
+Die                             153.36 x 119.88 um     2,840 sites by 444 rows
+Core                            152.28 x 118.80 um     two rows of margin on every side
+Core area                       18,091 um2
 Macros                          6,742 um2              4 x 8.36 x 33.6 plus 8 x 16.72 x 42
 Halo                            1.62 um                6 rows, 30 sites
 Halo area within the core       1,744 um2              measured by the floorplan check
-Room for cells                  9,629 um2              core less macros and halos
-Cells at 52%                    5,007 um2
+Room for cells                  9,605 um2              core less macros and halos
+Cells at 52%                    4,995 um2
+Band between window rows        34.7 um                core height less two 42 um rows
 Bank channel                    10.8 um                200 sites
 Compare channel                 10.8 um                200 sites
 Bank cluster to first copy      5.4 um
 Copy to copy                    3.24 um                two halos, back to back
-Inner strip                     about 62 um            from the last halo to the core edge
+Inner strip                     about 26 um            from the last halo to the core edge
 =============================== ====================== =================================
 
-The first placement at 3,600 sites (194.4 um) read 49.6%, so the die was cut
-to 3,510 sites. There the lane with pin registers and 20 chains reads 51.8%
-after global placement and 52.0% after placement repair (sign-off's figure
-65.3% and 65.4%). The hold buffers
-of the clock tree stage (about 1,000 budgeted, near 100 um2) will add about
-one point.
+The lane with pin registers and 20 chains reads 51.6% after global placement
+and 52.4% (5,033 um2) after placement repair. Sign-off's ``utilisation_pct``
+reads 67.2% on the routed lane.
 
 Pins
 ~~~~
 
-The lane has 490 signal pins, all on M4 along the inner edge, which has 2,025
+The lane has 497 signal pins, all on M4 along the inner edge, which has 2,498
 M4 tracks. ``core_clk`` is placed first, at the middle of the edge, so that the
 top's H-tree arms are equal. The scan pins come next, one ``scan_in`` and
 ``scan_out`` pair at the middle of each chain's strip (see Scan). The other
 pins are placed by the tool along the same edge. The supply pins are the M5
 straps.
+
+Placement puts a buffer on every port, because sign-off's electrical check
+fails a port that meets logic directly.
 
 Power grid
 ~~~~~~~~~~
@@ -121,15 +135,14 @@ of reserved M7 periods (0.256). Every strap therefore has the same phase
 against the reserved tracks, and the top only has to choose each lane's
 position once for all of them (see below).
 
-Of the 3% static drop per rail, the lane has 1% (6.3 mV at 0.63 V), measured
-from the points where the top's via stacks land on its straps. Those points lie
-on a 6.144 by 10.8 um grid (strap pitch by the top's M8 pitch), about 277 of
-them over the 189.54 by 97.2 um lane and 30 strap pairs across it. With an
-estimated 64 mW per lane (34 mW of macros and about 30 mW of cells), or 102 mA,
-each point feeds about 0.37 mA, and our hand estimate of the rail and strap
-drop between points is well under 0.1 mV, so the lane share is set by the vias
-and the macros' own bars. The figure is an estimate resting on the macros'
-typical power. It is measured by sign-off's ir check on the routed lane.
+Of the 3% static drop per rail, the lane has 1%, measured from the points where
+the top's via stacks land on its straps. Those points lie on a 6.144 by 10.8 um
+grid (strap pitch by the top's M8 pitch), about 275 of them for each rail over
+the lane, with 25 strap pairs across it. Between two points the rails and
+straps carry only a small part of the lane's current, so the lane's share is
+set mostly by the vias and the macros' own bars. Sign-off gives the routed lane 91.2 mW, of which 83.1 mW
+are the macros, and its ir check reads a drop of 0.93%. That figure is an
+estimate, because it rests on the macros' typical-only views.
 
 Top
 ---
@@ -192,7 +205,7 @@ The FIFO fence must not reach down to the store macros. With the column
 closed from the south macros to the north edge, buffers between the two
 halves of the die can only pass along the south margin, and the token paths
 from the east side to lane 0 missed by 70 ps. At 32 um the group's 1,311 um2
-of cells fill 48% of the fence, and a crossing about 27 um high stays open
+of cells fill 48% of the fence, and a crossing about 50 um high stays open
 above the macros.
 
 The token register stages are not fenced. Held beside their lanes' token
@@ -203,30 +216,31 @@ than 100 ps. Left free, timing places each stage near the merge.
 Sizes
 ~~~~~
 
-The width is the sum of what lies across the die, west to east:
+The height is set by the lanes. Two lanes and their 12 um channel take
+251.76 um, which with the 1.08 um core margins needs a die at least 253.92 um
+(941 rows) high. The die keeps the 963 rows (260.01 um) of the first plan, so
+the core is 257.85 um high and about 3 um of it lies above and below the
+lanes. The outline is twice as wide as tall, which makes it 9,630 sites
+(520.02 um) wide, and the width is divided west to east as follows:
 
 .. code-block:: text
 
     2 x 1.08     core margins
-    2 x 20       parser and merge strips
-    2 x 189.54   lanes
+    2 x 153.36   lanes
     2 x 6.5      lane to column
     85.74        store column (2 x 33.25 macros, two 1.62 halos, 2 x 8 restore registers)
+    2 x 56.2     parser and merge strips
     -------
-    519.98 um
+    520.02 um
 
-The outline is twice as wide as tall, so the height is 259.99 um, or 962.9
-rows. The smallest whole number is 963 rows (260.01 um), which makes the die
-9,630 sites (520.02 um) wide. The height is then not binding. Two lanes and
-their channel take 206.4 um of the 257.85 um core, and the store column takes
-171.2 um from the lanes' south edge, which leaves about 60 um at its north
-end for the spill and fill FIFOs.
+The store column takes 171.2 um from the lanes' south edge, which leaves about
+83 um at its north end for the spill and fill FIFOs.
 
 The lane to column channel is planned at 6.5 um rather than at the 6 um limit
 because each lane moves toward the column by up to one reserved M7 period
-(0.256 um) to keep its straps off the reserved tracks. The strips keep the
-20 um of the plan. The parser's group (801 um2) fills 17% of its strip and
-the merge's (405 um2) 8%, so the strips are where the die could shrink.
+(0.256 um) to keep its straps off the reserved tracks. The strips take what is
+left of the width and are mostly empty, so they are where the die could
+shrink.
 
 =============================== ====================== =================================
 Item                            Value                  Derivation
@@ -235,14 +249,16 @@ Die                             520.02 x 260.01 um     9,630 sites by 963 rows
 Die area                        135,210 um2
 Core margin                     1.08 um                four rows
 Core                            517.86 x 257.85 um     133,530 um2
+Lanes                           4 x 153.36 x 119.88 um two of them and the channel are 251.76 um high
 Store column                    85.74 um wide          see above
-Lane to column                  6.30 to 6.47 um        planned 6.5, limits 6 to 12
-Lane to lane                    11.928 um              planned 12, limit 12
-Parser and merge strips         20.02 um each          5,162 um2 each within the core
+Lane to column                  6.29 to 6.38 um        planned 6.5, limits 6 to 12
+Lane to lane                    11.976 um              planned 12, limit 12
+Parser and merge strips         56.2 um each           14,491 um2 each within the core
 Spill and fill fence            85.74 x 32 um          north end of the column
 Store macros                    4 x 33.25 x 84 um      south end of the column
-Macros in the core              84,865 um2             four lanes and four store macros
-Top cells at placement          6,495 to 6,720 um2     15.0 to 15.5% of the core less macros and halos
+Macros in the core              84,711 um2             four lanes and four store macros
+Halo area within the core       5,148 um2              measured by the floorplan check
+Top cells at placement          6,405 um2              14.7% of the core less macros and halos
 =============================== ====================== =================================
 
 Each lane is placed from its planned corner and then moved, by at most a few
@@ -261,14 +277,20 @@ Edge           Layer   Ports
 ============== ======= ======================================================
 west           M4      in_valid, in_ready, in_data, in_tag, in_bytes, in_last, in_config
 east           M4      out_valid, out_ready, out_data
-north          M5      spill_*, fill_*, fabric_clk
-south          M5      core_clk (at the middle), core_rst_n, fabric_rst_n, scan_en, scan_in, scan_out
+north          M7      fabric_clk (at the middle)
+north          M5      spill_*, fill_*
+south          M7      core_clk (at the middle)
+south          M5      core_rst_n, fabric_rst_n, scan_en, scan_in, scan_out
 ============== ======= ======================================================
 
-North and south pins use M5 rather than M7, so no pin can land on a reserved
-M7 track. The scan pins of the top's own chains are placed in pairs, evenly
-across the south end of the column, where most of the top's registers are.
-The scan pins of the lanes' chains are placed by the tool.
+The two clock pins are on M7, so that the trunk of each tree starts on its own
+layers. Both sit on the M7 track nearest the column's centre line that keeps
+clear of the reserved tracks (259.984 um from the west edge). The other north
+and south pins use M5, so none of them can land on a reserved track. The scan
+pins of the top's own chains are placed in pairs, evenly across the south end
+of the column, where most of the top's registers are. The scan pins of the
+lanes' chains are placed by the tool. As in the lane, placement puts a buffer
+on every port.
 
 Power grid
 ~~~~~~~~~~
@@ -288,24 +310,30 @@ top's own M5 straps. The offset of the top's straps is searched in the same
 way as the lane positions, so all stacks pass M7 between reserved tracks. The
 store macros take the top's M5 straps on their M4 bars.
 
+The top's M5 straps stop 0.5 um short of every lane. A strap that ends at a
+lane's edge comes within 37 nm of the lane's own M5, closer than the spacing
+rule allows. Where this leaves a short strap end beside a lane, the grid gives
+that end a via stack of its own, out of phase with the regular straps, and its
+M7 pad would sit on a reserved track. Such a stack is therefore taken out down
+to M5, and the strap end still joins the rails below. The reserved M7 tracks
+become routing blockages once the grid is built.
+
 The top has 2% of the static drop per rail, fed at bumps on a 50 um pitch for
-each rail, about 50 bumps a rail over the 520 by 260 um die. With about 300 mW
-in all (four lanes, 28 mW of store macros and the top's own logic) on 0.135
-mm2, the density is near 2.2 W/mm2, and each bump feeds about 10 mA. The kit
-allows at most 2 um a strap on M8 and M9, so both layers take that width and M9
-repeats every 12.5 um, four straps of each rail between bumps. This is an
-estimate. The drop is measured by sign-off's ir check with the bumps as
-sources, which has not been run yet.
+each rail, about 50 bumps a rail over the 520 by 260 um die. With four lanes at
+the 91.2 mW that sign-off gives the routed lane, 28 mW of store macros and the
+top's own logic, the engine draws over 390 mW on 0.135 mm2, near 2.9 W/mm2,
+and each bump feeds about 12 mA at 0.63 V. The kit allows at most 2 um a strap
+on M8 and M9, so both layers take that width and M9 repeats every 12.5 um,
+four straps of each rail between bumps. This is an estimate. The drop is
+measured by sign-off's ir check with the bumps as sources, which has not been
+run on the top yet.
 
 Clocking
 --------
 
-``core_clk`` enters at the middle of the south edge. Its trunk runs north on
-M7 up the column to the die centre, then east and west on M6 to the column's
-sides, and north and south on M7 to the four lane clock pins, each at the
-middle of a lane's inner edge. The four arms are equal because the column is
-centred and the lanes are mirrored. Inside a lane the trunk runs on M4 and M5
-from the pin.
+``core_clk`` reaches the registers through two levels of tree, the top's from
+the south pin to the four lane clock pins and the top's own registers, and
+each lane's from its pin. The budget splits the insertion delay between them.
 
 ===================================== ==========
 Budget                                Time
@@ -317,14 +345,71 @@ insertion delay, limit                595 ps
 skew across the hierarchy, limit      100 ps
 ===================================== ==========
 
-The SRAM clock pins are taken off the register tree and hung on the net one
-level above the nearest leaf buffer, which clocks them about 60 ps early and
-clears most of their 50 ps hold requirement at no setup cost. The figures at
-placement use ideal clocks, and so do the lane's timing views that the top
-reads at its placement.
+Top
+~~~
 
-``fabric_clk`` enters on the north edge and clocks only the fabric halves of
-the spill and fill FIFOs at the column's north end, so it needs no H-tree.
+We build the top's H ourselves. The die centre lies between the four store
+macros, where no cell can stand, so the trunk splits at the column's south
+end. A root buffer beside the south pin drives one buffer at each south
+corner of the column. From each of these a trunk, repeated every 70 um, runs
+north along the column's side to an arm buffer level with the die centre, and
+the arm runs north and south to a buffer beside each lane clock pin, at the
+middle of the lane's inner edge. The two sides mirror each other, so the four
+lane pins are equally far from the root. The trunk nets route on M6 and M7.
+The H buffers are BUFx16f, with a
+BUFx24 at each lane pin. Every one is fixed on the nearest free site where it
+is put, because the legalizer moved them by up to 19 um and the delay to a
+lane pin changed with the stub.
+
+The top's own registers are grouped by where they lie: the parser strip, the
+merge strip, the feed and token stages between the lanes on each side, the
+column north of the store macros, and the column's two sides beside the
+macros. Each group gets one tap, fed from the nearest arm through repeaters,
+and each of the three clock gates gets a tap of its own beside it, because the
+tree builder does not balance a gated branch against the free ones. The tree
+builder then builds only the nets below the taps. The store macros' clock
+pins hang on the input of the nearest leaf buffer, one level above the
+registers, so their clock comes about one buffer early and clears most of
+their 50 ps hold requirement.
+
+Every branch, whether a tap or a lane pin buffer, is then balanced to one
+target. A lane counts as its pin arrival plus the mean of the clock tree paths
+in its slow timing view (147 to 338 ps from the routed lane). A branch can
+only be made later, so delay buffers go in ahead of its root until its
+registers' mean lies within 12.5 ps of the target, which is the latest branch
+as first measured. The target stays fixed, or a branch that overshoots would
+raise it for all the others.
+
+``fabric_clk`` enters at the middle of the north edge and clocks only the
+fabric halves of the spill and fill FIFOs, just below it, so its tree is built
+from the pin with no H.
+
+Lane
+~~~~
+
+Inside a lane the tree builder builds the register tree from ``core_clk``,
+and the trunk nets are held to M4 and M5 after every repair that may add clock
+buffers. The macro clock pins are taken off the net first. Each macro then
+gets a BUFx12f of its own, just outside its halo on its pin edge, hung on the
+tree net nearest to it whose arrival brings the macro clock 60 ps before the
+registers' mean. This clears most of the macro's hold requirement without hold
+buffers. A macro clock pin loads 25 fF, and three or four of them on one tree
+net slow its slew and make that net's registers late. The wire from the tree
+net to the buffer changes with the choice of net, so the routed lane clocks
+its macros 12 to 94 ps before the registers' mean rather than 60 ps, and
+timing is met with that spread. Clock gates whose registers miss the
+registers' mean by more than 10 ps move to an earlier or later tree net in
+the same way.
+
+Hold is repaired at the fast corner, 10 ps past its limit, because flat timing
+through the top can read hold inside a lane a few picoseconds worse than the
+lane alone. The kit's delay cells are barred with the other weak cells, and
+only hold repair may use them. The pin registers of the restore bus and most
+scan inputs need 30 to 40 ps at the fast corner, which takes three or four
+plain buffers each.
+
+The lane's timing views are written from the routed lane, so the top reads
+the lane's own clock tree paths from its pin.
 
 Manufacturability rules
 -----------------------

@@ -90,8 +90,12 @@ synthesis. The cells counted at the first synthesis are recorded in runs/.
 
 The first lane netlist came to about 26,000 cells, 7,300 of them flops, and
 about 5,000 um2 once scan and placement repair were in, against the 2,900 um2
-that the first outline assumed. The lane is therefore 189.5 um wide instead of
-155 um at the same height, which keeps its partition utilization at 52%. WAYS
+that the first outline assumed. The lane is 153.36 by 119.88 um. Its height
+gives the band between its two macro rows enough horizontal tracks for the
+wires from the west of the lane to its inner strip, and its width keeps its
+partition utilization at 52%. Two lanes and their channel take 251.76 um of
+the top's 257.85 um core height, so the top keeps its die of 520.02 by
+260.01 um. WAYS
 stays at 4: the lane is within its cell limit, the token FIFO, the rehash
 queues and the restore buffers (about 4,000 flops) do not scale with the ways,
 so two ways would save only about a third of the lane, and each way removed
@@ -182,15 +186,22 @@ which 16 chains of 400 cannot hold.
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their test
 enable on ``scan_en``. No chain ends on a synchronizer's first stage.
 
-``core_clk`` enters at the middle of the south edge. Its trunk runs on M6 and M7
-to the die center and branches as an H to the four lane clock pins, each at the
-middle of a lane's inner edge, so the four arms are equal. Inside a lane the
-trunk runs on M4 and M5. The budget is 200 ps from the port to a lane pin and
-320 ps inside a lane, with the top's own registers within 30 ps of the lanes'
-mean arrival, so the insertion delay stays under 595 ps and the skew under
-100 ps across the hierarchy. The macros' clock pins hang one tree level above
-the registers that drive them, about 60 ps early, which clears most of their
-50 ps hold requirement at no setup cost.
+``core_clk`` enters on M7 at the middle of the south edge. The die centre lies
+between the store macros, so the top's H-tree splits at the column's south end,
+runs north along both sides of the column on M6 and M7, and branches level
+with the centre to the four lane clock pins, each at the middle of a lane's
+inner edge. The four arms are equal because the lanes are mirrored about the
+column. The top's own registers hang on one tap for each region of the die and
+one beside each clock gate. Every branch is balanced to one target with delay
+buffers, and a lane counts as its pin arrival plus the mean of the clock tree
+paths in its timing view. Inside a lane the trunk runs on M4 and M5. The
+budget is 200 ps from the port to a lane pin and 320 ps inside a lane, with
+the top's own registers within 30 ps of the lanes' mean arrival, so the
+insertion delay stays under 595 ps and the skew under 100 ps across the
+hierarchy. Each lane macro gets a clock buffer of its own on the tree net whose
+arrival clocks it about 60 ps before the registers, which clears most of its
+50 ps hold requirement at no setup cost. ``fabric_clk`` enters on M7 at the
+middle of the north edge, above the spill and fill FIFOs that it clocks.
 
 Resets
 ------

@@ -1,9 +1,11 @@
 # Layout targets that sign-off does not measure, on both levels and on the engine timed flat
 
 # Stage and layouts checked
-# The routed stage is the default. Set CHECK_STAGE=4_place (or 5_clock) for placement estimates, and the flow
+# The routed stage of each level is the default. Set CHECK_STAGE=4_place (or 5_clock) for placement estimates, and the flow
 # folders to check another copy of the layout.
-CHECK_STAGE ?= 6_final
+CHECK_STAGE ?= final
+LANE_CHECK_STAGE ?= $(if $(filter final,$(CHECK_STAGE)),9_final,$(CHECK_STAGE))
+TOP_CHECK_STAGE ?= $(if $(filter final,$(CHECK_STAGE)),6_final,$(CHECK_STAGE))
 LANE_CHECK_FLOW ?= $(LANE_FLOW)
 TOP_CHECK_FLOW ?= $(TOP_FLOW)
 CHECK_OUT := $(BUILD)/checks_layout/$(CHECK_STAGE)
@@ -25,22 +27,22 @@ TOP_FLAT_NETLIST ?= $(CHECK_OUT)/match_engine.v
 TOP_FLAT_SPEF ?= $(CHECK_OUT)/match_engine.spef
 CHECK_LANE_VIEWS = LANE_VIEWS=$(abspath $(LANE_CHECK_FLOW))/views
 
-# $(1) level, $(2) flow folder
+# $(1) level, $(2) flow folder, $(3) stage
 define level_parasitics
-$(CHECK_OUT)/$(1).sha256: FORCE $(2)/$(CHECK_STAGE).odb
-	$$(call content_stamp,$(2)/$(CHECK_STAGE).odb scripts/level_parasitics.tcl flow/common.tcl flow/$(1)/setup.tcl \
+$(CHECK_OUT)/$(1).sha256: FORCE $(2)/$(3).odb
+	$$(call content_stamp,$(2)/$(3).odb scripts/level_parasitics.tcl flow/common.tcl flow/$(1)/setup.tcl \
 		constraints/$(1).func.sdc,$$(PNR_VERSION))
 
 $(CHECK_OUT)/$(1).spef: $(CHECK_OUT)/$(1).sha256
-	$$(call pnr_stage,$$(call flow_env,$(1),$(2),constraints/$(1).func.sdc,$(2)/$(CHECK_STAGE).v) $$(CHECK_LANE_VIEWS) \
-		LEVEL=$(1) STAGE=$(CHECK_STAGE) SPEF_OUT=$$(abspath $$@) NETLIST_OUT=$$(abspath $(CHECK_OUT)/$(1).v),\
+	$$(call pnr_stage,$$(call flow_env,$(1),$(2),constraints/$(1).func.sdc,$(2)/$(3).v) $$(CHECK_LANE_VIEWS) \
+		LEVEL=$(1) STAGE=$(3) SPEF_OUT=$$(abspath $$@) NETLIST_OUT=$$(abspath $(CHECK_OUT)/$(1).v),\
 		scripts/level_parasitics.tcl,$(CHECK_OUT)/$(1).parasitics.log)
 
 $(CHECK_OUT)/$(1).v: $(CHECK_OUT)/$(1).spef
 endef
 
-$(eval $(call level_parasitics,match_lane,$(LANE_CHECK_FLOW)))
-$(eval $(call level_parasitics,match_engine,$(TOP_CHECK_FLOW)))
+$(eval $(call level_parasitics,match_lane,$(LANE_CHECK_FLOW),$(LANE_CHECK_STAGE)))
+$(eval $(call level_parasitics,match_engine,$(TOP_CHECK_FLOW),$(TOP_CHECK_STAGE)))
 
 # Sessions on the flat engine
 FLAT_INPUTS = $(LANE_FLAT_NETLIST) $(LANE_FLAT_SPEF) $(TOP_FLAT_NETLIST) $(TOP_FLAT_SPEF)
@@ -85,8 +87,8 @@ $(CHECK_OUT)/clock_skew.status: $(CHECK_OUT)/clock_skew.sha256
 		scripts/clock_skew.tcl,$(@:.status=.log),$@)
 
 # SLVT share, partition utilization and channels, from both levels' DEF
-LANE_CHECK_DEF ?= $(LANE_CHECK_FLOW)/$(CHECK_STAGE).def
-TOP_CHECK_DEF ?= $(TOP_CHECK_FLOW)/$(CHECK_STAGE).def
+LANE_CHECK_DEF ?= $(LANE_CHECK_FLOW)/$(LANE_CHECK_STAGE).def
+TOP_CHECK_DEF ?= $(TOP_CHECK_FLOW)/$(TOP_CHECK_STAGE).def
 LANE_ABSTRACT ?= $(LANE_CHECK_FLOW)/views/match_lane.lef
 CHECK_LEF = $(TECH_LEF) $(CELL_LEF) $(LANE_MACRO_LEF) $(KIT_LEF_DIR)/fakeram7_256x256.lef $(LANE_ABSTRACT)
 
