@@ -62,8 +62,8 @@ LANE_PLACED_NETLIST ?= $(BUILD)/match_lane/flow/3_global_place.v
 LANE_PLACED_DEF ?= $(BUILD)/match_lane/flow/3_global_place.def
 TARGETS_CHECK_TARGET ?= check-targets
 
-CI_STEPS := ci-lock ci-lane-bench ci-top-bench ci-lane-mutants ci-top-mutants ci-tests ci-lane-place ci-lane-equiv \
-	ci-lane-early ci-top-early ci-targets
+CI_STEPS := ci-lock ci-lane-bench ci-top-bench ci-lane-mutants ci-top-mutants ci-lane-coverage ci-top-coverage ci-tests \
+	ci-lane-place ci-lane-equiv ci-lane-early ci-top-early ci-targets
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -84,6 +84,13 @@ ci-lane-mutants:
 ci-top-mutants:
 	$(SIGNOFF_RUN) signoff/match_engine.toml --only mutants --out $(BUILD)/signoff/match_engine.mutants
 
+# Coverage from RTL freeze on
+ci-lane-coverage:
+	$(SIGNOFF_RUN) signoff/match_lane.toml --only coverage --out $(BUILD)/signoff/match_lane.coverage
+
+ci-top-coverage:
+	$(SIGNOFF_RUN) signoff/match_engine.toml --only coverage --out $(BUILD)/signoff/match_engine.coverage
+
 # pytest exits 5 when it finds no test, which counts as a failure here.
 ci-tests:
 	python3 -m pytest -q -p no:cacheprovider tests; status=$$?; \
@@ -103,3 +110,37 @@ ci-top-early: synth-top
 
 ci-targets:
 	$(MAKE) $(TARGETS_CHECK_TARGET)
+
+# Sign-off of every level, from a clean checkout
+# Both levels are built to GDS, the command runs on the lane and then on the top (whose levels check reads the
+# lane's run), and then the project's own checks. Every step runs and prints its result, and the target fails
+# when any step failed. SIGNOFF_ARGS may add --record.
+SIGNOFF_ARGS ?=
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
+SIGNOFF_STEPS := signoff-build signoff-lane signoff-top sim-checks sim-checks-cases layout-checks layout-checks-cases \
+	rule-check-cases
+
+.PHONY: signoff signoff-build signoff-lane signoff-top
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+			echo "$$step: PASS ($$(( $$(date +%s) - start )) s)"; \
+		else \
+			failed=1; tail -n 25 $(SIGNOFF_LOGS)/$$step.log; echo "$$step: FAIL ($$(( $$(date +%s) - start )) s)"; \
+		fi; \
+	done; \
+	grep -h "^SIGNOFF" $(BUILD)/signoff/match_lane.log $(BUILD)/signoff/match_engine.log 2>/dev/null; \
+	exit $$failed
+
+signoff-build: lane-final lane-views lane-picture top-route top-gds top-picture handoff
+
+signoff-lane:
+	$(SIGNOFF_RUN) signoff/match_lane.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/match_lane 2>&1 | tee $(BUILD)/signoff/match_lane.log
+	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff/match_lane.log
+
+signoff-top:
+	$(SIGNOFF_RUN) signoff/match_engine.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/match_engine 2>&1 | tee $(BUILD)/signoff/match_engine.log
+	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff/match_engine.log
