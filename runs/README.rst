@@ -4,8 +4,10 @@ Runs
 Each row is a run that decided something, with its record beside this file.
 Placement figures are at the slow corner, 909 ps, with ideal clocks, scan
 flops, clock gates, 5% OCV and the specification's uncertainty, and rest on the
-macros' typical-only views, so they are estimates. Nothing has been routed yet,
-so there is no overflow or DRC figure. Area is the die.
+macros' typical-only views, so they are estimates. Routed figures are sign-off's
+where a sign-off run was made (slow corner for setup, fast for hold), and the
+flow's own extraction otherwise. Overflow is that of global routing, DRC the
+router's markers or sign-off's DRC count. Area is the die.
 
 .. list-table::
    :header-rows: 1
@@ -127,12 +129,38 @@ so there is no overflow or DRC figure. Area is the die.
      - not routed
      - not routed
      - 520.02 x 260.01
+   * - lane_route_1
+     - lane
+     - GDS
+     - +26.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 153.36 x 119.88
+   * - signoff_lane_1
+     - lane
+     - sign-off, PASS
+     - +26.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 153.36 x 119.88
+   * - top_route_1
+     - top
+     - GDS
+     - -43.7
+     - -118.1
+     - +5.9
+     - 0
+     - 0 (router)
+     - 520.02 x 260.01
 
-The lane's latest figures (lane_place_4) are for the RTL as it now stands. The
-top's latest (top_place_6) are for its netlist with the compare form of
-``in_ready``, placed with fenced parser, merge and FIFO regions.
+The lane's latest figures (signoff_lane_1) are for the RTL as it now stands.
+The top's latest routed layout (top_route_1) was made before two fixes that its
+first whole sign-off run asked for (see signoff_top_1).
 
-The testbench and sign-off's function checks were run with ``signoff run
---only lock,design,bench`` and ``--only mutants`` on both levels in CI. The
-record function_1 has their report lines, and the README's table the figures
-with the commit they ran on.
+The testbench and sign-off's function checks run in CI with ``signoff run
+--only lock,design,bench``, ``--only mutants`` and ``--only coverage`` on both
+levels. The record function_1 has the first of their report lines.
