@@ -127,7 +127,16 @@ module spill_fill
     end
   end
 
-  assign request = (core_state != CORE_DOWN);
+  // request and acknowledge cross from flops, because a decode of the state
+  // could glitch into the other side's synchronizer
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= (core_state != CORE_DOWN);
+    end
+  end
+
   assign core_clear = (core_state == CORE_DOWN) && core_count[3];
   assign link_up = (core_state == CORE_UP);
 
@@ -178,7 +187,14 @@ module spill_fill
     end
   end
 
-  assign acknowledge = (fabric_state != FABRIC_DOWN);
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= (fabric_state != FABRIC_DOWN);
+    end
+  end
+
   assign fabric_clear = (fabric_state == FABRIC_DOWN) && request_seen_low;
 
   // Spill FIFO, core to fabric
