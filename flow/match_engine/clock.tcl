@@ -366,11 +366,44 @@ foreach {name entry} [clock_nets $clock_ports] {
     lappend leaves [$driver getInst]
   }
 }
+# A leaf below a clock gate would gate the macro's clock too, so only free
+# leaves serve.
+proc behind_gate {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] in $::dfm_clock_gates} {
+      return 1
+    }
+    if {![is_repeater $inst]} {
+      return 0
+    }
+    set net "NULL"
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return 0
+}
+
+set free_leaves {}
+foreach buffer $leaves {
+  if {![behind_gate [[$buffer findITerm A] getNet]]} {
+    lappend free_leaves $buffer
+  }
+}
+puts "clock: [llength $free_leaves] of [llength $leaves] leaf buffers lie on no gated branch"
+
 foreach iterm $macro_pins {
   lassign [location $iterm] x y
   set best $core_net
   set best_distance 1e30
-  foreach buffer $leaves {
+  foreach buffer $free_leaves {
     lassign [$buffer getLocation] buffer_x buffer_y
     set distance [expr {abs(double($buffer_x) / $dbu - $x) + abs(double($buffer_y) / $dbu - $y)}]
     set input [[$buffer findITerm A] getNet]
