@@ -67,7 +67,7 @@ reason = "Gray-coded write and read pointers of the spill and fill FIFOs"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_spill_fill.core_state", "u_spill_fill.fabric_state"]
+from = ["u_spill_fill.request", "u_spill_fill.acknowledge"]
 reason = "request and acknowledge of the link handshake, which closes the FIFOs around a reset of either side"
 
 [[crossing]]
