@@ -156,10 +156,20 @@ router's markers or sign-off's DRC count. Area is the die.
      - 0
      - 0 (router)
      - 520.02 x 260.01
+   * - signoff_top_1
+     - top
+     - sign-off, FAIL
+     - -12.4
+     - -17.0
+     - +7.6
+     - 0
+     - 72,342 (sign-off)
+     - 520.02 x 260.01
 
 The lane's latest figures (signoff_lane_1) are for the RTL as it now stands.
-The top's latest routed layout (top_route_1) was made before two fixes that its
-first whole sign-off run asked for (see signoff_top_1).
+The top's latest layout is the one rebuilt after the two fixes that its first
+whole sign-off run asked for (signoff_top_1); top_route_1 is the layout before
+them.
 
 The testbench and sign-off's function checks run in CI with ``signoff run
 --only lock,design,bench``, ``--only mutants`` and ``--only coverage`` on both
