@@ -48,6 +48,18 @@ power rests on the figures that the specification gives per macro, so it and
 the drop are estimates. The mutant draw's four survivors are listed in the
 testbench notes.
 
-Not covered by this run: the lane's timing inside the top (flat timing, in
+The run was repeated on the frozen RTL (commit 62517e0, whose change to the
+top's ``spill_fill.sv`` the lane's RTL set takes in through the top's bench),
+on the same lane layout, with ``--record``. It ended the same way:
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      24 of 24 items passed, 1492 s
+    PASS  ir           2 of 2 items passed, 1607 s
+    PASS  mutants      2 of 2 items passed, 1725 s
+    SIGNOFF PASS match_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Not covered by these runs: the lane's timing inside the top (flat timing, in
 the layout checks), and the rule check of the routed lane, which reads
 1, 0, 0 (one M3 jog on a trunk net, see lane_route_1).
