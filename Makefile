@@ -117,10 +117,10 @@ ci-targets:
 # when any step failed. SIGNOFF_ARGS may add --record.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
-SIGNOFF_STEPS := signoff-build signoff-lane signoff-top sim-checks sim-checks-cases layout-checks layout-checks-cases \
-	rule-check-cases
+SIGNOFF_STEPS := signoff-build signoff-lane signoff-top rule-checks sim-checks sim-checks-cases layout-checks \
+	layout-checks-cases rule-check-cases
 
-.PHONY: signoff signoff-build signoff-lane signoff-top
+.PHONY: signoff signoff-build signoff-lane signoff-top rule-checks
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
@@ -135,7 +135,10 @@ signoff:
 	grep -h "^SIGNOFF" $(BUILD)/signoff/match_lane.log $(BUILD)/signoff/match_engine.log 2>/dev/null; \
 	exit $$failed
 
-signoff-build: lane-final lane-views lane-picture top-route top-gds top-picture handoff
+# The build stops at no check of its own, so that a rule check that fails still leaves the layouts for sign-off.
+signoff-build: $(LANE_FLOW)/9_final.gds lane-views lane-picture $(TOP_GDS) top-picture handoff
+
+rule-checks: $(LANE_FLOW)/9_final.rules $(TOP_FLOW)/6_final.rules
 
 signoff-lane:
 	$(SIGNOFF_RUN) signoff/match_lane.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/match_lane 2>&1 | tee $(BUILD)/signoff/match_lane.log

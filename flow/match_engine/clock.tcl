@@ -348,7 +348,7 @@ foreach region [$block getRegions] {
   $region setRegionType INCLUSIVE
 }
 build_clock_tree $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -clk_nets [lmap net $tree_nets {$net getName}]
+  -max_sink_slew $clock_sink_slew -clk_nets [lmap net $tree_nets {$net getName}]
 foreach region [$block getRegions] {
   $region setRegionType EXCLUSIVE
 }

@@ -17,9 +17,18 @@ while {![clear_of_reserved [expr {$core_left + $strap_offset + $strap_width / 2}
   set strap_offset [expr {$strap_offset + 0.001}]
 }
 
-# Rails, M5 straps, M8 bus straps and M9 straps under the bumps. Both upper
-# layers take at most 2 um a strap, so M9 repeats four times between bumps of
-# one rail (50 um) to keep its resistance down.
+# A stack from M5 to M8 leaves an M6 pad as tall as its cut array, and M6
+# may be at most 0.64 um wide across its direction, so the arrays under the
+# M8 straps are cut to a few rows. Their cuts stand 0.08 um apart,
+# because V6 cuts need 45 nm of space and the grid's default packs them at
+# 34 nm.
+set stack_cut_pitch 0.08
+set stack_rows 5
+
+# Rails, M5 straps, M8 bus straps and M9 straps under the bumps. Most of the
+# drop at a lane lies in the via stacks onto its M5 straps, so the M8 straps
+# are narrow and close, which gives four stacks for each one of 2 um straps
+# at 10.8 um. M9 repeats four times between bumps of one rail (50 um).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
@@ -31,14 +40,14 @@ add_pdn_stripe -grid top -layer M9 -width $bump_layer_width -pitch $bump_layer_p
   -spacing [expr {$bump_layer_pitch / 2 - $bump_layer_width}] -offset [expr {$bump_layer_pitch / 4}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] -max_rows $stack_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Lanes are fed by via stacks onto their M5 straps, the store macros on their
 # M4 bars. The top's straps stop half a micron short of a lane, or their ends
 # come closer to the lane's own M5 than the spacing rule allows.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells match_lane -halo $lane_strap_gap
-add_pdn_connect -grid lanes -layers {M5 M8}
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] -max_rows $stack_rows
 define_pdn_grid -name store -voltage_domains CORE -macro -cells {fakeram7_256x256} -halo $halo
 add_pdn_connect -grid store -layers {M4 M5}
 

@@ -46,8 +46,8 @@ set clock_pin_layer M7
 set strap_layer M5
 set strap_width 0.12
 set strap_pitch 6.144
-set bus_layer_width 2.0
-set bus_layer_pitch 10.8
+set bus_layer_width 0.5
+set bus_layer_pitch 2.7
 set bump_layer_width 2.0
 set bump_layer_pitch 12.5
 set lane_strap_gap 0.5
@@ -75,9 +75,16 @@ set clock_arm_offset 3.0
 set clock_repeater_spacing 70.0
 set clock_balance_step 25.0
 set clock_balance_rounds 30
-set hold_margin 5
+# Hold timed flat through the lanes reads a few ps worse than the top alone
+# (out_data missed by 2.4 ps at the fast corner with 5 ps here)
+set hold_margin 10
 set hold_cells {HB*xp67_ASAP7*}
 set clock_max_skew 40
+
+# Register clock pins may see 60 ps at the typical corner. The tree is built
+# at the slow one, where edges are about 1.4 times slower, and aims at four
+# fifths of this.
+set clock_sink_slew 80
 
 # Clock arrival at the lanes' registers
 # The lane's slow view gives the spread from its clock pin to its registers as
