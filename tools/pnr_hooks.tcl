@@ -30,3 +30,13 @@ proc repair_routed {setup_margin hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -hold_args [list -hold_missed_only] -skip_antennas
 }
+
+# The same on a top, where it also repairs slew and load with a margin, on
+# the nets of ports under case analysis too, and routes a round for any gain,
+# which lets it move the clocks of late registers on a narrow miss
+proc repair_routed_closing {setup_margin hold_margin slew_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -hold_args [list -hold_missed_only] \
+    -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin -case_ports] \
+    -all_gains -skip_antennas
+}
