@@ -11,6 +11,8 @@ module match_engine_tb;
 
   localparam int STYLE_RANDOM = 0;
   localparam int STYLE_TEXT = 1;
+  localparam int STYLE_REPEAT = 2;
+  localparam int REPEAT_PERIOD = 64;
 
   // Ports
   logic         core_clk = 1'b0;
@@ -246,7 +248,8 @@ module match_engine_tb;
     end
   end
 
-  // Byte sources: random, or text-like with copies from the stream's own past
+  // Byte sources: random, text-like with copies from the stream's own past, or a repeat of the stream's
+  // bytes REPEAT_PERIOD back
   logic [7:0] history [STREAMS * HISTORY];
   int generated [STREAMS];
   int copy_left [STREAMS];
@@ -262,7 +265,9 @@ module match_engine_tb;
 
   function automatic logic [7:0] next_byte(int stream, int style);
     logic [7:0] value;
-    if (style == STYLE_RANDOM) begin
+    if (style == STYLE_REPEAT && generated[stream] >= REPEAT_PERIOD) begin
+      value = history[stream * HISTORY + ((generated[stream] - REPEAT_PERIOD) & (HISTORY - 1))];
+    end else if (style == STYLE_RANDOM || style == STYLE_REPEAT) begin
       value = 8'($urandom);
     end else begin
       if (copy_left[stream] == 0) begin
@@ -1221,10 +1226,15 @@ module match_engine_tb;
   // enter one a cycle, and 10 for the registers between the FIFO, the port and the entry credit.
   localparam int BACKLOG_BOUND = 64 + 54 + 10;
 
-  task automatic backlog_phase(int first, int streams, int beats);
+  // On the repeated data of the last phase a stall of up to about 24 cycles delays no position, because
+  // its tokens wait in the merge, and one of 34 cycles or more puts the lane 13 cycles behind, which fills
+  // the lookahead and ends the backlog by another path. 28 cycles leave it 5 cycles behind.
+  localparam int SHORT_STALL = 28;
+
+  task automatic backlog_phase(int first, int streams, int beats, int stall, int style, int min_on_time);
     int accepted_before;
     accepted_before = accepted;
-    push_interleaved(first, streams, beats, 1'b1, STYLE_RANDOM);
+    push_interleaved(first, streams, beats, 1'b1, style);
     while (accepted < accepted_before + beats * streams / 3) begin
       step();
     end
@@ -1232,11 +1242,11 @@ module match_engine_tb;
       u_tokens.watch_backlog(first + s);
     end
     out_hold = 1'b1;
-    wait_cycles(100);
+    wait_cycles(stall);
     out_hold = 1'b0;
     wait_program();
     wait_drained(40000);
-    u_tokens.check_backlog(flipped("backlog_bound") ? 40 : BACKLOG_BOUND, 500);
+    u_tokens.check_backlog(flipped("backlog_bound") ? 40 : BACKLOG_BOUND, min_on_time);
   endtask
 
   task automatic run_backlog();
@@ -1245,8 +1255,14 @@ module match_engine_tb;
     if (flipped("backlog_hold")) begin
       u_tokens.backlog_hold_cycles = 0;
     end
-    backlog_phase(0, 1, 800);
-    backlog_phase(1, 4, 400);
+    backlog_phase(0, 1, 800, 100, STYLE_RANDOM, 500);
+    backlog_phase(1, 4, 400, 100, STYLE_RANDOM, 500);
+
+    // Short stall on matches of length 4, with stream 1 alone in lane 0. The lookahead never fills, so
+    // the backlog ends only if the lane reports its first overdue cycle. A single stream keeps the other
+    // lanes' backlogs from stopping the source, which would drain this lane's backlog as well.
+    push_config(0, ADDRESS_MAX_LENGTH, 4);
+    backlog_phase(1, 1, 400, SHORT_STALL, STYLE_REPEAT, 400);
   endtask
 
   // Watchdog
