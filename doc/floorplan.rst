@@ -300,13 +300,19 @@ Layer        Width   Pitch    Use
 ============ ======= ======== =====================================================
 M1, M2       0.018   0.54     rails along the top's own rows
 M5           0.12    6.144    straps over the top's own cells and the store macros
-M8           2.0     10.8     horizontal bus straps, VDD and VSS 5.4 apart
+M8           0.5     2.7      horizontal bus straps, VDD and VSS 1.35 apart
 M9           2.0     12.5     vertical straps under the bumps, VDD and VSS 6.25 apart
 ============ ======= ======== =====================================================
 
 The top's signals stop at M7, so M8 and M9 carry only power. Via stacks from
 M8 land on the lanes' M5 straps, which are the lane supply pins, and on the
-top's own M5 straps. The offset of the top's straps is searched in the same
+top's own M5 straps. Each stack has five rows of cuts at a 0.08 um pitch. M6
+may be at most 0.64 um wide across its direction, and a stack under a wide M8
+strap would leave an M6 pad as tall as the strap, while V6 cuts need 45 nm of
+space. Most of the drop at a lane lies in these stacks, so the M8 straps are
+narrow and close together. At 0.5 um on a 2.7 um pitch there are about 1,100
+stacks for each rail over a lane, four times as many as with 2 um straps on a
+10.8 um pitch. The offset of the top's straps is searched in the same
 way as the lane positions, so all stacks pass M7 between reserved tracks. The
 store macros take the top's M5 straps on their M4 bars.
 
@@ -323,10 +329,16 @@ each rail, about 50 bumps a rail over the 520 by 260 um die. With four lanes at
 the 91.2 mW that sign-off gives the routed lane, 28 mW of store macros and the
 top's own logic, the engine draws over 390 mW on 0.135 mm2, near 2.9 W/mm2,
 and each bump feeds about 12 mA at 0.63 V. The kit allows at most 2 um a strap
-on M8 and M9, so both layers take that width and M9 repeats every 12.5 um,
-four straps of each rail between bumps. This is an estimate. The drop is
-measured by sign-off's ir check with the bumps as sources, which has not been
-run on the top yet.
+on M9, so M9 takes that width and repeats every 12.5 um, four straps of each
+rail between bumps. Sign-off's ir check feeds the grid over its M9 pins.
+
+Grid choices were compared with an own static drop estimate on the power stage,
+with each lane drawing the 91.2 mW of its own sign-off run and each store macro
+7 mW. It puts a macro's current on one node, as sign-off's check does, and
+gave 24.1 mV at the worst lane for the first grid (2 um M8 straps on a 10.8 um
+pitch), where sign-off's whole run read 24.2 mV. Five-row stacks under those
+straps gave 28.1 mV, 2 um straps on a 5.4 um pitch 11.2 mV, and 0.5 um straps
+on a 2.7 um pitch 8.9 mV (1.27%), the grid now used.
 
 Clocking
 --------

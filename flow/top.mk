@@ -1,8 +1,9 @@
-# Top after placement: routing, fill, GDS, rule check and picture
+# Top after placement: routing, an ECO stage for the last slews, fill, GDS, rule check and picture
 
 $(eval $(call flow_stage,match_engine,$(TOP_FLOW),6_global_route,global_route,$(TOP_FLOW)/5_clock.odb $(TOP_FENCES),$(TOP_SDC),$(TOP_NETLIST)))
 $(eval $(call flow_stage,match_engine,$(TOP_FLOW),6_route,route,$(TOP_FLOW)/6_global_route.odb,$(TOP_SDC),$(TOP_NETLIST)))
-$(eval $(call flow_stage,match_engine,$(TOP_FLOW),6_final,final,$(TOP_FLOW)/6_route.odb,$(TOP_SDC),$(TOP_NETLIST)))
+$(eval $(call flow_stage,match_engine,$(TOP_FLOW),6_eco,eco,$(TOP_FLOW)/6_route.odb tools/pnr_eco.tcl,$(TOP_SDC),$(TOP_NETLIST)))
+$(eval $(call flow_stage,match_engine,$(TOP_FLOW),6_final,final,$(TOP_FLOW)/6_eco.odb,$(TOP_SDC),$(TOP_NETLIST)))
 $(eval $(call flow_rule_check,match_engine,$(TOP_FLOW),6_final,$(TOP_MACRO_LEF)))
 
 # GDS, with the routed lane's own merged in
@@ -73,3 +74,16 @@ handoff: $(TOP_GDS) $(TOP_VIEW_FILES)
 	cp constraints/match_engine.func.sdc constraints/match_engine.scan_shift.sdc $(HANDOFF)/
 	cp scripts/dfm_rules.py scripts/rule_check.py $(HANDOFF)/
 	@ls -l $(HANDOFF)
+
+# Static drop estimate of the top's grid on the power stage, with each lane at
+# the power of its own sign-off run and each store macro at the specification's
+GRID_LANE_MW ?= 91.2
+GRID_STORE_MW ?= 7.0
+.PHONY: grid-drop
+grid-drop: $(TOP_FLOW)/2_power.odb $(LANE_VIEW_FILES)
+	@mkdir -p $(TOP_FLOW)/grid_drop
+	PLATFORM_DIR=$(PLATFORM_DIR) GRID_DEF=$(TOP_FLOW)/2_power.def LANE_LEF=$(LANE_FLOW)/views/match_lane.lef \
+		LANE_LIB=$(LANE_FLOW)/views/match_lane_typical.lib LANE_MW=$(GRID_LANE_MW) STORE_MW=$(GRID_STORE_MW) \
+		GRID_OUT=$(TOP_FLOW)/grid_drop openroad -no_splash -exit scripts/grid_drop.tcl > $(TOP_FLOW)/grid_drop/log 2>&1 \
+		|| { tail -n 20 $(TOP_FLOW)/grid_drop/log; exit 1; }
+	@grep "^grid_drop:" $(TOP_FLOW)/grid_drop/log

@@ -532,6 +532,35 @@ dict for {name figures} $means {
     $name {*}$figures $count $target]
 }
 
+# Early clock for the store's checkpoint counters
+# A lane's checkpoint_ready is decided from the counts of checkpoint words
+# written and restore words read, through six levels of logic and a wire to
+# the lane's inner edge, and the lane's view leaves no room for that after the
+# store's balanced clock (12 ps short at sign-off). These registers take their
+# clock from the input of their leaf buffer, about one buffer early, and hold
+# repair below pads their paths into other registers.
+set early 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set listed 0
+  foreach pattern $early_clock_registers {
+    set listed [expr {$listed || [string match $pattern $name]}]
+  }
+  if {!$listed || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+    error "clock: $name has no leaf buffer to take an early clock from"
+  }
+  set source [[[$driver getInst] findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $source
+  incr early
+}
+puts "clock: $early registers of the store's checkpoint counters clocked one buffer early"
+
 # Repairs would size or remove buffers placed by hand
 set_dont_touch [get_cells {clock_h_* clock_tap_*}]
 

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/match_engine/setup.tcl
 set clock_tree_built 1
-load_stage_corners 6_route
+load_stage_corners 6_eco
 set_propagated_clock [all_clocks]
 
 # Filler cells only: decap cells put in after routing can break spacing to

@@ -28,14 +28,20 @@ set stack_rows 5
 # Rails, M5 straps, M8 bus straps and M9 straps under the bumps. Most of the
 # drop at a lane lies in the via stacks onto its M5 straps, so the M8 straps
 # are narrow and close, which gives four stacks for each one of 2 um straps
-# at 10.8 um. M9 repeats four times between bumps of one rail (50 um).
-define_pdn_grid -name top -voltage_domains CORE -pins M9
+# at 10.8 um. The drop analysis draws a lane's whole current at the lane's
+# centre, so the M8 pitch is 1/48 of the distance between the two rows of
+# lanes, and each lane's centre lies midway between a VDD and a VSS strap;
+# otherwise one rail reads 40% more drop than the other. A strap of each
+# rail also crosses the short M5 strap ends in the rows below and above the
+# lanes, or the grid adds M8 pieces there that break the spacing to the
+# regular straps. M9 repeats four times between bumps of one rail (50 um).
+define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer $strap_layer -width $strap_width -pitch $strap_pitch \
   -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $strap_offset
 add_pdn_stripe -grid top -layer M8 -width $bus_layer_width -pitch $bus_layer_pitch \
-  -spacing [expr {$bus_layer_pitch / 2 - $bus_layer_width}] -offset 2.0
+  -spacing [expr {$bus_layer_pitch / 2 - $bus_layer_width}] -offset $bus_layer_offset
 add_pdn_stripe -grid top -layer M9 -width $bump_layer_width -pitch $bump_layer_pitch \
   -spacing [expr {$bump_layer_pitch / 2 - $bump_layer_width}] -offset [expr {$bump_layer_pitch / 4}]
 add_pdn_connect -grid top -layers {M1 M2}

@@ -21,9 +21,36 @@ foreach region [[ord::get_db_block] getRegions] {
   $region setRegionType INCLUSIVE
 }
 set_padding
+
+# The scan enable trees were repaired for slew at the clock stage. In an
+# earlier run this repair sized one of their buffers down to a delay cell,
+# unseen by the functional constraints that hold scan_en constant, and nine
+# scan flops then missed the slew limit, so the trees stay as they are.
+set scan_tree [dict create]
+set queue [list [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]]
+while {[llength $queue] > 0} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![is_repeater $inst] || [dict exists $scan_tree [$inst getName]]} {
+      continue
+    }
+    dict set scan_tree [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+puts "route: [dict size $scan_tree] buffers of the scan enable trees kept"
+set_dont_touch [get_cells [dict keys $scan_tree]]
+
 unset_dont_use $hold_cells
-repair_routed $setup_margin $hold_margin
+repair_routed_closing $setup_margin $hold_margin $routed_slew_margin
 set_dont_use $dont_use_cells
+unset_dont_touch [get_cells [dict keys $scan_tree]]
 route_top
 global_connect
 check_supplies

@@ -47,7 +47,8 @@ set strap_layer M5
 set strap_width 0.12
 set strap_pitch 6.144
 set bus_layer_width 0.5
-set bus_layer_pitch 2.7
+set bus_layer_pitch 2.748
+set bus_layer_offset 0.446
 set bump_layer_width 2.0
 set bump_layer_pitch 12.5
 set lane_strap_gap 0.5
@@ -80,11 +81,12 @@ set clock_balance_rounds 30
 set hold_margin 10
 set hold_cells {HB*xp67_ASAP7*}
 set clock_max_skew 40
+set early_clock_registers {u_store.checkpoint_written* u_store.restore_read_count*}
 
 # Register clock pins may see 60 ps at the typical corner. The tree is built
-# at the slow one, where edges are about 1.4 times slower, and aims at four
-# fifths of this.
-set clock_sink_slew 80
+# at the slow one and aims at four fifths of this, and an aim of 80 ps left
+# the parser's registers at up to 62 ps at the typical corner.
+set clock_sink_slew 60
 
 # Clock arrival at the lanes' registers
 # The lane's slow view gives the spread from its clock pin to its registers as
@@ -150,5 +152,7 @@ proc report_clock_balance {stage} {
 
 # Routing
 set route_slew_margin 35
+set routed_slew_margin 10
+set eco_wire_length 1000
 set route_cap_margin 25
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
