@@ -126,7 +126,7 @@ signoff:
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+		if $(MAKE) -k --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
 			echo "$$step: PASS ($$(( $$(date +%s) - start )) s)"; \
 		else \
 			failed=1; tail -n 25 $(SIGNOFF_LOGS)/$$step.log; echo "$$step: FAIL ($$(( $$(date +%s) - start )) s)"; \
