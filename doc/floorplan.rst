@@ -300,7 +300,7 @@ Layer        Width   Pitch    Use
 ============ ======= ======== =====================================================
 M1, M2       0.018   0.54     rails along the top's own rows
 M5           0.12    6.144    straps over the top's own cells and the store macros
-M8           0.5     2.7      horizontal bus straps, VDD and VSS 1.35 apart
+M8           0.5     2.748    horizontal bus straps, VDD and VSS 1.374 apart
 M9           2.0     12.5     vertical straps under the bumps, VDD and VSS 6.25 apart
 ============ ======= ======== =====================================================
 
@@ -310,9 +310,13 @@ top's own M5 straps. Each stack has five rows of cuts at a 0.08 um pitch. M6
 may be at most 0.64 um wide across its direction, and a stack under a wide M8
 strap would leave an M6 pad as tall as the strap, while V6 cuts need 45 nm of
 space. Most of the drop at a lane lies in these stacks, so the M8 straps are
-narrow and close together. At 0.5 um on a 2.7 um pitch there are about 1,100
-stacks for each rail over a lane, four times as many as with 2 um straps on a
-10.8 um pitch. The offset of the top's straps is searched in the same
+narrow and close together. At 0.5 um on a 2.748 um pitch there are about
+1,100 stacks for each rail over a lane, four times as many as with 2 um straps
+on a 10.8 um pitch. The pitch is 1/48 of the 131.856 um between the centres of
+the two rows of lanes, and the first strap, a VDD one, lies 0.446 um above the
+core, so that every lane's centre lies midway between a VDD and a VSS strap
+and a strap of each rail crosses the short M5 strap ends below and above the
+lanes. The offset of the top's straps is searched in the same
 way as the lane positions, so all stacks pass M7 between reserved tracks. The
 store macros take the top's M5 straps on their M4 bars.
 
@@ -338,7 +342,11 @@ with each lane drawing the 91.2 mW of its own sign-off run and each store macro
 gave 24.1 mV at the worst lane for the first grid (2 um M8 straps on a 10.8 um
 pitch), where sign-off's whole run read 24.2 mV. Five-row stacks under those
 straps gave 28.1 mV, 2 um straps on a 5.4 um pitch 11.2 mV, and 0.5 um straps
-on a 2.7 um pitch 8.9 mV (1.27%), the grid now used.
+on a 2.7 um pitch 8.9 mV on VDD and 13.6 mV on VSS, where sign-off then read
+9.03 and 13.7 mV. The estimate draws a lane's whole current at the lane's
+centre, as sign-off's check does, so the rail whose nearest strap lay further
+from that point read more. With the lanes centred between the rails the
+estimate gives 9.9 mV (1.41%) on VDD and 10.0 mV (1.42%) on VSS.
 
 Clocking
 --------
@@ -391,6 +399,29 @@ only be made later, so delay buffers go in ahead of its root until its
 registers' mean lies within 12.5 ps of the target, which is the latest branch
 as first measured. The target stays fixed, or a branch that overshoots would
 raise it for all the others.
+
+One group of registers is clocked early on purpose. A lane's
+``checkpoint_ready`` is decided from the store's counts of checkpoint words
+written and restore words read, through six levels of logic and a wire to the
+lane's inner edge, and the lane's view leaves no room for that after the
+store's balanced clock (the path missed by 17.0 ps at sign-off). The sixteen
+registers of the two counts (``checkpoint_written`` and
+``restore_read_count``) take their clock from the input of their leaf buffer,
+about one buffer (35 ps at the slow corner) early. Hold repair pads their paths
+into other registers.
+
+After detailed routing the top is repaired on its extracted wires (setup,
+hold, and slews with a 10% margin), each round routed again, and a round
+whose routing leaves a marker is undone. The scan enable trees stay as the
+clock stage repaired them, because in one run this repair sized a buffer of
+such a tree down to a delay cell, unseen by the functional constraints that
+hold ``scan_en`` constant, and nine scan flops then missed the slew limit. An
+ECO stage then repairs the slews that are left, such as weak gates at one end
+of a 140 um wire along the store column. Every cell is locked first, so only
+new and resized cells move, and only their nets are routed again. Its repair
+keeps to the limits of the libraries and constraints, because the layout tool
+otherwise also buffers every net over a lane against crosstalk, which no limit
+asks for (1,365 buffers in a trial, with 245 router markers left).
 
 ``fabric_clk`` enters at the middle of the north edge and clocks only the
 fabric halves of the spill and fill FIFOs, just below it, so its tree is built

@@ -83,9 +83,10 @@ set hold_cells {HB*xp67_ASAP7*}
 set clock_max_skew 40
 set early_clock_registers {u_store.checkpoint_written* u_store.restore_read_count*}
 
-# Register clock pins may see 60 ps at the typical corner. The tree is built
-# at the slow one and aims at four fifths of this, and an aim of 80 ps left
-# the parser's registers at up to 62 ps at the typical corner.
+# Register clock pins may see 60 ps at the typical corner. The tree builder
+# already aims at 37.5 ps at the slow corner where rows have room, so this
+# bound changes nothing today; in the crowded parser and merge fences the
+# leaves still reach 80 to 95 ps at the slow corner.
 set clock_sink_slew 60
 
 # Clock arrival at the lanes' registers
