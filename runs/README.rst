@@ -165,11 +165,38 @@ router's markers or sign-off's DRC count. Area is the die.
      - 0
      - 72,342 (sign-off)
      - 520.02 x 260.01
+   * - top_grid_1
+     - top
+     - power grid (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 520.02 x 260.01
+   * - make_signoff_1
+     - both
+     - sign-off, lane PASS, top FAIL
+     - -17.0 (top)
+     - -26.7 (top)
+     - +9.9 (top)
+     - 0
+     - 0 (sign-off)
+     - 520.02 x 260.01
+   * - signoff_top_2
+     - top
+     - sign-off, FAIL
+     - -20.8
+     - -50.6
+     - +7.8
+     - 0
+     - 0 (sign-off)
+     - 520.02 x 260.01
 
-The lane's latest figures (signoff_lane_1) are for the RTL as it now stands.
-The top's latest layout is the one rebuilt after the two fixes that its first
-whole sign-off run asked for (signoff_top_1); top_route_1 is the layout before
-them.
+The lane's latest figures are those of its run in make_signoff_1, on the RTL
+as it now stands. The top's latest layout is that of signoff_top_2 (commit
+efe87cb); make_signoff_1 holds the one before it, built from a clean checkout,
+and signoff_top_1 and top_route_1 the earlier ones.
 
 The testbench and sign-off's function checks run in CI with ``signoff run
 --only lock,design,bench``, ``--only mutants`` and ``--only coverage`` on both
