@@ -505,10 +505,10 @@ module match_engine_tb;
     end
   endtask
 
-  task automatic fabric_reset();
-    $display("NOTE %0t: fabric reset asserted", $time);
+  task automatic fabric_reset(int cycles);
+    $display("NOTE %0t: fabric reset asserted for %0d fabric cycles", $time, cycles);
     fabric_rst_n = 1'b0;
-    repeat (8) @(posedge fabric_clk);
+    repeat (cycles) @(posedge fabric_clk);
     #0.3;
     fabric_rst_n = 1'b1;
   endtask
@@ -805,10 +805,10 @@ module match_engine_tb;
     // Fabric reset mid-spill, then mid-fill of the same stream
     push_build(10, 2048);
     wait_spill_beat(100);
-    fabric_reset();
+    fabric_reset(8);
     push_segment(10, 512, 1'b1, STYLE_TEXT);
     wait_fill_beat(100);
-    fabric_reset();
+    fabric_reset(8);
 
     // Core reset mid-spill
     push_segment(23, 96, 1'b1, STYLE_TEXT);
@@ -832,6 +832,7 @@ module match_engine_tb;
     end
 
     spill_tail_reset(24);
+    spill_cut_reset(43, 40);
   endtask
 
   // The store is full, so a new stream spills a slot. Chip memory stops taking beats near the end of that
@@ -851,7 +852,7 @@ module match_engine_tb;
       fail($sformatf("spill of stream %0d not held near its end before the fabric reset (beat %0d, spill_valid %b)",
                      spilled, u_memory.spill_progress, spill_valid));
     end
-    fabric_reset();
+    fabric_reset(8);
     memory_ready_percent = 80;
     wait_program();
 
@@ -863,6 +864,50 @@ module match_engine_tb;
     wait_drained(40000);
     if (u_memory.fills_done == fills_before) begin
       fail($sformatf("stream %0d was not filled after its spill was cut", spilled));
+    end
+  endtask
+
+  localparam int RESEND_LIMIT = 5000;
+
+  // A new stream spills a slot of the full store, and a fabric reset of the given length cuts that spill at
+  // its 100th data beat. The spill must be sent again in full, and the spilled stream's return must be
+  // filled and match into its history.
+  task automatic spill_cut_reset(int tag, int cycles);
+    int spilled;
+    int fills_before;
+    int lost_before;
+    int received_before;
+    int waited;
+    lost_before = u_memory.spills_lost;
+    push_segment(tag, 96, 1'b1, STYLE_TEXT);
+    wait_spill_beat(100);
+    spilled = u_memory.spill_tag;
+    received_before = u_memory.spills_received;
+    fabric_reset(cycles);
+
+    // A link that stays down fails here, rather than at the watchdog tens of thousands of cycles later
+    waited = 0;
+    while (u_memory.spills_received == received_before && waited < RESEND_LIMIT) begin
+      step();
+      waited++;
+    end
+    if (u_memory.spills_received == received_before) begin
+      fail($sformatf("spill of stream %0d not sent again within %0d cycles after a fabric reset of %0d cycles",
+                     spilled, RESEND_LIMIT, cycles));
+      return;
+    end
+    wait_program();
+    wait_drained(40000);
+    if (u_memory.spills_lost == lost_before) begin
+      fail($sformatf("the fabric reset of %0d cycles cut no spill", cycles));
+    end
+
+    fills_before = u_memory.fills_done;
+    push_return(spilled);
+    wait_program();
+    wait_drained(40000);
+    if (u_memory.fills_done == fills_before) begin
+      fail($sformatf("stream %0d was not filled after the fabric reset of %0d cycles cut its spill", spilled, cycles));
     end
   endtask
 
@@ -1023,7 +1068,7 @@ module match_engine_tb;
     if (!u_memory.spill_waiting(0)) begin
       fail("the spill of stream 0 completed before the fabric reset, so the case was not reached");
     end
-    fabric_reset();
+    fabric_reset(8);
     wait_program();
     wait_drained(40000);
 
