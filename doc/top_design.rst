@@ -509,8 +509,8 @@ CORE_UP          link_up. If acknowledge falls, go to CORE_DOWN with count 0.
 Fabric state     Behaviour
 ================ ================================================================
 FABRIC_DOWN      acknowledge low, FIFO halves cleared once request has been seen
-                 low. After 8 cycles with request seen low, and request high, go
-                 to FABRIC_UP.
+                 low, during a fabric reset or after it. After 8 cycles with
+                 request seen low, and request high, go to FABRIC_UP.
 FABRIC_UP        acknowledge high, ports served from the FIFOs. If request falls,
                  go to FABRIC_CLOSING.
 FABRIC_CLOSING   acknowledge high. Zero beats go out until the spill in flight
@@ -525,6 +525,14 @@ request, so the fabric sees the cleared pointers before it sees the request.
 The fabric clears its pointers only after it has seen the request low, which
 happens only once the core has stopped using the FIFOs. Neither side therefore
 ever reads a pointer of the other in the middle of a clear.
+
+The fabric watches the request through its own reset as well. A fabric reset
+drops the acknowledge, and the core then goes down, counts to 15 and raises its
+request again. A reset longer than that (15 fabric cycles or more at the
+engine's clocks) would otherwise hide the request's low phase, and the core
+would wait in CORE_REQUEST for good. A low request seen before the reset
+counts only if the fabric was already down when the reset came, because the
+core may still have been up then.
 
 Resets
 ------

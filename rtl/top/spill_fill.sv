@@ -151,7 +151,10 @@ module spill_fill
     if (!fabric_rst_n) begin
       fabric_state <= FABRIC_DOWN;
       fabric_count <= 3'd0;
-      request_seen_low <= 1'b0;
+      // The request is watched through a long reset too. Otherwise a core that
+      // has seen the acknowledge fall, counted down and raised its request
+      // again while we were held in reset would wait for us for good.
+      request_seen_low <= (fabric_state == FABRIC_DOWN) && (request_seen_low || !request_fabric);
     end else begin
       case (fabric_state)
         FABRIC_DOWN: begin
