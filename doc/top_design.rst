@@ -443,6 +443,11 @@ alone. The engine reads restore word e before it writes checkpoint word e over
 it. It takes the upper half of a checkpoint word only in a cycle in which the
 write can go to the macro and the restore read of the same word has been issued,
 which keeps the single port free of conflicts without a 256-bit write buffer.
+Whether the writes are behind the reads is kept in a flop (``checkpoint_behind``)
+rather than compared from the two counts, because that compare was the top's
+longest path, on its way to a lane's ``checkpoint_ready`` (20.8 ps short at
+sign-off). The flop is set by each read issue and cleared by the write that
+catches up with the reads, and a read issue never comes with a write issue.
 
 Every macro access is decided in one cycle, registered in an access register
 (enable, write, address and data), and done in the next, so the macro pins are

@@ -144,6 +144,7 @@ module context_store
   logic                  checkpoint_header_taken;
   logic                  checkpoint_lower_held;
   logic [7:0]            checkpoint_written;
+  logic                  checkpoint_behind;
 
   // Macro access
   logic                  access_enable;
@@ -364,9 +365,11 @@ module context_store
                                   && (checkpoint_written != 8'd128);
   assign checkpoint_lower_take = checkpoint_lower_ready && lane_checkpoint_valid;
 
+  // checkpoint_behind is checkpoint_written < restore_read_count, kept in a flop
+  // because the compare was too slow on the way to the lanes' pins
   assign checkpoint_upper_ready = (engine_state == ENGINE_TRANSFER) && engine_checkpoint
                                   && checkpoint_lower_held && !restore_read_issue
-                                  && (!engine_restore || (checkpoint_written < restore_read_count));
+                                  && (!engine_restore || checkpoint_behind);
   assign checkpoint_write_issue = checkpoint_upper_ready && lane_checkpoint_valid;
 
   always_comb begin
@@ -540,6 +543,7 @@ module context_store
       checkpoint_header_taken <= 1'b0;
       checkpoint_lower_held <= 1'b0;
       checkpoint_written <= 8'd0;
+      checkpoint_behind <= 1'b0;
       engine_lane <= 2'd0;
       engine_checkpoint <= 1'b0;
       engine_restore <= 1'b0;
@@ -566,6 +570,14 @@ module context_store
       if (checkpoint_write_issue) begin
         checkpoint_lower_held <= 1'b0;
         checkpoint_written <= checkpoint_written + 8'd1;
+      end
+
+      // A read issue never comes with a write issue, and in a restore a word is
+      // written only after its read, so the gap closes only on the last write
+      if (restore_read_issue) begin
+        checkpoint_behind <= 1'b1;
+      end else if (checkpoint_write_issue) begin
+        checkpoint_behind <= (restore_read_count != checkpoint_written + 8'd1);
       end
 
       case (engine_state)
@@ -606,6 +618,7 @@ module context_store
             checkpoint_header_taken <= 1'b0;
             checkpoint_lower_held <= 1'b0;
             checkpoint_written <= 8'd0;
+            checkpoint_behind <= 1'b0;
             if (fill || (checkpoint && !restore)) begin
               engine_state <= ENGINE_CHOOSE;
             end else if (restore || checkpoint) begin
