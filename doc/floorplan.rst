@@ -387,7 +387,15 @@ column north of the store macros, and the column's two sides beside the
 macros. Each group gets one tap, fed from the nearest arm through repeaters,
 and each of the three clock gates gets a tap of its own beside it, because the
 tree builder does not balance a gated branch against the free ones. The tree
-builder then builds only the nets below the taps. The store macros' clock
+builder then builds only the nets below the taps. The tree builder keeps its
+buffers out of the fences, so the leaves of the parser's and merge's registers
+stood at a fence edge, up to 45 um from their sinks, and their clock slew
+reached 62.1 ps at the typical corner (limit 60). Every tree buffer whose loads
+all lie in one fence is therefore moved to their centroid, the leaves first and
+then each level above, before the legalizer puts it into the fence's group. A
+tap that falls in a fence or a macro is moved to the nearest free point, which
+may take more than one step (out of the merge fence and then out of a lane's
+halo). The store macros' clock
 pins hang on the input of the nearest leaf buffer, one level above the
 registers, so their clock comes about one buffer early and clears most of
 their 50 ps hold requirement.
@@ -401,14 +409,18 @@ as first measured. The target stays fixed, or a branch that overshoots would
 raise it for all the others.
 
 One group of registers is clocked early on purpose. A lane's
-``checkpoint_ready`` is decided from the store's counts of checkpoint words
-written and restore words read, through six levels of logic and a wire to the
-lane's inner edge, and the lane's view leaves no room for that after the
-store's balanced clock (the path missed by 17.0 ps at sign-off). The sixteen
-registers of the two counts (``checkpoint_written`` and
-``restore_read_count``) take their clock from the input of their leaf buffer,
-about one buffer (35 ps at the slow corner) early. Hold repair pads their paths
-into other registers.
+``checkpoint_ready`` is decided from the store's transfer state and counts,
+through several levels of logic and a wire to the lane's inner edge, and the
+lane's view leaves no room for that after the store's balanced clock (the path
+missed by 20.8 ps at sign-off, from the counts). The registers of the transfer
+control (``engine_state``, ``engine_lane``, ``engine_restore``,
+``engine_checkpoint``, the two counts, ``checkpoint_behind`` and the other
+transfer flags, 30 flops in all) take their clock from the input of their leaf
+buffer, about one buffer (35 ps at the slow corner) early. Every path into them
+had 69 ps or more to spare at global routing, and hold repair pads their paths
+into other registers. The buffer that then drives them, one level above the
+leaves, is sized up to BUFx24, because as a BUFx12f it gave them 63.5 ps of
+clock slew at the typical corner.
 
 After detailed routing the top is repaired on its extracted wires (setup,
 hold, and slews with a 10% margin), each round routed again, and a round

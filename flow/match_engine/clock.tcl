@@ -29,30 +29,50 @@ foreach region [$block getRegions] {
   }
 }
 
-proc free_spot {x y} {
-  for {set pass 0} {$pass < 8} {incr pass} {
-    set moved 0
-    foreach box $::keep_out {
-      lassign $box x1 y1 x2 y2
-      if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} {
-        continue
-      }
-      set moves {}
-      foreach move [list [list [expr {$x1 - 1}] $y [expr {$x - $x1}]] [list [expr {$x2 + 1}] $y [expr {$x2 - $x}]] \
-          [list $x [expr {$y1 - 1}] [expr {$y - $y1}]] [list $x [expr {$y2 + 1}] [expr {$y2 - $y}]]] {
-        lassign $move to_x to_y
-        if {$to_x > $::core_left + 1 && $to_x < $::core_right - 2 && $to_y > $::core_bottom && $to_y < $::core_top - 1} {
-          lappend moves $move
-        }
-      }
-      lassign [lindex [lsort -real -index 2 $moves] 0] x y
-      set moved 1
-    }
-    if {!$moved} {
-      break
+# Nearest point outside every keep-out box. A step out of one box can land in
+# the next (out of the merge fence into a lane's halo), so the search follows
+# up to three steps and keeps the shortest way that ends free.
+proc keep_out_box {x y} {
+  foreach box $::keep_out {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return $box
     }
   }
-  return [list $x $y]
+  return ""
+}
+
+proc free_spot {x y} {
+  set best {}
+  set open [list [list $x $y 0.0]]
+  for {set step 0} {$step <= 3 && [llength $open] > 0} {incr step} {
+    set next {}
+    foreach point $open {
+      lassign $point px py cost
+      set box [keep_out_box $px $py]
+      if {$box eq ""} {
+        if {$best eq "" || $cost < [lindex $best 2]} {
+          set best $point
+        }
+        continue
+      }
+      lassign $box x1 y1 x2 y2
+      foreach move [list [list [expr {$x1 - 1}] $py [expr {$cost + $px - $x1 + 1}]] \
+          [list [expr {$x2 + 1}] $py [expr {$cost + $x2 + 1 - $px}]] \
+          [list $px [expr {$y1 - 1}] [expr {$cost + $py - $y1 + 1}]] \
+          [list $px [expr {$y2 + 1}] [expr {$cost + $y2 + 1 - $py}]]] {
+        lassign $move to_x to_y
+        if {$to_x > $::core_left + 1 && $to_x < $::core_right - 2 && $to_y > $::core_bottom && $to_y < $::core_top - 1} {
+          lappend next $move
+        }
+      }
+    }
+    set open $next
+  }
+  if {$best eq ""} {
+    error "clock: no point outside the macros and fences near [format {%.1f %.1f} $x $y] um"
+  }
+  return [lrange $best 0 1]
 }
 
 # Fixed cells that a clock buffer must not overlap, in database units
@@ -355,6 +375,63 @@ foreach region [$block getRegions] {
 set_dont_touch [get_cells {clock_h_* clock_tap_*}]
 set_propagated_clock [all_clocks]
 
+# Tree buffers of fenced registers
+# The tree builder keeps its buffers out of the fences, so a leaf of the
+# parser's registers stood at the fence's edge, up to 45 um from its sinks,
+# and its clock slew reached 62 ps at the typical corner. Each buffer whose
+# loads all lie in one fence goes to their centroid, the leaves first and
+# then each level above at the centroid of the buffers it drives. The later
+# legalization puts them into the fence's group.
+proc fence_of {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [$region getName]
+      }
+    }
+  }
+  return ""
+}
+
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [is_repeater $inst]} {
+    lappend tree_buffers $inst
+  }
+}
+set moved [dict create]
+for {set level 0} {$level < 6} {incr level} {
+  foreach inst $tree_buffers {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set fence ""
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set load_fence [fence_of $x $y]
+      if {$load_fence eq "" || ($fence ne "" && $load_fence ne $fence)} {
+        set count 0
+        break
+      }
+      set fence $load_fence
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count > 0} {
+      $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+      $inst setPlacementStatus PLACED
+      dict set moved [$inst getName] $fence
+    }
+  }
+}
+foreach fence [lsort -unique [dict values $moved]] {
+  puts "clock: [llength [lsearch -all [dict values $moved] $fence]] tree buffers moved to their loads in fence $fence"
+}
+
 # Each store macro hangs on the input net of the nearest leaf buffer, one
 # level above the registers, so its clock comes about one buffer early and
 # most of its 50 ps hold requirement is met without buffers.
@@ -532,14 +609,15 @@ dict for {name figures} $means {
     $name {*}$figures $count $target]
 }
 
-# Early clock for the store's checkpoint counters
-# A lane's checkpoint_ready is decided from the counts of checkpoint words
-# written and restore words read, through six levels of logic and a wire to
-# the lane's inner edge, and the lane's view leaves no room for that after the
-# store's balanced clock (12 ps short at sign-off). These registers take their
-# clock from the input of their leaf buffer, about one buffer early, and hold
-# repair below pads their paths into other registers.
+# Early clock for the store's transfer control
+# A lane's checkpoint_ready is decided from the store's transfer state and
+# counts, through several levels of logic and a wire to the lane's inner edge,
+# and the lane's view leaves no room for that after the store's balanced clock
+# (20.8 ps short at sign-off). These registers take their clock from the input
+# of their leaf buffer, about one buffer early, and hold repair below pads
+# their paths into other registers.
 set early 0
+set early_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set listed 0
@@ -557,9 +635,20 @@ foreach inst [$block getInsts] {
   set source [[[$driver getInst] findITerm A] getNet]
   $clock_pin disconnect
   $clock_pin connect $source
+  dict set early_nets [$source getName] $source
   incr early
 }
-puts "clock: $early registers of the store's checkpoint counters clocked one buffer early"
+
+# The early registers add wire to a net of the level above the leaves, whose
+# BUFx12f then gave them 63.5 ps of slew at the typical corner, so its driver
+# is sized up.
+dict for {name net} $early_nets {
+  set inst [[$net getFirstOutput] getInst]
+  if {[string match clkbuf_* [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $clock_early_driver]
+  }
+}
+puts "clock: $early registers of the store's transfer control clocked one buffer early, from [dict size $early_nets] nets"
 
 # Repairs would size or remove buffers placed by hand
 set_dont_touch [get_cells {clock_h_* clock_tap_*}]

@@ -81,7 +81,16 @@ set clock_balance_rounds 30
 set hold_margin 10
 set hold_cells {HB*xp67_ASAP7*}
 set clock_max_skew 40
-set early_clock_registers {u_store.checkpoint_written* u_store.restore_read_count*}
+# Registers of the store's transfer control, whose paths to the lanes'
+# checkpoint_ready pins are the top's longest, take an early clock. Every path
+# into them has 69 ps or more to spare at global routing.
+set early_clock_registers {
+  u_store.checkpoint_written* u_store.restore_read_count* u_store.checkpoint_behind*
+  u_store.checkpoint_lower_held* u_store.checkpoint_header_taken* u_store.engine_state*
+  u_store.engine_restore* u_store.engine_checkpoint* u_store.engine_lane*
+  u_store.restore_header_sent* u_store.restore_valid* u_store.read_stage*
+}
+set clock_early_driver BUFx24_ASAP7_75t_L
 
 # Register clock pins may see 60 ps at the typical corner. The tree builder
 # already aims at 37.5 ps at the slow corner where rows have room, so this
