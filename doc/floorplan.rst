@@ -433,7 +433,14 @@ of a 140 um wire along the store column. Every cell is locked first, so only
 new and resized cells move, and only their nets are routed again. Its repair
 keeps to the limits of the libraries and constraints, because the layout tool
 otherwise also buffers every net over a lane against crosstalk, which no limit
-asks for (1,365 buffers in a trial, with 245 router markers left).
+asks for (1,365 buffers in a trial, with 245 router markers left). The same
+stage then sizes up the small buffers (BUFx2 and BUFx3, hold buffers aside) on
+every path between registers that has less than 5 ps of setup slack on the
+kit's extraction rules, in up to three passes. The timing repair cannot do
+this, because it stops at the worst end, ``in_ready``, a port path that reads
+about 60 ps worse there than at sign-off. In one layout this took three paths
+from the store's ``move_tag`` into the parser's input registers from 2.5 ps
+short at sign-off, through a string of BUFx2 on a 200 um wire, to a pass.
 
 ``fabric_clk`` enters at the middle of the north edge and clocks only the
 fabric halves of the spill and fill FIFOs, just below it, so its tree is built

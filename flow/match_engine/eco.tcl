@@ -29,6 +29,39 @@ repair_limits_only
 repair_design_with_scan -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin \
   -max_wire_length $eco_wire_length
 
+# Setup on the routed wires
+# The routed repair judges on parasitics without the kit's extraction rules,
+# and left three paths from the store's move_tag into the parser's input
+# registers 2.5 ps short at sign-off, through a string of BUFx2 and BUFx3 on
+# a 200 um wire (22.6 ps short here, with the extraction rules). The setup
+# repair stops at the worst end, in_ready, a port path that reads 60 ps worse
+# here than at sign-off, so the small buffers on each failing path between
+# registers are sized up here instead. Hold buffers keep their size.
+set eco_setup_margin 5
+set eco_setup_buffer BUFx4f_ASAP7_75t_SL
+set sized 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max [sta::time_sta_ui [expr {$eco_setup_margin * 1e-12}]]] {
+    if {[get_property [get_property $path endpoint] is_port]} {
+      continue
+    }
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^BUFx[23]_ASAP7_75t_} [get_property [get_lib_cells -of_objects $cell] name]]
+          && ![regexp {^(hold|clkbuf_|clock_)} [get_full_name $cell]]} {
+        replace_cell $cell $eco_setup_buffer
+        incr sized
+      }
+    }
+  }
+}
+puts "eco: $sized buffers on paths under $eco_setup_margin ps sized up"
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
