@@ -192,11 +192,20 @@ router's markers or sign-off's DRC count. Area is the die.
      - 0
      - 0 (sign-off)
      - 520.02 x 260.01
+   * - make_signoff_2
+     - both
+     - sign-off, lane PASS, top PASS
+     - +2.2 (top)
+     - 0 (top)
+     - +6.6 (top)
+     - 0
+     - 0 (sign-off)
+     - 520.02 x 260.01
 
-The lane's latest figures are those of its run in make_signoff_1, on the RTL
-as it now stands. The top's latest layout is that of signoff_top_2 (commit
-efe87cb); make_signoff_1 holds the one before it, built from a clean checkout,
-and signoff_top_1 and top_route_1 the earlier ones.
+The latest figures of both levels are those of make_signoff_2, built from a
+clean checkout (lane on commit 4b82191, top on commit 39f2365), in which both
+levels are signed off. signoff_top_2, make_signoff_1, signoff_top_1 and
+top_route_1 hold the earlier layouts of the top.
 
 The testbench and sign-off's function checks run in CI with ``signoff run
 --only lock,design,bench``, ``--only mutants`` and ``--only coverage`` on both
