@@ -90,3 +90,9 @@ max = 0
 [[goal]]
 figure = "bench_max_restore_cycles"
 max = 1500
+
+# Outline twice as wide as tall: two lanes of 119.88 um and one 12 um channel
+# set the height (941 rows, 254.07 um), so the die is at most 508.14 um wide
+[[goal]]
+figure = "die_area_um2"
+max = 130000

@@ -32,3 +32,10 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeregfile_128x64 = 2.5
 macro_mw.fakeram_256x64 = 3.0
+
+# Outline at the specification's 52% partition utilization: the routed lane's
+# 5,290 um2 of cells beside 8,490 um2 of macros and halos, at 444 rows, with
+# room down to about 50%
+[[goal]]
+figure = "die_area_um2"
+max = 19400
