@@ -451,17 +451,43 @@ Lane
 
 Inside a lane the tree builder builds the register tree from ``core_clk``,
 and the trunk nets are held to M4 and M5 after every repair that may add clock
-buffers. The macro clock pins are taken off the net first. Each macro then
-gets a BUFx12f of its own, just outside its halo on its pin edge, hung on the
-tree net nearest to it whose arrival brings the macro clock 60 ps before the
-registers' mean. This clears most of the macro's hold requirement without hold
-buffers. A macro clock pin loads 25 fF, and three or four of them on one tree
-net slow its slew and make that net's registers late. The wire from the tree
-net to the buffer changes with the choice of net, so the routed lane clocks
-its macros 12 to 94 ps before the registers' mean rather than 60 ps, and
-timing is met with that spread. Clock gates whose registers miss the
-registers' mean by more than 10 ps move to an earlier or later tree net in
-the same way.
+buffers. The macro clock pins are taken off the net first and get a tree of
+their own, under one root buffer at their centroid, which the tree builder
+balances to within 2 ps. The root hangs on the register tree's tap (or the
+clock pin's own net) that comes closest to the arrival it needs, and delay
+buffers (BUFx2 or BUFx4) ahead of the root bring the macros' mean arrival to
+the group's offset below. Routed, the register leaves grow slower than the
+macro tree, by about 20 ps in the lane, so the global routing stage measures
+again and adds or takes out delay buffers. An earlier layout gave each macro a
+buffer of its own on the tree net nearest to it, and the wire from that net
+to the buffer left the macros spread from 58 to 129 ps before the registers'
+mean on the routed lane. Clock gates whose registers miss the registers' mean
+by more than 10 ps move to an earlier or later tree net.
+
+Macro clock offsets
+~~~~~~~~~~~~~~~~~~~
+
+Each macro group is clocked early on purpose by a planned number of tree
+levels, because the macros' hold requirement (50 ps on every pin, from their
+typical-only views at every corner) would otherwise take several hold buffers
+on each of their inputs. The offset is counted from the mean clock arrival of
+the registers of the macro's own level (the lane instance, or the top), and
+every macro must lie within 20 ps of it. The skew through the hierarchy counts
+each macro at its arrival plus its offset. The fast corner's values follow
+from the ratio of the routed lane's register latency at the fast and slow
+corners (213 to 330 ps, make_signoff_2).
+
+============== ========================================= =========== =========== ===================================================
+Group          Macros                                    Slow corner Fast corner Reason
+============== ========================================= =========== =========== ===================================================
+Lane macros    4 head banks (``fakeregfile_128x64``) and 60 ps       39 ps       Two levels of the lane's tree. The pin registers
+               8 window macros (``fakeram_256x64``) in                           that feed them sit near the mean, so 60 ps clears
+               every lane                                                        hold at the slow corner and most of it at the
+                                                                                 fast one. Paths into the macros lose the same time.
+Store macros   4 ``fakeram7_256x256`` of the context     35 ps       23 ps       One level of the top's tree. They hang on the
+               store                                                             early nets above the leaves that also clock the
+                                                                                 store's transfer control.
+============== ========================================= =========== =========== ===================================================
 
 Hold is repaired at the fast corner, 10 ps past its limit, because flat timing
 through the top can read hold inside a lane a few picoseconds worse than the

@@ -59,7 +59,8 @@ $(eval $(call flow_stage,match_lane,$(LANE_FLOW),4_place,place,$(LANE_FLOW)/3_gl
 # Lane views for the top, from the routed lane, each corner in a session of
 # its own so that no view takes another corner's delays
 LANE_VIEW_CORNERS := slow fast typical
-LANE_VIEW_FILES := $(LANE_FLOW)/views/match_lane.lef $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_FLOW)/views/match_lane_$(corner).lib)
+LANE_VIEW_FILES := $(LANE_FLOW)/views/match_lane.lef $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_FLOW)/views/match_lane_$(corner).lib \
+	$(LANE_FLOW)/views/match_lane_$(corner).clock)
 
 $(LANE_FLOW)/views/inputs.sha256: FORCE $(LANE_FLOW)/9_final.odb
 	$(call content_stamp,$(LANE_FLOW)/9_final.odb flow/match_lane/setup.tcl flow/match_lane/views.tcl $(FLOW_COMMON) $(LANE_VIEWS_SDC) constraints/match_lane.func.sdc,$(PNR_VERSION))
@@ -71,7 +72,7 @@ $(LANE_FLOW)/views/match_lane.lef: $(LANE_FLOW)/views/inputs.sha256 $(LANE_FLOW)
 	$(call pnr_stage,$(call lane_view_env,fast),flow/match_lane/views.tcl,$(LANE_FLOW)/views/fast.log)
 	$(call pnr_stage,$(call lane_view_env,typical),flow/match_lane/views.tcl,$(LANE_FLOW)/views/typical.log)
 
-$(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_FLOW)/views/match_lane_$(corner).lib): $(LANE_FLOW)/views/match_lane.lef
+$(filter-out %.lef,$(LANE_VIEW_FILES)): $(LANE_FLOW)/views/match_lane.lef
 
 # Top, around the lane's placed views
 TOP_FENCES := flow/match_engine/fences.tcl

@@ -133,66 +133,66 @@ estimate_parasitics -placement
 set register_mean [mean [register_arrivals [clock_nets $clock_ports]]]
 puts "clock: $moved clock gates moved to other taps, registers' mean arrival now [format %.1f $register_mean] ps"
 
-# Each macro gets a clock buffer of its own on the tap nearest to it whose
-# arrival brings the macro clock macro_clock_early before the registers'
-# mean, so that most of its hold requirement is met without hold buffers. A
-# macro clock pin loads 25 fF, and three or four of them hung straight on a
-# tree net gave 150 ps of slew and made that net's registers 100 ps late.
-set macro_pins [dict create]
-foreach {iterm original} $macro_clocks {
-  dict lappend macro_pins [[$iterm getInst] getName] $iterm
-}
-set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+# Macro tree
+# The macros' clock pins load about 25 fF each and lie all round the lane, so
+# one buffer each on the nearest tap left them spread over 83 ps (12 to 94 ps
+# before the registers' mean). They get a tree of their own instead, under a
+# root at their centroid. The root hangs on the tap that comes closest to the
+# arrival it needs, and delay buffers ahead of it make up the rest.
 set dbu [$block getDbUnitsPerMicron]
-set index 0
-set macro_buffers {}
-dict for {name pins} $macro_pins {
-  set macro [[lindex $pins 0] getInst]
-  lassign [[lindex $pins 0] getAvgXY] found x y
-  set tap [nearest_tap $taps $x $y [expr {$register_mean - $macro_clock_early - $macro_buffer_delay}]]
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
-  set net [odb::dbNet_create $block clknet_macro_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    $pin connect $net
-  }
-
-  # Just outside the halo on the macro's pin edge; legalization finds the site
-  set box [$macro getBBox]
-  set outside [expr {int(($halo + 0.5) * $dbu)}]
-  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-    set buffer_x [expr {[$box xMin] - $outside - [$buffer_master getWidth]}]
-  } else {
-    set buffer_x [expr {[$box xMax] + $outside}]
-  }
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
-  lappend macro_buffers $buffer [lindex $pins 0]
-  incr index
+set macro_net [odb::dbNet_create $block clknet_macro]
+$macro_net setSigType CLOCK
+set sum_x 0.0
+set sum_y 0.0
+foreach {iterm original} $macro_clocks {
+  $iterm connect $macro_net
+  lassign [$iterm getAvgXY] found x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
 }
+set pin_count [expr {[llength $macro_clocks] / 2}]
+set root_x [expr {round($sum_x / $pin_count)}]
+set root_y [expr {round($sum_y / $pin_count)}]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_macro_root]
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+[$root findITerm Y] connect $macro_net
+[$root findITerm A] connect [lindex [lindex $taps 0] 3]
+
+build_clock_tree $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets [list clknet_macro]
 legalize
 estimate_parasitics -placement
 
-# Two more passes, each with the delay from the tap to the macro pin that
-# the last one measured, wire to the buffer included
-set tap_arrivals [dict create]
+# Tap for the root: the latest that still leaves the tree's own delay and
+# the wire to the root, counted at 0.4 ps a micron, before the target. The
+# clock pin's own net counts as a tap at 0 ps.
+set port_box [[lindex [[$block findBTerm [lindex $clock_ports 0]] getBPins] 0] getBBox]
+lappend taps [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}] \
+  0.0 [[$block findBTerm [lindex $clock_ports 0]] getNet]]
+lassign [clock_means] register_mean macro_mean
+set tree_delay [expr {$macro_mean - [arrival [$root findITerm A]]}]
+set needed [expr {$register_mean - $macro_clock_early - $tree_delay}]
+set best ""
+set best_cost 1e30
 foreach entry $taps {
-  dict set tap_arrivals [[lindex $entry 3] getName] [lindex $entry 2]
-}
-for {set pass 0} {$pass < 2} {incr pass} {
-  foreach {buffer pin} $macro_buffers {
-    set input [$buffer findITerm A]
-    set delay [expr {[arrival $pin] - [dict get $tap_arrivals [[$input getNet] getName]]}]
-    lassign [$pin getAvgXY] found x y
-    set tap [nearest_tap $taps $x $y [expr {$register_mean - $macro_clock_early - $delay}]]
-    if {$tap ne [$input getNet]} {
-      $input connect $tap
-    }
+  lassign $entry tap_x tap_y tap_arrival tap
+  set wire [expr {0.4 * (abs($tap_x - $root_x) + abs($tap_y - $root_y)) / $dbu}]
+  set slack [expr {$needed - $tap_arrival - $wire}]
+  if {$slack >= 0 && $slack < $best_cost} {
+    set best $tap
+    set best_cost $slack
   }
-  estimate_parasitics -placement
 }
+if {$best eq ""} {
+  error "clock: no tap is early enough for the macro tree ([format %.1f $needed] ps needed)"
+}
+[$root findITerm A] disconnect
+[$root findITerm A] connect $best
+puts [format "clock: macro tree of %d pins, %.1f ps deep, on %s" $pin_count $tree_delay [$best getName]]
+estimate_parasitics -placement
+tune_macro_clock {estimate_parasitics -placement}
+legalize
+estimate_parasitics -placement
 foreach {iterm original} $macro_clocks {
   puts "clock: [$iterm getName] [format %.1f [expr {$register_mean - [arrival $iterm]}]] ps before the registers' mean"
 }

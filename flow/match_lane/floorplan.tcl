@@ -95,8 +95,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $halo -halo_width_y $halo
 
 # Pins on the inner edge, the clock at its middle
-place_pin -pin_name core_clk -layer $pin_layer -location [list $die_width [expr {$die_height / 2}]] \
-  -force_to_die_boundary
+lassign $clock_pin_size clock_pin_width clock_pin_height
+place_pin -pin_name core_clk -layer $clock_pin_layer -pin_size $clock_pin_size \
+  -location [list [expr {$die_width - $clock_pin_inset - $clock_pin_width / 2}] [expr {$die_height / 2}]]
 
 # Scan pins in pairs, one pair at the middle of each chain's strip
 set chains 0
@@ -119,5 +120,5 @@ place_pins -hor_layers $pin_layer -ver_layers $strap_layer \
 source $::env(SCRIPTS_DIR)/scan_swap.tcl
 swap_scan_flops
 
-write_settings {halo bank_channel compare_channel signal_layers pin_layer strap_layer dfm_trunk_layers scan_chain_limit}
+write_settings {halo bank_channel compare_channel signal_layers pin_layer clock_pin_layer strap_layer dfm_trunk_layers scan_chain_limit}
 save_stage 1_floorplan

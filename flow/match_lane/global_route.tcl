@@ -35,6 +35,45 @@ global_route -congestion_report_file $build_dir/6_global_route.congestion.rpt -v
 estimate_parasitics -global_routing
 report_figures 6_global_route.before ""
 
+# Macro clock on the routed estimate
+# Routed, the registers' leaves grow slower than the macro tree, and the
+# macros came out 24 ps earlier against the registers than placement showed.
+# The delay ahead of the macro root is set again here, one buffer a round.
+proc reroute_macro_delay {change} {
+  global_route -start_incremental
+  eval $change
+  legalize
+  route_nets_on [trunk_nets $::clock_ports] $::dfm_trunk_layers
+  global_route -end_incremental -congestion_report_file $::build_dir/6_global_route.congestion.rpt
+  estimate_parasitics -global_routing
+}
+
+set error [macro_clock_error]
+for {set round 0} {$round < 6 && abs($error) > $macro_clock_tolerance} {incr round} {
+  if {$error > 0} {
+    set master [lindex $macro_delay_buffers [expr {$error > 30 ? 1 : 0}]]
+    reroute_macro_delay [list add_macro_delay $master]
+    set next [macro_clock_error]
+    if {abs($next) >= abs($error)} {
+      reroute_macro_delay remove_macro_delay
+      break
+    }
+  } else {
+    set ::removed 0
+    reroute_macro_delay {set ::removed [remove_macro_delay]}
+    if {!$::removed} {
+      break
+    }
+    set next [macro_clock_error]
+    if {abs($next) >= abs($error)} {
+      reroute_macro_delay [list add_macro_delay [lindex $macro_delay_buffers 0]]
+      break
+    }
+  }
+  set error $next
+}
+macro_clock_error
+
 # Repairs on the routed wires, setup at the slow corner and hold at the fast
 # one. The wires that a round moves are priced again by the next, and hold
 # takes only the ends that miss, because padding those that meet it added

@@ -75,3 +75,4 @@ foreach corner {slow fast} {
   report_clock_skew -digits 1 -corner $corner
 }
 report_figures 7_route ""
+macro_clock_error
