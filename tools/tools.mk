@@ -64,8 +64,8 @@ SIM_CHECK = $(SIM) sim --threads $(SIM_CHECK_THREADS) -f $(1) --top $(2) --seed 
 # Equivalence of the lane's placed netlist with its RTL
 # The checker refuses links and inputs in its own folder, so it runs in the real folder with the inputs in in/.
 # Scan is compared in functional mode, with scan_en low and the chain outputs taken off both designs.
-# An x of the RTL, such as a read past the end of an array, may be any value in the netlist, as in sign-off's
-# own comparison with the RTL. Held to agree for every value of such an x, the lane stayed undecided after 1,500 s.
+# The netlist must agree with the RTL for every value of an x of the RTL (golden_x: free). The lane's RTL has no x
+# source left, and a read past the end of an array, as align_words once had, leaves the proof undecided.
 EQUIV := eqcheck
 EQUIV_BUDGET_S := 900
 LANE_EQUIV := $(BUILD)/match_lane/eqcheck
@@ -92,4 +92,6 @@ $(LANE_EQUIV)/equivalent: $(LANE_EQUIV)/inputs.sha256 $(LANE_SYNTH)/match_lane.v
 	@cd "$$(realpath $(LANE_EQUIV)/work)" && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
 		status=$$?; grep -h "Verdict" eqcheck.log; \
 		if [ $$status -ne 0 ]; then tail -n 20 eqcheck.log; echo "exit $$status, and only 0 passes"; exit 1; fi
+	@if grep "Verdict" $(LANE_EQUIV)/work/eqcheck.log | grep -q "golden_x"; then \
+		echo "the pass let an x of the RTL take any value, and the job must hold every value"; exit 1; fi
 	@touch $@
