@@ -56,7 +56,8 @@ endif
 
 # Continuous integration, a target a step
 # The layout targets and files below are the flow's, and flow/flow.mk may set them to its own names.
-SIGNOFF_RUN := signoff run -j $(TOOL_THREADS)
+SIGNOFF_THREADS ?= $(TOOL_THREADS)
+SIGNOFF_RUN = signoff run -j $(SIGNOFF_THREADS)
 LANE_PLACE_TARGET ?= lane-global-place
 LANE_PLACED_NETLIST ?= $(BUILD)/match_lane/flow/3_global_place.v
 LANE_PLACED_DEF ?= $(BUILD)/match_lane/flow/3_global_place.def

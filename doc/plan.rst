@@ -84,9 +84,19 @@ The register files and buffers are sized as follows.
 * The parser keeps two beats per lane, so the port can serve the other lanes
   while one lane's lookahead is full.
 
-The estimate is 22,000 cells per lane and 16,000 of the top's own, about
-104,000 placed cells in all. The sign-off limits allow 44,000 and 32,000 at
-synthesis. The cells counted at the first synthesis are recorded in runs/.
+The first estimate was 22,000 cells per lane and 16,000 of the top's own. The
+planned sizes are now the counts of the synthesized netlists: about 25,900
+cells per lane and 34,600 of the top's own (25,905 and 34,592 in make_signoff_2),
+about 138,000 cells in all before scan and placement repair. The
+specification's limits keep 44,000 cells for the lane and 32,000 for the top,
+and sign-off's size check allows 1.5 times each. The lane is well inside its
+figure, and the top is 8% over its figure and inside the check. Neither level
+is padded or cut to meet the first estimate.
+
+The top is over its estimate because two of its arrays are flops. The store's
+directory keeps the place, slot, position and history length of all 64 streams
+(2,240 flops), and the spill and fill FIFOs keep their words (2,056 flops),
+each array with its read and write multiplexers.
 
 The first lane netlist came to about 26,000 cells, 7,300 of them flops, and
 about 5,000 um2 once scan and placement repair were in, against the 2,900 um2
@@ -99,10 +109,7 @@ the top's 257.85 um core height, so the top keeps its die of 520.02 by
 stays at 4: the lane is within its cell limit, the token FIFO, the rehash
 queues and the restore buffers (about 4,000 flops) do not scale with the ways,
 so two ways would save only about a third of the lane, and each way removed
-loses a candidate for every position. The top came to about 30,000 cells,
-nearly twice its estimate, mostly because the store's directory keeps the
-position and history length of all 64 streams in flops (2,240 of them) beside
-the slot table and the switch engine.
+loses a candidate for every position.
 
 Throughput and latency
 ----------------------
