@@ -8,8 +8,11 @@ set corner $::env(CORNER)
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/match_engine/setup.tcl
 set store_views [lsearch -all -inline -not -glob [macro_views $corner] $::env(LANE_VIEWS)/*]
+set top_design $design
 set top_lane_master $lane_master
 set top_clock_ports $clock_ports
+set top_store_master $store_master
+set top_store_pattern $store_pattern
 source $::env(FLOW_DIR)/match_lane/setup.tcl
 set lane_macro_masters $macro_masters
 foreach file [concat [liberty_files $corner] $store_views] {
@@ -48,6 +51,8 @@ foreach lane $lanes {
 # Constraints of the mode
 # The top's constraints derate only its own typical-only macros, so the lane's get the lane's 10% here. The
 # port loads that the constraints set are timed only once the top's parasitics are read again.
+source $::env(SCRIPTS_DIR)/port_budgets.tcl
+port_budgets::hold
 read_sdc $::env(MODE_SDC)
 set lane_typical_only [get_lib_cells [lmap master $lane_macro_masters { string cat */ $master }]]
 set_timing_derate -early 0.90 -cell_delay $lane_typical_only
@@ -58,3 +63,12 @@ if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 read_spef $::env(TOP_SPEF)
+
+# Port budgets
+# The ports are the top's, so their budgets count from the top's own registers, as at the top's sign-off. The
+# constraints alone would pick the reference among every register of the engine, which gave a lane register.
+set lane_names [lmap lane $lanes { get_full_name $lane }]
+set budgets_held [port_budgets::apply $lane_names]
+if {$clock_tree_built && $budgets_held == 0} {
+  error "flat: the constraints gave no port budget against a reference register"
+}

@@ -17,6 +17,17 @@ PARTITION_UTILIZATION_TOLERANCE := 2
 CHANNEL_LIMIT_UM := 12
 SKEW_LIMIT_PS := 100
 INSERTION_LIMIT_PS := 595
+MACRO_TOLERANCE_PS := 20
+
+# Planned early clock of each macro group against its level's register mean, at each corner
+LANE_MACRO_OFFSET_SLOW_PS ?= 60
+LANE_MACRO_OFFSET_FAST_PS ?= 39
+STORE_MACRO_OFFSET_SLOW_PS ?= 35
+STORE_MACRO_OFFSET_FAST_PS ?= 23
+
+# Paths from an input port to an output port that may exist, as module:input:output (bus names without index)
+PORT_PATHS_ALLOWED := match_engine:in_tag:in_ready match_engine:in_config:in_ready match_engine:in_bytes:in_ready \
+	match_engine:in_last:in_ready
 
 # Netlists and parasitics of both levels
 # By default each level's netlist and parasitics are written from its stage database, extracted when it is
@@ -46,14 +57,19 @@ $(eval $(call level_parasitics,match_engine,$(TOP_CHECK_FLOW),$(TOP_CHECK_STAGE)
 
 # Sessions on the flat engine
 FLAT_INPUTS = $(LANE_FLAT_NETLIST) $(LANE_FLAT_SPEF) $(TOP_FLAT_NETLIST) $(TOP_FLAT_SPEF)
-FLAT_SCRIPTS := scripts/flat_design.tcl flow/common.tcl flow/match_lane/setup.tcl flow/match_engine/setup.tcl
+FLAT_SCRIPTS := scripts/flat_design.tcl scripts/port_budgets.tcl flow/common.tcl flow/match_lane/setup.tcl \
+	flow/match_engine/setup.tcl
 
 # $(1) mode, $(2) corner, $(3) constraints, $(4) report
 flat_env = $(call flow_env,match_engine,$(CHECK_OUT),$(3),$(TOP_FLAT_NETLIST)) $(CHECK_LANE_VIEWS) \
 	DFM_RULES=$(abspath $(TOP_CHECK_FLOW))/dfm/rules.tcl MODE=$(1) CORNER=$(2) MODE_SDC=$(abspath $(3)) \
 	TOP_NETLIST=$(abspath $(TOP_FLAT_NETLIST)) LANE_NETLIST=$(abspath $(LANE_FLAT_NETLIST)) \
 	TOP_SPEF=$(abspath $(TOP_FLAT_SPEF)) LANE_SPEF=$(abspath $(LANE_FLAT_SPEF)) REPORT=$(abspath $(4)) \
-	SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) LATENCY_LIMIT_PS=$(INSERTION_LIMIT_PS)
+	SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) LATENCY_LIMIT_PS=$(INSERTION_LIMIT_PS) MACRO_TOLERANCE_PS=$(MACRO_TOLERANCE_PS) \
+	LANE_MACRO_OFFSET_PS=$(LANE_MACRO_OFFSET_$(corner_$(2))_PS) STORE_MACRO_OFFSET_PS=$(STORE_MACRO_OFFSET_$(corner_$(2))_PS) \
+	PORT_PATHS_ALLOWED="$(PORT_PATHS_ALLOWED)"
+corner_slow := SLOW
+corner_fast := FAST
 
 # Status files hold each session's exit status; a target fails on any that is not 0.
 # $(1) status files
@@ -69,7 +85,7 @@ FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 
 $(CHECK_OUT)/flat_timing.sha256: FORCE $(FLAT_INPUTS) $(TOP_CHECK_FLOW)/dfm/rules.tcl
 	$(call content_stamp,$(FLAT_INPUTS) $(FLAT_SCRIPTS) scripts/flat_timing.tcl \
-		$(foreach mode,$(FLAT_MODES),constraints/match_engine.$(mode).sdc),$(PNR_VERSION))
+		$(foreach mode,$(FLAT_MODES),constraints/match_engine.$(mode).sdc),$(PNR_VERSION) $(PORT_PATHS_ALLOWED))
 
 $(CHECK_OUT)/flat_timing.%.status: $(CHECK_OUT)/flat_timing.sha256
 	$(call pnr_check,$(call flat_env,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),constraints/match_engine.$(word 1,$(subst ., ,$*)).sdc,$(@:.status=.rpt)),\
@@ -77,14 +93,19 @@ $(CHECK_OUT)/flat_timing.%.status: $(CHECK_OUT)/flat_timing.sha256
 
 FLAT_STATUS := $(foreach session,$(FLAT_SESSIONS),$(CHECK_OUT)/flat_timing.$(session).status)
 
-# Clock skew and insertion delay at the slow corner
+# Clock skew and insertion delay, functional mode at both corners
+SKEW_CORNERS := slow fast
+
 $(CHECK_OUT)/clock_skew.sha256: FORCE $(FLAT_INPUTS) $(TOP_CHECK_FLOW)/dfm/rules.tcl
 	$(call content_stamp,$(FLAT_INPUTS) $(FLAT_SCRIPTS) scripts/clock_skew.tcl constraints/match_engine.func.sdc,\
-		$(PNR_VERSION) $(SKEW_LIMIT_PS) $(INSERTION_LIMIT_PS))
+		$(PNR_VERSION) $(SKEW_LIMIT_PS) $(INSERTION_LIMIT_PS) $(MACRO_TOLERANCE_PS) \
+		$(foreach group,LANE STORE,$(foreach corner,SLOW FAST,$($(group)_MACRO_OFFSET_$(corner)_PS))))
 
-$(CHECK_OUT)/clock_skew.status: $(CHECK_OUT)/clock_skew.sha256
-	$(call pnr_check,$(call flat_env,func,slow,constraints/match_engine.func.sdc,$(@:.status=.rpt)),\
+$(CHECK_OUT)/clock_skew.%.status: $(CHECK_OUT)/clock_skew.sha256
+	$(call pnr_check,$(call flat_env,func,$*,constraints/match_engine.func.sdc,$(@:.status=.rpt)),\
 		scripts/clock_skew.tcl,$(@:.status=.log),$@)
+
+SKEW_STATUS := $(foreach corner,$(SKEW_CORNERS),$(CHECK_OUT)/clock_skew.$(corner).status)
 
 # SLVT share, partition utilization and channels, from both levels' DEF
 LANE_CHECK_DEF ?= $(LANE_CHECK_FLOW)/$(LANE_CHECK_STAGE).def
@@ -103,12 +124,13 @@ layout_targets = $(LAYOUT_TARGETS) --lane-def $(1) --top-def $(2) --report $(3) 
 # Targets
 .PHONY: flat-timing clock-skew layout-targets layout-checks layout-checks-cases
 
+# Each report prints its figures and port paths, up to its first path report
 flat-timing: $(FLAT_STATUS)
-	@for session in $(FLAT_SESSIONS); do head -n 8 $(CHECK_OUT)/flat_timing.$$session.rpt; echo; done
+	@for session in $(FLAT_SESSIONS); do sed -n '1,/^max_delay/p' $(CHECK_OUT)/flat_timing.$$session.rpt | sed '$$d'; done
 	$(call require_passed,$^)
 
-clock-skew: $(CHECK_OUT)/clock_skew.status
-	@[ ! -f $(CHECK_OUT)/clock_skew.rpt ] || cat $(CHECK_OUT)/clock_skew.rpt
+clock-skew: $(SKEW_STATUS)
+	@for corner in $(SKEW_CORNERS); do [ ! -f $(CHECK_OUT)/clock_skew.$$corner.rpt ] || cat $(CHECK_OUT)/clock_skew.$$corner.rpt; echo; done
 	$(call require_passed,$^)
 
 layout-targets: $(LANE_CHECK_DEF) $(TOP_CHECK_DEF) $(LANE_ABSTRACT)
@@ -119,13 +141,17 @@ layout-targets: $(LANE_CHECK_DEF) $(TOP_CHECK_DEF) $(LANE_ABSTRACT)
 layout-checks: flat-timing clock-skew layout-targets
 
 # Each check must fail on a bad input of its own
-# Flat timing gets a core clock 500 ps shorter, so its worst setup slack must fall by 400 ps at least.
-# Clock skew gets 3 ns on the clock buffer of one lane register, which the latest arrival must show.
+# Flat timing gets a core clock 500 ps shorter, so its worst setup slack must fall by 400 ps at least, and a top
+# netlist whose out_valid buffer is fed from in_valid, which must show as a port path not allowed.
+# Clock skew gets 3 ns on the clock buffer of one lane register, which the latest arrival must show, and 300 ps
+# on the clock buffer of one lane window macro, which must show as the worst macro.
 # The layout targets get a lane in SLVT alone, a lane with half its cells gone, and a lane moved 3 um from
 # its neighbour.
 CASES := $(CHECK_OUT)/cases
 TIGHT_SDC := $(CASES)/match_engine.func.tight.sdc
 LATE_SDC := $(CASES)/match_engine.func.late_leaf.sdc
+LATE_MACRO_SDC := $(CASES)/match_engine.func.late_macro.sdc
+JOINED_NETLIST := $(CASES)/match_engine.joined_ports.v
 
 $(CASES)/flat_timing.status: $(CHECK_OUT)/flat_timing.sha256 constraints/match_engine.func.sdc scripts/layout_checks.mk
 	@mkdir -p $(CASES)
@@ -146,23 +172,56 @@ $(CASES)/clock_skew.status: $(CHECK_OUT)/clock_skew.sha256 constraints/match_eng
 	} > $(LATE_SDC)
 	$(call pnr_check,$(call flat_env,func,slow,$(LATE_SDC),$(@:.status=.rpt)),scripts/clock_skew.tcl,$(@:.status=.log),$@)
 
+$(CASES)/port_paths.status: $(CHECK_OUT)/flat_timing.sha256 scripts/layout_checks.mk
+	@mkdir -p $(CASES)
+	perl -0pe 's/\.A\([^()]*\),(\s*\.Y\(out_valid\)\);)/.A(in_valid),$$1/' $(TOP_FLAT_NETLIST) > $(JOINED_NETLIST)
+	! cmp -s $(TOP_FLAT_NETLIST) $(JOINED_NETLIST)
+	$(call pnr_check,$(call flat_env,func,slow,constraints/match_engine.func.sdc,$(@:.status=.rpt)) \
+		TOP_NETLIST=$(abspath $(JOINED_NETLIST)),scripts/flat_timing.tcl,$(@:.status=.log),$@)
+
+$(CASES)/clock_skew_macro.status: $(CHECK_OUT)/clock_skew.sha256 constraints/match_engine.func.sdc scripts/layout_checks.mk
+	@mkdir -p $(CASES)
+	{ cat constraints/match_engine.func.sdc; \
+	  echo 'set macro [lindex [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *] 0]'; \
+	  echo 'foreach pin [get_pins -of_objects $$macro -filter "direction == input"] {'; \
+	  echo '  if {[get_property $$pin is_clock]} break'; \
+	  echo '}'; \
+	  echo 'set leaf [get_pins -of_objects [get_nets -of_objects $$pin] -filter "direction == output"]'; \
+	  echo 'set buffer [get_cells -of_objects $$leaf]'; \
+	  echo 'set_assigned_delay -cell -from [get_pins -of_objects $$buffer -filter "direction == input"] -to $$leaf 300'; \
+	  echo 'puts "late macro [get_full_name $$pin]"'; \
+	} > $(LATE_MACRO_SDC)
+	$(call pnr_check,$(call flat_env,func,slow,$(LATE_MACRO_SDC),$(@:.status=.rpt)),scripts/clock_skew.tcl,$(@:.status=.log),$@)
+
 # $(1) figure, $(2) report
 report_figure = $$(awk '$$1 == "$(1)" { print $$2 }' $(2))
 
-layout-checks-cases: $(CASES)/flat_timing.status $(CHECK_OUT)/flat_timing.func.slow.status $(CASES)/clock_skew.status \
-		$(LANE_CHECK_DEF) $(TOP_CHECK_DEF)
+layout-checks-cases: $(CASES)/flat_timing.status $(CHECK_OUT)/flat_timing.func.slow.status $(CASES)/port_paths.status \
+		$(CASES)/clock_skew.status $(CASES)/clock_skew_macro.status $(LANE_CHECK_DEF) $(TOP_CHECK_DEF)
 	@[ "$$(cat $(CASES)/flat_timing.status)" != 0 ] || { echo "flat timing passed the tightened clock"; exit 1; }
 	@good=$(call report_figure,setup_wns_ps,$(CHECK_OUT)/flat_timing.func.slow.rpt); \
 		bad=$(call report_figure,setup_wns_ps,$(CASES)/flat_timing.rpt); \
 		echo "case flat timing: setup_wns_ps $$good ps, $$bad ps with the tightened clock"; \
 		awk -v good="$$good" -v bad="$$bad" 'BEGIN { exit !(good != "" && bad != "" && bad <= good - 400) }' \
 		|| { echo "flat timing failed the tightened clock for another reason"; exit 1; }
+	@[ "$$(cat $(CASES)/port_paths.status)" != 0 ] || { echo "flat timing passed the joined ports"; exit 1; }
+	@line=$$(grep -E "^top +in_valid +out_valid .* not allowed$$" $(CASES)/port_paths.rpt); \
+		[ -n "$$line" ] || { echo "flat timing failed the joined ports for another reason"; exit 1; }; \
+		echo "case port paths: $$line"
 	@[ "$$(cat $(CASES)/clock_skew.status)" != 0 ] || { echo "clock skew passed the late leaf"; exit 1; }
 	@latest=$$(awk '$$1 == "figure" && $$2 == "core_clk_insertion_ps" { print $$3 }' $(CASES)/clock_skew.log); \
 		echo "case clock skew: core_clk insertion $$latest ps with the late leaf"; \
 		awk -v latest="$$latest" 'BEGIN { exit !(latest != "" && latest >= 3000) }' \
 		&& grep -q "core_clk skew .* is over" $(CASES)/clock_skew.log \
 		|| { echo "clock skew failed the late leaf for another reason"; exit 1; }
+	@[ "$$(cat $(CASES)/clock_skew_macro.status)" != 0 ] || { echo "clock skew passed the late macro"; exit 1; }
+	@macro=$$(awk '$$1 == "late" && $$2 == "macro" { print $$3 }' $(CASES)/clock_skew_macro.log); \
+		off=$$(awk '$$1 == "figure" && $$2 == "core_clk_worst_macro_ps" { print $$3 }' $(CASES)/clock_skew_macro.log); \
+		echo "case clock skew: worst macro $$off ps from its target with 300 ps on $$macro"; \
+		awk -v off="$$off" 'BEGIN { exit !(off != "" && off >= 150) }' \
+		&& grep -qF "worst macro $$off ps from its target at $$macro" $(CASES)/clock_skew_macro.rpt \
+		&& grep -q "macro clock pins more than" $(CASES)/clock_skew_macro.log \
+		|| { echo "clock skew failed the late macro for another reason"; exit 1; }
 	@$(LAYOUT_TARGETS) --lane-def $(LANE_CHECK_DEF) --top-def $(TOP_CHECK_DEF) --write-cases $(CASES) > $(CASES)/write.log 2>&1 \
 		|| { tail -n 20 $(CASES)/write.log; exit 1; }
 	@grep "^case " $(CASES)/write.log
