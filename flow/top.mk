@@ -38,42 +38,33 @@ top-slack: $(TOP_FLOW)/6_final.odb
 	signoff run -j $(TOOL_THREADS) signoff/match_engine.toml --only slack,electrical \
 		--out $(BUILD)/match_engine/signoff_slack
 
-# Hand-off views of the top, each corner in a session of its own
+# Views of the top, each corner in a session of its own: timing view,
+# parasitics and clock arrival, and from the slow session the abstract and the
+# netlist
 TOP_VIEWS := $(TOP_FLOW)/views
 TOP_VIEW_CORNERS := slow fast typical
-TOP_VIEW_FILES := $(TOP_VIEWS)/match_engine.lef $(TOP_VIEWS)/match_engine.spef \
-	$(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/match_engine_$(corner).lib)
+TOP_VIEW_FILES := $(TOP_VIEWS)/match_engine.raw.lef $(TOP_VIEWS)/reserved_tracks.txt $(TOP_VIEWS)/match_engine.v \
+	$(foreach corner,$(TOP_VIEW_CORNERS),$(addprefix $(TOP_VIEWS)/,match_engine_$(corner).raw.lib \
+	match_engine_$(corner).spef clock_$(corner).txt))
 
 $(TOP_VIEWS)/inputs.sha256: FORCE $(TOP_FLOW)/6_final.odb
-	$(call content_stamp,$(TOP_FLOW)/6_final.odb flow/match_engine/setup.tcl flow/match_engine/views.tcl $(FLOW_COMMON) \
-		constraints/match_engine.views.sdc constraints/match_engine.func.sdc,$(PNR_VERSION))
+	$(call content_stamp,$(TOP_FLOW)/6_final.odb flow/match_engine/setup.tcl flow/match_engine/views.tcl flow/extraction.tcl \
+		$(FLOW_COMMON) constraints/match_engine.views.sdc constraints/match_engine.func.sdc,$(PNR_VERSION))
 
 top_view_env = $(call flow_env,match_engine,$(TOP_FLOW),constraints/match_engine.views.sdc,$(TOP_NETLIST)) \
 	TOP_VIEWS=$(abspath $(TOP_VIEWS)) VIEW_CORNER=$(1)
 
-$(TOP_VIEWS)/match_engine.lef: $(TOP_VIEWS)/inputs.sha256 $(TOP_FLOW)/6_final.odb
+$(TOP_VIEWS)/match_engine.raw.lef: $(TOP_VIEWS)/inputs.sha256 $(TOP_FLOW)/6_final.odb
 	$(call pnr_stage,$(call top_view_env,slow),flow/match_engine/views.tcl,$(TOP_VIEWS)/slow.log)
 	$(call pnr_stage,$(call top_view_env,fast),flow/match_engine/views.tcl,$(TOP_VIEWS)/fast.log)
 	$(call pnr_stage,$(call top_view_env,typical),flow/match_engine/views.tcl,$(TOP_VIEWS)/typical.log)
 
-$(filter-out %.lef,$(TOP_VIEW_FILES)): $(TOP_VIEWS)/match_engine.lef
+$(filter-out %.raw.lef,$(TOP_VIEW_FILES)): $(TOP_VIEWS)/match_engine.raw.lef
 
-# Hand-off folder: the block's GDS, abstract, timing views, netlist,
-# parasitics and constraints, with the manufacturability rule scripts
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff top-views
+.PHONY: top-views
 top-views: $(TOP_VIEW_FILES)
 
-handoff: $(TOP_GDS) $(TOP_VIEW_FILES)
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)
-	cp $(TOP_GDS) $(HANDOFF)/match_engine.gds
-	cp $(TOP_VIEW_FILES) $(HANDOFF)/
-	cp $(TOP_FLOW)/6_final.v $(HANDOFF)/match_engine.v
-	cp constraints/match_engine.func.sdc constraints/match_engine.scan_shift.sdc $(HANDOFF)/
-	cp scripts/dfm_rules.py scripts/rule_check.py $(HANDOFF)/
-	@ls -l $(HANDOFF)
+-include flow/handoff.mk
 
 # Static drop estimate of the top's grid on the power stage, with each lane at
 # the power of its own sign-off run and each store macro at the specification's

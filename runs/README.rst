@@ -201,6 +201,18 @@ router's markers or sign-off's DRC count. Area is the die.
      - 0
      - 0 (sign-off)
      - 520.02 x 260.01
+   * - integration_trial_1
+     - chip trial
+     - routed, timed at three corners
+     - +276.7 (chip)
+     - 0 (chip)
+     - +18.9 (chip)
+     - 0
+     - 0
+     - 920.83 x 660.96
+
+integration_trial_1 places the block's hand-off views in a small chip; its
+figures are the chip's paths through the block's timing view.
 
 The latest figures of both levels are those of make_signoff_2, built from a
 clean checkout (lane on commit 4b82191, top on commit 39f2365), in which both

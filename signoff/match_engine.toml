@@ -27,6 +27,19 @@ modes = ["func"]
 input_ns = [0.0, 0.36]
 output_ns = [0.0, 0.36]
 
+# Hand-off views, committed with their generators and refreshed by make handoff-views
+[[rebuilt]]
+committed = "views/match_engine/match_engine.lef"
+built = "build/handoff/match_engine.lef"
+
+[[rebuilt]]
+committed = "views/match_engine/match_engine_*.lib"
+built = "build/handoff/match_engine_*.lib"
+
+[[rebuilt]]
+committed = "views/match_engine/match_engine.*.sdc"
+built = "build/handoff/match_engine.*.sdc"
+
 # Memories, with the project's models; the lane's own need an entry here too
 [[macro]]
 name = "fakeram7_256x256"
