@@ -232,7 +232,10 @@ Pin registers
 -------------
 
 The port budgets of the lane assume a register at every pin, so each output is
-driven by a flop, and only the reset gate follows the ready and valid flops.
+driven by a flop with nothing after it. The ready and valid flops are cleared
+by the lane's synchronous reset, which the top releases from its own reset
+synchronizer, so no input pin of the lane reaches an output pin without a
+register.
 feed_ready and restore_ready are loaded from the next state of the logic behind
 them. The token port behaves exactly as before the registers were added, cycle
 for cycle. The feed, checkpoint and restore handshakes of a switch move by the

@@ -106,8 +106,8 @@ module lane_control
   assign entry = first_entry + word_count;
   assign header_take = (state == RESTORE_HEADER) && word_valid;
   assign restore_take = (state == RESTORE_WAIT) && word_valid && (pace == 4'd0);
-  assign checkpoint_valid = rst_n && checkpoint_offer;
-  assign restore_ready = rst_n && restore_open;
+  assign checkpoint_valid = checkpoint_offer;
+  assign restore_ready = restore_open;
 
   // Next state
   always_comb begin

@@ -86,7 +86,7 @@ module lane_input
   logic [7:0][7:0][7:0] ring;
 
   // Handshake
-  assign feed_ready = rst_n && ready;
+  assign feed_ready = ready;
   assign take = feed_valid && feed_ready;
 
   // Items are registered at the pin and handled from the next cycle

@@ -41,7 +41,7 @@ module token_fifo (
   logic [31:0] head;
 
   assign empty = (count == 7'd0);
-  assign token_valid = rst_n && output_valid;
+  assign token_valid = output_valid;
   assign read = token_valid && token_ready;
   assign free_count = 7'(DEPTH) - count;
   assign entry_allowed = (!held || empty) && (free_count > {2'd0, items_in_flight});
