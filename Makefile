@@ -33,6 +33,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include model/cases.mk
 -include tb/bench.mk
+-include tb/formal/proofs.mk
 -include scripts/sim_checks.mk
 -include scripts/layout_checks.mk
 

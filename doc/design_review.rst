@@ -7,7 +7,9 @@ and the plan was changed as stated. Rows R1 to R14 are the review's findings,
 and rows R15 to R18 came from a second review of the plan after the first
 netlists, worked the same way on paper and then run as tests on the design.
 Rows D1 onward were found while the specification, the reference model and the
-RTL were written, and follow the same form.
+RTL were written, and follow the same form. Rows F1 to F5 came from a review of
+the changes that the plan made at RTL freeze, after the first full pass had
+routed both levels.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +155,28 @@ RTL were written, and follow the same form.
      - high
      - ``in_ready`` compares ``in_tag`` with the four lane tags and the waiting start's tag, each qualified by a registered ready bit, which fits the 162 ps between the two port budgets (142 ps at synthesis).
      - bench: paced run, and the port's rate in the workload run
+   * - F1
+     - A skid register at the west port takes a stream's first data beat two cycles after its OPEN_SEGMENT write, while its lane opens about 1,360 cycles later, so its tokens leave about 1,410 cycles after the beat was taken (limit 64, spread 0). A beat in the first cycle after a core reset is taken the same way, with a latency of at least 177.
+     - high
+     - ``in_ready`` keeps its compare with ``in_tag``, with no register at the port. The 66 ps by which the path missed in flat timing came from the flat check's reading of the port budgets, which now follows sign-off's, and the integration notes give the path and its budget.
+     - flat timing of ``in_tag`` to ``in_ready`` in both modes at the slow and fast corners (run record flat_inready_1); bench: switch and resets runs, latency 48 with spread 0
+   * - F2
+     - With a skid register, lane 0 on literals and ``out_ready`` low for 100 cycles, stream 0's beats keep flowing into staging, the caught-up condition never holds, and latency stays at 69 cycles for the rest of the segment.
+     - high
+     - As F1: no register at the port.
+     - bench: backlog run, latency back to 48 after the stall
+   * - F3
+     - Sizing the lane from routed cell area (5,290 um2 at 52%) gives a room of 10,180 um2, in which the placed lane's 4,960 um2 read 48.7%, under the floorplan check's 50%.
+     - medium
+     - The room for cells is set between the placed and routed areas: 2,885 sites wide, a room of 9,893 um2, 50.9% placed and 53.2% routed.
+     - floorplan check at placement and the utilization check of the routed lane (run record lane_outline_1)
+   * - F4
+     - The lane's abstract blocks M1 to M5, so the top's last clock net must run on M4 across the lane edge to reach an M4 clock pin. That piece is trunk wire off M6 and M7 at every lane, so the top reads at least 4.
+     - medium
+     - The lane's ``core_clk`` is an M5 bar inside its inner edge, reached from M6 through one via, with nothing of the abstract above it.
+     - rule check of the routed top (run record rule_check_1)
+   * - F5
+     - The earliest lane macro arrives at 336.0 ps and the latest sink at 495.9 ps. With a 60 ps offset the skew reads 99.9 ps, with the store macros' 35 ps it reads 124.9 ps. The lanes' and the store's macros are clocked early by different amounts, and a figure fixed at the slow corner is about twice a tree level at the fast one.
+     - medium
+     - Each macro group has its own offset for each corner, stated in the floorplan document before measurement, every macro must lie within 20 ps of it, and the raw spread is reported beside. The lane macros have a tree of their own, set to their offset, so none lies far from it.
+     - flat skew check at the slow and fast corners (run record clock_skew_1)

@@ -465,6 +465,46 @@ opens a segment waits for its lane like any segment start, and a lane takes its
 first start item 128 cycles after the core reset ends, once its banks are
 cleared.
 
+Restart of the spill port
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two halves of the link come back together through a request and
+acknowledge, each passed through a two-stage synchronizer, so the spill port
+offers no header for a set number of ``fabric_clk`` edges after a reset. The
+core side waits 16 core cycles with its request low before it asks again, and
+the fabric side answers only after 8 of its cycles out of reset with the request
+seen low. Edges are counted from the pin change or event named, edge 1 being the
+first rising edge of ``fabric_clk`` after it. The header counts at the first
+edge at which ``spill_valid`` and ``spill_header`` are both high. A command that
+is waiting for the link is offered no earlier and no later than the table gives.
+
+============ ============================================= =============================================
+Reset        Earliest edge of the first header             Latest edge, for a command that waits
+============ ============================================= =============================================
+fabric alone the later of edge 17 after ``fabric_rst_n``   the later of edge 17 after ``fabric_rst_n``
+             rises and edge 24 after it falls              rises and edge 25 after it falls
+core alone   the later of edge 23 after ``core_rst_n``     the later of edge 24 after ``core_rst_n``
+             rises and edge 16 after the close             rises and edge 16 after the close
+both         the later of edge 17 after ``fabric_rst_n``   the later of edge 17 after ``fabric_rst_n``
+             rises and edge 23 after ``core_rst_n`` rises  rises and edge 24 after ``core_rst_n`` rises
+============ ============================================= =============================================
+
+The close is the edge at which the fabric side takes the last zero beat of a
+cut spill or the last ``fill_last`` it still owed, after a core reset that fell
+with a command in flight. Without one that term drops out. Where the two columns
+differ by an edge, the phase of the two clocks decides which one it is. The
+figures hold at the clock periods of the ports table, with each synchronizer
+passing a change at the second edge of its own clock.
+
+Only a fabric reset alone leaves the store a command to send: the unconfirmed
+spill, or the fill or sync whose answer was cut. After a short reset the core
+side sets the time, and after a long one the fabric side. For example, a fabric reset held
+low across 2 edges in the middle of a spill gives the repeated spill header at
+edge 24 or 25 after the pin falls, and one held low across 8 edges or more gives
+it at exactly edge 17 after the pin rises. After a core reset, alone or with a
+fabric reset, the store holds no context, so its first command comes only when
+a placement needs a spill or a fill, well after the earliest edge.
+
 Ports of match_lane
 -------------------
 

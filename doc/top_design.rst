@@ -539,6 +539,11 @@ would wait in CORE_REQUEST for good. A low request seen before the reset
 counts only if the fabric was already down when the reset came, because the
 core may still have been up then.
 
+At the ports these counts set the first header after a reset. A short fabric
+reset is timed by the core's 16 cycles with the request low, and one of 8 fabric
+cycles or more by the fabric's 8 cycles out of reset. The interface document
+(Resets, Restart of the spill port) gives the edges.
+
 Resets
 ------
 

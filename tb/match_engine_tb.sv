@@ -96,6 +96,19 @@ module match_engine_tb;
     .busy(link_busy)
   );
 
+  restart_checker u_restart (
+    .fabric_clk(fabric_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_rst_n(fabric_rst_n),
+    .spill_valid(spill_valid),
+    .spill_ready(spill_ready),
+    .spill_command(spill_data[1:0]),
+    .spill_header(spill_header),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_last(fill_last)
+  );
+
   token_checker u_tokens (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -833,6 +846,13 @@ module match_engine_tb;
 
     spill_tail_reset(24);
     spill_cut_reset(43, 40);
+
+    // A fabric reset shorter than the core's handshake count, so the core side sets the restart
+    spill_cut_reset(44, 2);
+    if (u_restart.cut_measured < 5) begin
+      fail($sformatf("%0d restarts after a fabric reset that cut a command were measured, the run needs 5",
+                     u_restart.cut_measured));
+    end
   endtask
 
   // The store is full, so a new stream spills a slot. Chip memory stops taking beats near the end of that
@@ -1363,11 +1383,12 @@ module match_engine_tb;
         fail($sformatf("a segment start waited %0d cycles for its lane", u_tokens.restore_cycles));
       end
     end
-    errors = error_count + u_tokens.error_count + u_memory.error_count;
+    errors = error_count + u_tokens.error_count + u_memory.error_count + u_restart.error_count;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d errors (bench %0d, tokens %0d, chip memory %0d)", errors, error_count, u_tokens.error_count, u_memory.error_count);
+      $display("BENCH FAIL %0d errors (bench %0d, tokens %0d, chip memory %0d, restart %0d)", errors, error_count,
+               u_tokens.error_count, u_memory.error_count, u_restart.error_count);
     end
     $finish;
   endtask
