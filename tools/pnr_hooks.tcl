@@ -7,6 +7,11 @@ proc route_nets_on {nets layers} {
   }
 }
 
+# Detailed routing in which the given nets are routed first and give way last
+proc route_nets_first {nets args} {
+  detailed_route {*}$args -first_nets [lmap net $nets {$net getName}]
+}
+
 # Clock tree with a bound on skew, which the layout tool otherwise spends on
 # setup slack
 proc build_clock_tree {max_skew args} {
