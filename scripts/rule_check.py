@@ -111,6 +111,7 @@ def trunk_wire_off_layers(block, tech, ports, rules):
     trunks = [net for net, drives_register in nets.values() if not drives_register]
     count = 0
     examples = []
+    offending = []
     # Pin access may reach this far past the outline of a cell that the net
     # connects: two M2 pitches, enough for the landing of a via stack.
     reach = round(PIN_ACCESS_REACH_UM * block.getDbUnitsPerMicron())
@@ -131,7 +132,9 @@ def trunk_wire_off_layers(block, tech, ports, rules):
             count += 1
             if len(examples) < 5:
                 examples.append(f"{net.getName()} on {layer.getName()}")
-    return count, len(nets), len(trunks), examples
+            if net.getName() not in offending:
+                offending.append(net.getName())
+    return count, len(nets), len(trunks), examples, offending
 
 
 def padded_neighbours(block, rules):
@@ -240,6 +243,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--clock", nargs="+", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--trunk-nets", help="file that gets the trunk nets with wire off their layers")
     args = parser.parse_args()
 
     with open(args.rules) as handle:
@@ -247,7 +251,11 @@ def main():
     db, block = load_block(args.lef, args.def_path)
     tech = db.getTech()
 
-    trunk, clock_net_count, trunk_count, trunk_examples = trunk_wire_off_layers(block, tech, args.clock, rules)
+    trunk, clock_net_count, trunk_count, trunk_examples, trunk_offending = trunk_wire_off_layers(
+        block, tech, args.clock, rules)
+    if args.trunk_nets:
+        with open(args.trunk_nets, "w") as handle:
+            handle.write("".join(f"{name}\n" for name in trunk_offending))
     padded, padded_total, padded_examples = padded_neighbours(block, rules)
     reserved, reserved_tracks, reserved_shapes, reserved_examples = reserved_track_shapes(block, tech, rules)
 

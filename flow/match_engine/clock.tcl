@@ -94,6 +94,130 @@ proc overlaps_fixed {x1 y1 x2 y2} {
   return 0
 }
 
+# Columns of the top's supply straps, in database units
+# A buffer under a strap, or beside it, finds the tracks above its pins taken
+# by the strap and the via stacks that feed it, and the router's way up to the
+# trunk layers then jogged out past the cell (53 of the 69 trunk pieces off
+# their layers in make_signoff_2). Clock buffers keep clear of the columns.
+set strap_columns {}
+set strap_keep [expr {round($clock_strap_clearance * $dbu)}]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $strap_layer} {
+        lappend strap_columns [list [expr {[$box xMin] - $strap_keep}] [$box yMin] [expr {[$box xMax] + $strap_keep}] [$box yMax]]
+      }
+    }
+  }
+}
+puts "clock: [llength $strap_columns] strap columns kept clear of clock buffers"
+
+proc under_strap {x1 y1 x2 y2} {
+  foreach box $::strap_columns {
+    lassign $box a1 b1 a2 b2
+    if {$x1 < $a2 && $a1 < $x2 && $y1 < $b2 && $b1 < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Clock buffers that a legalization left under a strap column go to the
+# nearest free sites clear of it, and stay there
+proc keep_clock_buffers_clear {} {
+  set block [ord::get_db_block]
+  set row_height [expr {round($::row_height * [$block getDbUnitsPerMicron])}]
+  set site [expr {round($::site_width * [$block getDbUnitsPerMicron])}]
+  set buffers {}
+  foreach {name entry} [clock_nets $::clock_ports] {
+    set driver [[lindex $entry 0] getFirstOutput]
+    if {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+      set box [[$driver getInst] getBBox]
+      if {[under_strap [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        lappend buffers [$driver getInst]
+      }
+    }
+  }
+  if {[llength $buffers] == 0} {
+    puts "clock: no clock buffer under a strap column"
+    return
+  }
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isCore]} {
+      dict lappend occupied [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  set moved 0
+  foreach inst $buffers {
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set home ""
+    if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getRegion] ne "NULL"} {
+      set home [[[$inst getGroup] getRegion] getName]
+    }
+    set found ""
+    foreach rise {0 1 -1 2 -2} {
+      set row [expr {[$box yMin] / $row_height + $rise}]
+      if {![dict exists $occupied $row]} {
+        continue
+      }
+      set cells [dict get $occupied $row]
+      for {set step 1} {$step <= 80 && $found eq ""} {incr step} {
+        foreach sign {-1 1} {
+          set x [expr {[$box xMin] + $sign * $step * $site}]
+          set y [expr {$row * $row_height}]
+          if {[under_strap $x $y [expr {$x + $width}] [expr {$y + $row_height}]]} {
+            continue
+          }
+          set clear 1
+          foreach cell $cells {
+            lassign $cell a b other
+            if {$other ne $inst && $x < $b && $a < $x + $width} {
+              set clear 0
+              break
+            }
+          }
+          set orient [row_orient $x $y $width]
+          if {$clear && $orient ne "" && [fence_of $x $y] eq $home && [fence_of [expr {$x + $width - 1}] $y] eq $home} {
+            set found [list $x $y $orient]
+            break
+          }
+        }
+      }
+      if {$found ne ""} {
+        break
+      }
+    }
+    if {$found eq ""} {
+      puts "clock: no free site clear of the straps near [$inst getName]"
+      continue
+    }
+    lassign $found x y orient
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend occupied [expr {[lindex $found 1] / $row_height}] [list [lindex $found 0] [expr {[lindex $found 0] + $width}] $inst]
+    incr moved
+  }
+  puts "clock: $moved of [llength $buffers] clock buffers moved clear of the strap columns"
+}
+
+proc row_orient {x y width} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x + $width <= [$box xMax]} {
+      return [$row getOrient]
+    }
+  }
+  return ""
+}
+
 # Buffers of the H and the taps are fixed where they are put, on the nearest
 # free site, so that no later legalization moves them off their arm. The
 # legalizer moves other cells out of their way instead.
@@ -113,7 +237,8 @@ proc clock_buffer {name master x y input} {
     set trial_bottom [expr {$bottom + $rise * $row_height}]
     foreach step {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16 24 -24 32 -32 48 -48} {
       set trial [expr {$left + $step * $site}]
-      if {[overlaps_fixed $trial $trial_bottom [expr {$trial + $width}] [expr {$trial_bottom + $height}]]} {
+      if {[overlaps_fixed $trial $trial_bottom [expr {$trial + $width}] [expr {$trial_bottom + $height}]]
+          || [under_strap $trial $trial_bottom [expr {$trial + $width}] [expr {$trial_bottom + $height}]]} {
         continue
       }
       foreach row [$block getRows] {
@@ -172,6 +297,54 @@ foreach inst $store {
   }
 }
 puts "clock: [llength $macro_pins] store macro clock pins held off the tree"
+
+# Early branch of the store
+# A lane's checkpoint_ready is decided from the store's transfer state and
+# counts, through several levels of logic and a wire to the lane's inner edge,
+# so the transfer control's registers launch early, and the store macros are
+# clocked early for their hold. Both take a branch of their own, which the
+# balance sets store_early_clock before the others. Each macro brings its
+# nearest registers into the branch, so that the tree builder puts it on a
+# leaf with them, and the wire into its M4 pin belongs to a net that clocks
+# registers and may run below the trunk layers. A net that fed a macro pin
+# alone left the router a piece of M4 beside the macro that no via stack over
+# the pin can avoid.
+proc is_register_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$iterm isInputSignal] && [$master isCore] && [$master isSequential]
+    && [$master getName] ni $::dfm_clock_gates}]
+}
+
+set early_sinks [dict create]
+foreach iterm [$core_net getITerms] {
+  if {![is_register_pin $iterm]} {
+    continue
+  }
+  set name [[$iterm getInst] getName]
+  foreach pattern $early_clock_registers {
+    if {[string match $pattern $name]} {
+      dict set early_sinks $name $iterm
+      break
+    }
+  }
+}
+set transfer_registers [dict size $early_sinks]
+foreach macro_pin $macro_pins {
+  lassign [location $macro_pin] x y
+  set near {}
+  foreach iterm [$core_net getITerms] {
+    if {![is_register_pin $iterm] || [dict exists $early_sinks [[$iterm getInst] getName]]} {
+      continue
+    }
+    lassign [location $iterm] sink_x sink_y
+    lappend near [list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $iterm]
+  }
+  foreach entry [lrange [lsort -real -index 0 $near] 0 [expr {$store_macro_partners - 1}]] {
+    set iterm [lindex $entry 1]
+    dict set early_sinks [[$iterm getInst] getName] $iterm
+  }
+}
+puts "clock: $transfer_registers transfer control registers and [expr {[dict size $early_sinks] - $transfer_registers}] registers beside the store macros take the early branch"
 
 # Buffers at most one spacing apart along an L-shaped path, vertical first,
 # the last one at the far end and named without a number
@@ -291,6 +464,9 @@ foreach iterm [$core_net getITerms] {
     lappend gates $iterm
     continue
   }
+  if {[dict exists $early_sinks [[$iterm getInst] getName]]} {
+    continue
+  }
   lassign [location $iterm] x y
   dict lappend groups [sink_group $x $y] $iterm
 }
@@ -346,6 +522,10 @@ foreach iterm $gates {
   dict set branches gate$index [add_tap clock_tap_gate$index [list $iterm] $x $y [sink_group $x $y]]
   incr index
 }
+lassign [centroid [dict values $early_sinks]] x y
+dict set branches store_early [add_tap clock_tap_store_early [concat [dict values $early_sinks] $macro_pins] \
+  $x $y [sink_group $x $y]]
+
 
 # Tree below the taps and from the fabric pin
 # A gated branch gets a tree only if its net is listed.
@@ -374,6 +554,55 @@ foreach region [$block getRegions] {
 }
 set_dont_touch [get_cells {clock_h_* clock_tap_*}]
 set_propagated_clock [all_clocks]
+
+# Store macros onto register leaves
+# The tree builder gives each macro a leaf of its own, which drives no
+# register and so is a trunk net into the macro's M4 pin. Each macro moves to
+# the early branch's leaf whose buffer is nearest, and the buffer of its own
+# leaf goes.
+set early_leaves {}
+foreach {name entry} [clock_nets_from [[[dict get $branches store_early] findITerm Y] getNet]] {
+  lassign $entry net leaf
+  set driver [$net getFirstOutput]
+  if {$leaf && $driver ne "NULL" && [is_repeater [$driver getInst]]} {
+    lappend early_leaves $net
+  }
+}
+foreach iterm $macro_pins {
+  lassign [location $iterm] x y
+  set own [$iterm getNet]
+  set best ""
+  set best_distance 1e30
+  foreach net $early_leaves {
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set distance [expr {abs(double($driver_x) / $dbu - $x) + abs(double($driver_y) / $dbu - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "clock: the early branch has no register leaf for [[$iterm getInst] getName]"
+  }
+  $iterm disconnect
+  $iterm connect $best
+  set loads 0
+  foreach sink [$own getITerms] {
+    incr loads [$sink isInputSignal]
+  }
+  set driver [$own getFirstOutput]
+  if {$loads == 0 && $driver ne "NULL" && [is_repeater [$driver getInst]]} {
+    set inst [$driver getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+        $pin disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $own
+  }
+  puts [format "clock: [[$iterm getInst] getName] on %s, %.1f um from its buffer" [$best getName] $best_distance]
+}
 
 # Tree buffers of fenced registers
 # The tree builder keeps its buffers out of the fences, so a leaf of the
@@ -432,71 +661,11 @@ foreach fence [lsort -unique [dict values $moved]] {
   puts "clock: [llength [lsearch -all [dict values $moved] $fence]] tree buffers moved to their loads in fence $fence"
 }
 
-# Each store macro hangs on the input net of the nearest leaf buffer, one
-# level above the registers, so its clock comes about one buffer early and
-# most of its 50 ps hold requirement is met without buffers.
-set leaves {}
-foreach {name entry} [clock_nets $clock_ports] {
-  lassign $entry net leaf
-  set driver [$net getFirstOutput]
-  if {$leaf && $driver ne "NULL" && [is_repeater [$driver getInst]]} {
-    lappend leaves [$driver getInst]
-  }
-}
-# A leaf below a clock gate would gate the macro's clock too, so only free
-# leaves serve.
-proc behind_gate {net} {
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {[[$inst getMaster] getName] in $::dfm_clock_gates} {
-      return 1
-    }
-    if {![is_repeater $inst]} {
-      return 0
-    }
-    set net "NULL"
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal]} {
-        set net [$input getNet]
-      }
-    }
-  }
-  return 0
-}
-
-set free_leaves {}
-foreach buffer $leaves {
-  if {![behind_gate [[$buffer findITerm A] getNet]]} {
-    lappend free_leaves $buffer
-  }
-}
-puts "clock: [llength $free_leaves] of [llength $leaves] leaf buffers lie on no gated branch"
-
-foreach iterm $macro_pins {
-  lassign [location $iterm] x y
-  set best $core_net
-  set best_distance 1e30
-  foreach buffer $free_leaves {
-    lassign [$buffer getLocation] buffer_x buffer_y
-    set distance [expr {abs(double($buffer_x) / $dbu - $x) + abs(double($buffer_y) / $dbu - $y)}]
-    set input [[$buffer findITerm A] getNet]
-    if {$distance < $best_distance && $input ne "NULL"} {
-      set best $input
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  puts [format "clock: [[$iterm getInst] getName] on %s, %.1f um away" [$best getName] $best_distance]
-}
-
 # Buffers on legal sites first, because the delay to a lane pin changes with
 # the length of its stub
 fill_groups
 legalize
+keep_clock_buffers_clear
 
 # Balance
 # Every branch (a tap of the top, or a lane with its own insertion from its
@@ -582,18 +751,22 @@ set insertion [lane_insertion]
 puts [format "clock: lane insertion %.1f ps from its slow view" $insertion]
 set owner [branch_registers]
 set delays [dict create]
+proc branch_offset {name} {
+  return [expr {$name eq "store_early" ? $::store_early_clock : 0.0}]
+}
+
 for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
   estimate_parasitics -placement
   set means [branch_arrivals $owner $insertion]
   if {$round == 0} {
-    set target [tcl::mathfunc::max {*}[lmap {name figures} $means {lindex $figures 0}]]
+    set target [tcl::mathfunc::max {*}[lmap {name figures} $means {expr {[lindex $figures 0] + [branch_offset $name]}}]]
     dict for {name figures} $means {
       puts [format "clock: %s at %.1f ps (%.1f to %.1f, %d registers) before balance" $name {*}$figures]
     }
   }
   set added 0
   dict for {name figures} $means {
-    if {[lindex $figures 0] < $target - $clock_balance_step / 2 && $round < $clock_balance_rounds} {
+    if {[lindex $figures 0] + [branch_offset $name] < $target - $clock_balance_step / 2 && $round < $clock_balance_rounds} {
       dict incr delays $name
       delay_branch [dict get $branches $name] [dict get $delays $name]
       incr added
@@ -606,49 +779,8 @@ for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
 dict for {name figures} $means {
   set count [expr {[dict exists $delays $name] ? [dict get $delays $name] : 0}]
   puts [format "clock: %s at %.1f ps (%.1f to %.1f, %d registers) after %d delay buffers, target %.1f" \
-    $name {*}$figures $count $target]
+    $name {*}$figures $count [expr {$target - [branch_offset $name]}]]
 }
-
-# Early clock for the store's transfer control
-# A lane's checkpoint_ready is decided from the store's transfer state and
-# counts, through several levels of logic and a wire to the lane's inner edge,
-# and the lane's view leaves no room for that after the store's balanced clock
-# (20.8 ps short at sign-off). These registers take their clock from the input
-# of their leaf buffer, about one buffer early, and hold repair below pads
-# their paths into other registers.
-set early 0
-set early_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set listed 0
-  foreach pattern $early_clock_registers {
-    set listed [expr {$listed || [string match $pattern $name]}]
-  }
-  if {!$listed || ![[$inst getMaster] isSequential]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set driver [[$clock_pin getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
-    error "clock: $name has no leaf buffer to take an early clock from"
-  }
-  set source [[[$driver getInst] findITerm A] getNet]
-  $clock_pin disconnect
-  $clock_pin connect $source
-  dict set early_nets [$source getName] $source
-  incr early
-}
-
-# The early registers add wire to a net of the level above the leaves, whose
-# BUFx12f then gave them 63.5 ps of slew at the typical corner, so its driver
-# is sized up.
-dict for {name net} $early_nets {
-  set inst [[$net getFirstOutput] getInst]
-  if {[string match clkbuf_* [$inst getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster $clock_early_driver]
-  }
-}
-puts "clock: $early registers of the store's transfer control clocked one buffer early, from [dict size $early_nets] nets"
 
 # Repairs would size or remove buffers placed by hand
 set_dont_touch [get_cells {clock_h_* clock_tap_*}]
@@ -677,6 +809,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use_cells
 fill_groups
 legalize
+keep_clock_buffers_clear
 global_connect
 check_supplies
 

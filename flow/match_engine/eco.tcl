@@ -1,11 +1,21 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/match_engine/setup.tcl
 set clock_tree_built 1
+
+# Port budgets as sign-off reads them
+# The layout tool times a budget against a reference pin with the pin's late
+# arrival at one end of a path and its early arrival at the other, which made
+# in_ready read about 60 ps worse here than at sign-off, so the repairs below
+# gave it up. The budgets are held back while the constraints are read and
+# set once the clock and wires are in, as in the flat check.
+source $::env(SCRIPTS_DIR)/port_budgets.tcl
+port_budgets::hold
 load_stage_corners 6_route
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
 route_nets_on [trunk_nets $clock_ports] $dfm_trunk_layers
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+port_budgets::apply {}
 
 # Slews and loads on the routed wires
 # The routed repair undoes a round whose routing leaves a marker, and so kept
@@ -33,10 +43,10 @@ repair_design_with_scan -slew_margin $routed_slew_margin -cap_margin $routed_sle
 # The routed repair judges on parasitics without the kit's extraction rules,
 # and left three paths from the store's move_tag into the parser's input
 # registers 2.5 ps short at sign-off, through a string of BUFx2 and BUFx3 on
-# a 200 um wire (22.6 ps short here, with the extraction rules). The setup
-# repair stops at the worst end, in_ready, a port path that reads 60 ps worse
-# here than at sign-off, so the small buffers on each failing path between
-# registers are sized up here instead. Hold buffers keep their size.
+# a 200 um wire (22.6 ps short here, with the extraction rules). The small
+# buffers on each failing path between registers are sized up, hold buffers
+# aside, and the setup repair then sizes the cells of the port paths, in_ready
+# first, with no new logic or buffers, so that only resized cells move.
 set eco_setup_margin 5
 set eco_setup_buffer BUFx4f_ASAP7_75t_SL
 set sized 0
@@ -61,6 +71,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 puts "eco: $sized buffers on paths under $eco_setup_margin ps sized up"
+repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap}
+
+# Hold at the ends that still miss, now that the port budgets read as at
+# sign-off
+unset_dont_use $hold_cells
+repair_hold_misses $hold_margin
+set_dont_use $dont_use_cells
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -98,8 +115,53 @@ dict for {name status} $statuses {
   }
 }
 
-detailed_route -output_drc $build_dir/6_eco.drc.rpt -verbose 1 \
+route_nets_first [trunk_nets $clock_ports] -output_drc $build_dir/6_eco.drc.rpt -verbose 1 \
   -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M5
+
+# Trunk wire off its layers
+# The router still left a few trunk nets with an M5 piece beside a buffer,
+# where the M6 track it took lay just past the reach of the pin (five nets,
+# the worst 0.006 um over). The rule check names them, and their wires are
+# taken out and routed again, trunks first, for a few rounds.
+proc trunk_nets_off_layers {round} {
+  set def $::build_dir/6_eco.trunks$round.def
+  set list $::build_dir/6_eco.trunks$round.nets
+  file delete $list
+  write_def $def
+  set lefs [list $::platform_dir/lef/asap7_tech_1x_201209.lef]
+  foreach vt {R L SL} {
+    lappend lefs $::platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  lappend lefs {*}[macro_lefs]
+  catch {exec openroad -python -exit $::env(SCRIPTS_DIR)/rule_check.py \
+    --rules [file join [file dirname $::env(DFM_RULES)] rules.json] --lef {*}$lefs --def $def \
+    --clock {*}$::clock_ports --trunk-nets $list} output
+  if {![file exists $list]} {
+    error "eco: the rule check wrote no list of trunk nets: $output"
+  }
+  set handle [open $list]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  file delete $def
+  return [lsearch -all -inline -not -exact $names ""]
+}
+
+set trunk_reroute_rounds 3
+for {set round 1} {$round <= $trunk_reroute_rounds} {incr round} {
+  set names [trunk_nets_off_layers $round]
+  puts "eco: [llength $names] trunk nets with wire off their layers after round [expr {$round - 1}]"
+  if {[llength $names] == 0} {
+    break
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  route_nets_first [trunk_nets $clock_ports] -output_drc $build_dir/6_eco.drc.rpt -verbose 1 \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M5
+}
 global_connect
 check_supplies
 save_stage 6_eco

@@ -60,9 +60,17 @@ set column_width [expr {2 * $store_side + 2 * $store_width + 2 * $halo}]
 lassign [master_size $lane_master] lane_width lane_height
 set lane_block [[ord::get_db] findMaster $lane_master]
 set centres [strap_centres $lane_block]
-set clock_pin [lindex [[$lane_block findMTerm core_clk] getMPins] 0]
-set clock_box [lindex [$clock_pin getGeometry] 0]
-set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2.0 / $dbu}]
+# A signal pin on the edge layer stands for all of them: they share its track phase
+set edge_y ""
+foreach mterm [$lane_block getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {$edge_y eq "" && [$mterm getSigType] eq "SIGNAL" && [[$box getTechLayer] getName] eq $edge_pin_layer} {
+        set edge_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+}
 set m4_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $edge_pin_layer]]
 set m4_first [expr {double([lindex [$m4_grid getGridY] 0]) / $dbu}]
 set m4_pitch [expr {double([lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]) / $dbu}]
@@ -85,7 +93,7 @@ proc place_lane {inst x y orient mirrored_x mirrored_y} {
   if {!$clear} {
     error "floorplan: no place for [$inst getName] keeps its straps off the reserved tracks"
   }
-  set pin_y [expr {$mirrored_y ? $y + $::lane_height - $::clock_y : $y + $::clock_y}]
+  set pin_y [expr {$mirrored_y ? $y + $::lane_height - $::edge_y : $y + $::edge_y}]
   set shift [expr {fmod($pin_y - $::m4_first, $::m4_pitch)}]
   if {$y + $::lane_height / 2 < $::die_height / 2} {
     set y [expr {$y + fmod($::m4_pitch - $shift, $::m4_pitch)}]
@@ -109,11 +117,15 @@ foreach inst $lanes x [list $west_x $west_x $east_x $east_x] y [list $south_y $n
 }
 
 # Store column: a 2 by 2 block of macros, pins facing the restore registers
-# at its sides, spill and fill FIFOs left to the north end
+# at its sides, spill and fill FIFOs left to the north end. The block stands
+# far enough north of the core's edge that the clock root finds its sites
+# beside the south pin, since the lanes now fill the height.
 set store_west [expr {$column_centre - $halo - $store_width}]
 set store_east [expr {$column_centre + $halo}]
+set store_south [expr {$core_bottom + $store_root_clearance}]
+set store_north [expr {$store_south + $store_height + 2 * $halo}]
 foreach inst $store x [list $store_west $store_west $store_east $store_east] \
-    y [list $south_y [expr {$south_y + $store_height + 2 * $halo}] $south_y [expr {$south_y + $store_height + 2 * $halo}]] \
+    y [list $store_south $store_north $store_south $store_north] \
     orient {R0 R0 MY MY} {
   if {$inst eq ""} {
     continue

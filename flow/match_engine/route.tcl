@@ -7,9 +7,11 @@ set_routing_layers -signal $signal_layers
 route_nets_on [trunk_nets $clock_ports] $dfm_trunk_layers
 
 # Vias stay inside their pins up to M5 where they can, so that fewer pads of
-# the stacks from a clock buffer up to its trunk stand beyond its outline
+# the stacks from a clock buffer up to its trunk stand beyond its outline. The
+# trunk nets go first and give way last, so that their stacks find the tracks
+# over their pins free.
 proc route_top {} {
-  detailed_route -output_drc $::build_dir/6_route.drc.rpt -verbose 1 \
+  route_nets_first [trunk_nets $::clock_ports] -output_drc $::build_dir/6_route.drc.rpt -verbose 1 \
     -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M5
 }
 route_top

@@ -16,7 +16,7 @@ proc macro_lefs {} {
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
-set die_rows 963
+set die_rows 941
 set die_sites [expr {10 * $die_rows}]
 set lane_master match_lane
 set store_master fakeram7_*
@@ -25,6 +25,7 @@ set halo 1.62
 set lane_gap 12.0
 set column_gap 6.5
 set store_side 8.0
+set store_root_clearance 4.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -82,15 +83,17 @@ set hold_margin 10
 set hold_cells {HB*xp67_ASAP7*}
 set clock_max_skew 40
 # Registers of the store's transfer control, whose paths to the lanes'
-# checkpoint_ready pins are the top's longest, take an early clock. Every path
-# into them has 69 ps or more to spare at global routing.
+# checkpoint_ready pins are the top's longest, take an early branch with the
+# store macros, 35 ps (one level of the tree) before the other registers
 set early_clock_registers {
   u_store.checkpoint_written* u_store.restore_read_count* u_store.checkpoint_behind*
   u_store.checkpoint_lower_held* u_store.checkpoint_header_taken* u_store.engine_state*
-  u_store.engine_restore* u_store.engine_checkpoint* u_store.engine_lane*
+  u_store.engine_restore* u_store.engine_lane* u_store.engine_checkpoint*
   u_store.restore_header_sent* u_store.restore_valid* u_store.read_stage*
 }
-set clock_early_driver BUFx24_ASAP7_75t_L
+set store_early_clock 35.0
+set store_macro_partners 4
+set clock_strap_clearance 0.15
 
 # Register clock pins may see 60 ps at the typical corner. The tree builder
 # already aims at 37.5 ps at the slow corner where rows have room, so this
@@ -99,29 +102,20 @@ set clock_early_driver BUFx24_ASAP7_75t_L
 set clock_sink_slew 60
 
 # Clock arrival at the lanes' registers
-# The lane's slow view gives the spread from its clock pin to its registers as
-# its clock tree paths, in ps here.
-proc lane_tree_paths {} {
-  set handle [open $::env(LANE_VIEWS)/match_lane_slow.lib]
+# The lane's views give its registers' mean clock arrival from its clock pin
+# for each corner, in ps, which the top's own registers are balanced to.
+proc lane_clock_figure {corner key} {
+  set handle [open $::env(LANE_VIEWS)/match_lane_$corner.clock]
   set text [read $handle]
   close $handle
-  set scale [expr {[regexp {time_unit\s*:\s*"1ns"} $text] ? 1000.0 : 1.0}]
-  set pin [string first {pin("core_clk")} $text]
-  set paths {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set at [string first $kind $text $pin]
-    set values {0}
-    if {$at >= 0 && [regexp -start $at {values\("([^"]*)"} $text all numbers]} {
-      set values [lmap number [split $numbers ,] {expr {[string trim $number] * $scale}}]
-    }
-    lappend paths [expr {$kind eq "min_clock_tree_path" ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values]}]
+  if {![regexp -line "^$key (.*)\$" $text all value]} {
+    error "lane views: no $key in match_lane_$corner.clock"
   }
-  return $paths
+  return $value
 }
 
 proc lane_insertion {} {
-  lassign [lane_tree_paths] low high
-  return [expr {($low + $high) / 2.0}]
+  return [lane_clock_figure slow register_mean_ps]
 }
 
 # Late clock arrival in ps at the slow corner
@@ -130,7 +124,7 @@ proc arrival {pin} {
 }
 
 # Skew and insertion of core_clk through the hierarchy: the top's own
-# registers, and each lane's pin plus its tree paths
+# registers, and each lane's pin plus its registers' mean arrival
 proc report_clock_balance {stage} {
   set top {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -138,18 +132,19 @@ proc report_clock_balance {stage} {
       lappend top [arrival $pin]
     }
   }
-  lassign [lane_tree_paths] low high
+  set mean [lane_insertion]
   set lanes {}
   foreach inst [find_macros $::lane_master *] {
     set at [arrival [get_pins [$inst getName]/core_clk]]
-    lappend lanes [expr {$at + $low}] [expr {$at + $high}]
-    puts [format "balance: %s pin %.1f ps, registers %.1f to %.1f ps" [$inst getName] $at [expr {$at + $low}] [expr {$at + $high}]]
+    lappend lanes [expr {$at + $mean}]
+    puts [format "balance: %s pin %.1f ps, registers' mean %.1f ps" [$inst getName] $at [expr {$at + $mean}]]
   }
   set all [concat $top $lanes]
   set figures [dict create \
     top_registers [llength $top] \
-    top_latency_ps [format "%.1f to %.1f" [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top]] \
-    lane_latency_ps [format "%.1f to %.1f" [tcl::mathfunc::min {*}$lanes] [tcl::mathfunc::max {*}$lanes]] \
+    top_latency_ps [format "%.1f to %.1f, mean %.1f" [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] \
+      [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]] \
+    lane_mean_latency_ps [format "%.1f to %.1f" [tcl::mathfunc::min {*}$lanes] [tcl::mathfunc::max {*}$lanes]] \
     skew_ps [format %.1f [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]] \
     insertion_ps [format %.1f [tcl::mathfunc::max {*}$all]]]
   set out [open $::build_dir/$stage.clock_balance w]
