@@ -185,7 +185,8 @@ def check_abstract(text, settings, rules, tech):
                 if gap[1] - gap[0] > 2 * half or len(inside) != 1:
                     faults.append(f"{layer} open from {text_um(gap[0])} to {text_um(gap[1])} um, not one reserved slot")
             reach = max(reach, x1)
-        if reach < width:
+        # A reserved slot may run past the east edge, and then it is open up to the edge
+        if reach < width and not any(c - half <= reach and width <= c + half for c in centres):
             faults.append(f"{layer} open from {text_um(reach)} um to the east edge")
     if SUPPLY_LAYER in obstructions:
         faults.append(f"{SUPPLY_LAYER} is blocked, where the chip joins the supply pins")
