@@ -83,7 +83,7 @@ $(eval $(call flow_stage,match_engine,$(TOP_FLOW),4_place,place,$(TOP_FLOW)/3_gl
 
 # Clock trees, outside CI
 $(eval $(call flow_stage,match_lane,$(LANE_FLOW),5_clock,clock,$(LANE_FLOW)/4_place.odb,$(LANE_SDC),$(LANE_NETLIST)))
-$(eval $(call flow_stage,match_engine,$(TOP_FLOW),5_clock,clock,$(TOP_FLOW)/4_place.odb $(TOP_FENCES),$(TOP_SDC),$(TOP_NETLIST)))
+$(eval $(call flow_stage,match_engine,$(TOP_FLOW),5_clock,clock,$(TOP_FLOW)/4_place.odb $(TOP_FENCES) scripts/port_budgets.tcl,$(TOP_SDC),$(TOP_NETLIST)))
 
 # Lane routing, fill and the final database
 $(eval $(call flow_stage,match_lane,$(LANE_FLOW),6_global_route,global_route,$(LANE_FLOW)/5_clock.odb,$(LANE_SDC),$(LANE_NETLIST)))

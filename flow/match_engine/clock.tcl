@@ -555,53 +555,32 @@ foreach region [$block getRegions] {
 set_dont_touch [get_cells {clock_h_* clock_tap_*}]
 set_propagated_clock [all_clocks]
 
-# Store macros onto register leaves
+# Registers onto the store macros' leaves
 # The tree builder gives each macro a leaf of its own, which drives no
-# register and so is a trunk net into the macro's M4 pin. Each macro moves to
-# the early branch's leaf whose buffer is nearest, and the buffer of its own
-# leaf goes.
-set early_leaves {}
-foreach {name entry} [clock_nets_from [[[dict get $branches store_early] findITerm Y] getNet]] {
-  lassign $entry net leaf
-  set driver [$net getFirstOutput]
-  if {$leaf && $driver ne "NULL" && [is_repeater [$driver getInst]]} {
-    lappend early_leaves $net
-  }
-}
+# register and so would be a trunk net into the macro's M4 pin. Each macro's
+# two nearest registers of the early branch move onto its leaf, which then
+# clocks registers and is a leaf of the tree. Moved instead onto a register
+# leaf, the macros came 18 to 52 ps late, behind that leaf's own load.
+set store_macro_leaf_registers 2
 foreach iterm $macro_pins {
   lassign [location $iterm] x y
   set own [$iterm getNet]
-  set best ""
-  set best_distance 1e30
-  foreach net $early_leaves {
-    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-    set distance [expr {abs(double($driver_x) / $dbu - $x) + abs(double($driver_y) / $dbu - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  set near {}
+  foreach sink [dict values $early_sinks] {
+    if {[$sink getNet] eq $own} {
+      continue
     }
+    lassign [location $sink] sink_x sink_y
+    lappend near [list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $sink]
   }
-  if {$best eq ""} {
-    error "clock: the early branch has no register leaf for [[$iterm getInst] getName]"
+  set moved 0
+  foreach entry [lrange [lsort -real -index 0 $near] 0 [expr {$store_macro_leaf_registers - 1}]] {
+    set sink [lindex $entry 1]
+    $sink disconnect
+    $sink connect $own
+    incr moved
   }
-  $iterm disconnect
-  $iterm connect $best
-  set loads 0
-  foreach sink [$own getITerms] {
-    incr loads [$sink isInputSignal]
-  }
-  set driver [$own getFirstOutput]
-  if {$loads == 0 && $driver ne "NULL" && [is_repeater [$driver getInst]]} {
-    set inst [$driver getInst]
-    foreach pin [$inst getITerms] {
-      if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
-        $pin disconnect
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $own
-  }
-  puts [format "clock: [[$iterm getInst] getName] on %s, %.1f um from its buffer" [$best getName] $best_distance]
+  puts "clock: $moved registers moved onto the leaf of [[$iterm getInst] getName] ([$own getName])"
 }
 
 # Tree buffers of fenced registers
@@ -793,6 +772,8 @@ puts "clock: [llength $trunks] trunk nets held to [join $dfm_trunk_layers -]"
 # Port delays count from the mean clock arrival at the registers, which the
 # constraints can only measure with the tree in, so they are read again
 set clock_tree_built 1
+source $::env(SCRIPTS_DIR)/port_budgets.tcl
+port_budgets::hold
 read_sdc $design_sdc
 set_propagated_clock [all_clocks]
 
@@ -802,6 +783,7 @@ set_propagated_clock [all_clocks]
 # the nets of scan_en too, which the case analysis of the functional mode
 # would otherwise leave to one driver.
 estimate_parasitics -placement
+port_budgets::apply {}
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells

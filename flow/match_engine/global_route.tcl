@@ -2,6 +2,10 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/match_engine/setup.tcl
 source $::env(FLOW_DIR)/match_engine/fences.tcl
 set clock_tree_built 1
+
+# Port budgets as sign-off reads them (see the ECO stage)
+source $::env(SCRIPTS_DIR)/port_budgets.tcl
+port_budgets::hold
 load_stage_corners 5_clock
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
@@ -9,6 +13,7 @@ route_nets_on [trunk_nets $clock_ports] $dfm_trunk_layers
 
 global_route -congestion_iterations 200 -congestion_report_file $build_dir/6_global_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
+port_budgets::apply {}
 report_figures 6_global_route_first ""
 
 # Repair on the routed wire, then route what moved

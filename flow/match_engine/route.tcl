@@ -1,6 +1,10 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/match_engine/setup.tcl
 set clock_tree_built 1
+
+# Port budgets as sign-off reads them (see the ECO stage)
+source $::env(SCRIPTS_DIR)/port_budgets.tcl
+port_budgets::hold
 load_stage_corners 6_global_route
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
@@ -15,6 +19,8 @@ proc route_top {} {
     -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M5
 }
 route_top
+extract_routed
+port_budgets::apply {}
 
 # Setup, hold and slews on the extracted wires, each round routed again. The
 # fences open first, so that a repair buffer can stand beside the net that it
