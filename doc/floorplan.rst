@@ -74,41 +74,46 @@ eastward, and a band of 10 um (360 rows) gives them only 536 tracks. At 444
 rows the band is 35 um, and global routing ends with no overflow.
 
 The width follows from the measured cell area. The macros and their halos take
-a fixed 8,486 um2, so the core must hold that plus the cells at 52%. The placed
-netlist holds about 5,000 um2 of cells (scan flops and placement repair
-included), which needs 5,000 / 0.52 + 8,486 = 18,100 um2 of core, or 152.4 um
-of core width at 118.80 um of core height. With the margins that is a die of
-153.5 um, and we take the nearest multiple of ten sites.
+a fixed 8,486 um2 of the core, so the room for cells grows with the width
+alone. Placement repair, the clock tree, hold buffers and routed repair add
+about 5% of cell area between the placed and the routed lane, so 52% within two
+points at both ends needs a room of 9,800 to 10,060 um2 (5,033 and 5,290 um2
+of cells in make_signoff_2). At 118.80 um of core height that is 154.7 um of
+core, or a die of 2,885 sites.
 
 =============================== ====================== =================================
 Item                            Value                  Derivation
 =============================== ====================== =================================
-Die                             153.36 x 119.88 um     2,840 sites by 444 rows
-Core                            152.28 x 118.80 um     two rows of margin on every side
-Core area                       18,091 um2
+Die                             155.79 x 119.88 um     2,885 sites by 444 rows
+Die area                        18,676 um2             specification's bound 19,400 um2
+Core                            154.71 x 118.80 um     two rows of margin on every side
+Core area                       18,380 um2
 Macros                          6,742 um2              4 x 8.36 x 33.6 plus 8 x 16.72 x 42
 Halo                            1.62 um                6 rows, 30 sites
 Halo area within the core       1,744 um2              measured by the floorplan check
-Room for cells                  9,605 um2              core less macros and halos
-Cells at 52%                    4,995 um2
+Room for cells                  9,893 um2              core less macros and halos
 Band between window rows        34.7 um                core height less two 42 um rows
 Bank channel                    10.8 um                200 sites
 Compare channel                 10.8 um                200 sites
 Bank cluster to first copy      5.4 um
 Copy to copy                    3.24 um                two halos, back to back
-Inner strip                     about 26 um            from the last halo to the core edge
+Inner strip                     about 28 um            from the last halo to the core edge
 =============================== ====================== =================================
 
-The lane with pin registers and 20 chains reads 51.6% after global placement
-and 52.4% (5,033 um2) after placement repair. Sign-off's ``utilisation_pct``
-reads 67.2% on the routed lane.
+The lane reads 51.1% (5,054 um2) after placement repair and 53.2% (5,259 um2)
+routed, by the floorplan and layout targets checks on the layouts of commit
+4e474c1. Sign-off's ``utilisation_pct`` reads 64.8% on the placed lane.
 
 Pins
 ~~~~
 
-The lane has 497 signal pins, all on M4 along the inner edge, which has 2,498
-M4 tracks. ``core_clk`` is placed first, at the middle of the edge, so that the
-top's H-tree arms are equal. The scan pins come next, one ``scan_in`` and
+The lane has 497 signal pins along the inner edge, all on M4 but
+``core_clk``, which has 2,498 M4 tracks. ``core_clk`` is an M5 bar of 0.12 by
+0.6 um, 0.2 um inside the inner edge at its middle, so that the top's H-tree
+arms are equal and the top's clock net reaches it from M6 through one via,
+over the lane, with nothing of the lane's abstract above it. An M4 pin on the
+edge could only be reached on M4 across the lane edge, below the top's trunk
+layers. The scan pins come next, one ``scan_in`` and
 ``scan_out`` pair at the middle of each chain's strip (see Scan). The other
 pins are placed by the tool along the same edge. The supply pins are the M5
 straps.
@@ -166,7 +171,7 @@ Arrangement
 
 The outline is exactly twice as wide as tall. The store column is centred on
 the die, so the four lane clock pins are equally far from the die centre. The
-four 256x256 macros stand in a 2 by 2 block at the south end of the column,
+four 256x256 macros stand in a 2 by 2 block near the south end of the column,
 their pin edges turned outward to the restore registers at the column's sides,
 which feed the two lanes on that side. The spill and fill FIFOs take the
 column's north end, under their north pins. The parser takes the strip along
@@ -217,48 +222,54 @@ Sizes
 ~~~~~
 
 The height is set by the lanes. Two lanes and their 12 um channel take
-251.76 um, which with the 1.08 um core margins needs a die at least 253.92 um
-(941 rows) high. The die keeps the 963 rows (260.01 um) of the first plan, so
-the core is 257.85 um high and about 3 um of it lies above and below the
-lanes. The outline is twice as wide as tall, which makes it 9,630 sites
-(520.02 um) wide, and the width is divided west to east as follows:
+251.76 um, which with the 1.08 um core margins needs a die of 253.92 um, so
+the die has 941 rows (254.07 um) and the lanes fill the core's height but for
+about 0.1 um above and below. The outline is twice as wide as tall, which
+makes it 9,410 sites (508.14 um) wide and 129,103 um2, inside the
+specification's 130,000 um2. The width is divided west to east as follows:
 
 .. code-block:: text
 
     2 x 1.08     core margins
-    2 x 153.36   lanes
+    2 x 155.79   lanes
     2 x 6.5      lane to column
     85.74        store column (2 x 33.25 macros, two 1.62 halos, 2 x 8 restore registers)
-    2 x 56.2     parser and merge strips
+    2 x 47.83    parser and merge strips
     -------
-    520.02 um
+    508.14 um
 
-The store column takes 171.2 um from the lanes' south edge, which leaves about
-83 um at its north end for the spill and fill FIFOs.
+With the lanes filling the height, the store's 2 by 2 block of macros can no
+longer stand on the lanes' south edge, because the clock root beside the south
+pin would find no site between the macros' halos and the core edge. The block
+therefore starts 4 um above the core's south edge and takes 171.24 um from
+there, which leaves about 45 um between its top halo and the spill and fill
+fence at the column's north end.
 
-The lane to column channel is planned at 6.5 um rather than at the 6 um limit
-because each lane moves toward the column by up to one reserved M7 period
-(0.256 um) to keep its straps off the reserved tracks. The strips take what is
-left of the width and are mostly empty, so they are where the die could
-shrink.
+The parser and merge strips are 47.8 um wide. Each holds its module's fenced
+cells (5,109 in the parser and 2,691 in the merge after the clock stage, with
+their tree and repair buffers) over about 12,000 um2, so they stay mostly empty and carry the
+port buffers and the wires between the pins and the lanes. The lane to column
+channel is planned at 6.5 um rather than at the 6 um limit because each lane
+moves toward the column by up to one reserved M7 period (0.256 um) to keep its
+straps off the reserved tracks.
 
 =============================== ====================== =================================
 Item                            Value                  Derivation
 =============================== ====================== =================================
-Die                             520.02 x 260.01 um     9,630 sites by 963 rows
-Die area                        135,210 um2
+Die                             508.14 x 254.07 um     9,410 sites by 941 rows
+Die area                        129,103 um2            specification's bound 130,000 um2
 Core margin                     1.08 um                four rows
-Core                            517.86 x 257.85 um     133,530 um2
-Lanes                           4 x 153.36 x 119.88 um two of them and the channel are 251.76 um high
+Core                            505.98 x 251.91 um     127,461 um2
+Lanes                           4 x 155.79 x 119.88 um two of them and the channel are 251.76 um high
 Store column                    85.74 um wide          see above
-Lane to column                  6.29 to 6.38 um        planned 6.5, limits 6 to 12
-Lane to lane                    11.976 um              planned 12, limit 12
-Parser and merge strips         56.2 um each           14,491 um2 each within the core
+Lane to column                  6.31 to 6.37 um        planned 6.5, limits 6 to 12
+Lane to lane                    11.928 um              planned 12, limit 12
+Parser and merge strips         47.8 um each           12,049 um2 each within the core
 Spill and fill fence            85.74 x 32 um          north end of the column
-Store macros                    4 x 33.25 x 84 um      south end of the column
-Macros in the core              84,711 um2             four lanes and four store macros
-Halo area within the core       5,148 um2              measured by the floorplan check
-Top cells at placement          6,405 um2              14.7% of the core less macros and halos
+Store macros                    4 x 33.25 x 84 um      from 4 um above the core's south edge
+Macros in the core              85,876 um2             four lanes and four store macros
+Halo area within the core       4,235 um2              measured by the floorplan check
+Top cells at placement          6,393 um2              17.1% of the core less macros and halos
 =============================== ====================== =================================
 
 Each lane is placed from its planned corner and then moved, by at most a few
@@ -329,7 +340,7 @@ to M5, and the strap end still joins the rails below. The reserved M7 tracks
 become routing blockages once the grid is built.
 
 The top has 2% of the static drop per rail, fed at bumps on a 50 um pitch for
-each rail, about 50 bumps a rail over the 520 by 260 um die. With four lanes at
+each rail, about 50 bumps a rail over the 508 by 254 um die. With four lanes at
 the 91.2 mW that sign-off gives the routed lane, 28 mW of store macros and the
 top's own logic, the engine draws over 390 mW on 0.135 mm2, near 2.9 W/mm2,
 and each bump feeds about 12 mA at 0.63 V. The kit allows at most 2 um a strap
@@ -395,32 +406,44 @@ all lie in one fence is therefore moved to their centroid, the leaves first and
 then each level above, before the legalizer puts it into the fence's group. A
 tap that falls in a fence or a macro is moved to the nearest free point, which
 may take more than one step (out of the merge fence and then out of a lane's
-halo). The store macros' clock
-pins hang on the input of the nearest leaf buffer, one level above the
-registers, so their clock comes about one buffer early and clears most of
-their 50 ps hold requirement.
+halo).
+
+A clock buffer under one of the top's M5 supply straps, or beside it, finds
+the tracks above its pins taken by the strap and the via stacks that feed it,
+and the router's way up to the trunk layers then jogged out past the cell (53
+of the 69 trunk wire pieces off their layers in make_signoff_2). Hand-placed
+buffers therefore take only sites at least 0.15 um clear of a strap, and after
+each legalization every clock buffer left under a strap column moves to the
+nearest free site clear of it, inside its own fence, and stays there.
 
 Every branch, whether a tap or a lane pin buffer, is then balanced to one
-target. A lane counts as its pin arrival plus the mean of the clock tree paths
-in its slow timing view (147 to 338 ps from the routed lane). A branch can
-only be made later, so delay buffers go in ahead of its root until its
-registers' mean lies within 12.5 ps of the target, which is the latest branch
-as first measured. The target stays fixed, or a branch that overshoots would
-raise it for all the others.
+target. A lane counts as its pin arrival plus its registers' mean clock
+arrival from the pin, which the lane's views give for each corner (the mean
+of the routed lane's registers, without the macros). An earlier version took
+the midpoint of the view's shortest and longest clock tree paths, whose
+shortest path is a macro's, and so balanced the top about 40 ps before the
+lanes' registers. A branch can only be made later, so delay buffers go in
+ahead of its root until its registers' mean lies within 12.5 ps of the
+target, which is the latest branch as first measured. The target stays fixed,
+or a branch that overshoots would raise it for all the others.
 
-One group of registers is clocked early on purpose. A lane's
-``checkpoint_ready`` is decided from the store's transfer state and counts,
-through several levels of logic and a wire to the lane's inner edge, and the
-lane's view leaves no room for that after the store's balanced clock (the path
-missed by 20.8 ps at sign-off, from the counts). The registers of the transfer
-control (``engine_state``, ``engine_lane``, ``engine_restore``,
-``engine_checkpoint``, the two counts, ``checkpoint_behind`` and the other
-transfer flags, 30 flops in all) take their clock from the input of their leaf
-buffer, about one buffer (35 ps at the slow corner) early. Every path into them
-had 69 ps or more to spare at global routing, and hold repair pads their paths
-into other registers. The buffer that then drives them, one level above the
-leaves, is sized up to BUFx24, because as a BUFx12f it gave them 63.5 ps of
-clock slew at the typical corner.
+One branch is early on purpose. A lane's ``checkpoint_ready`` is decided from
+the store's transfer state and counts, through several levels of logic and a
+wire to the lane's inner edge, and the lane's view leaves no room for that
+after a balanced clock (the path missed by 20.8 ps at sign-off in
+signoff_top_2, and by 27.5 ps in flat timing once the top was balanced to the
+lanes' mean). The registers of the transfer control (``engine_state``,
+``engine_lane``, ``engine_restore``, ``engine_checkpoint``, the two counts,
+``checkpoint_behind`` and the other transfer flags, 30 flops in all) and the
+four store macros take a branch of their own, whose target is 35 ps before
+the others, the store macros' planned offset. Each macro brings its four
+nearest registers into the branch, so that the tree builder puts it on a leaf
+with them. The net into the macro's M4 pin then clocks registers too, and is
+a leaf of the tree rather than a trunk net. A trunk net that fed a macro pin
+alone left the router a piece of M4 beside the macro that no via stack over
+the pin can avoid, because the pin is 0.024 um wide at the macro's edge and
+the macro blocks M4 behind it. Every path into these registers is timed with
+the early clock, and hold repair pads their paths into the others.
 
 After detailed routing the top is repaired on its extracted wires (setup,
 hold, and slews with a 10% margin), each round routed again, and a round
@@ -436,11 +459,22 @@ otherwise also buffers every net over a lane against crosstalk, which no limit
 asks for (1,365 buffers in a trial, with 245 router markers left). The same
 stage then sizes up the small buffers (BUFx2 and BUFx3, hold buffers aside) on
 every path between registers that has less than 5 ps of setup slack on the
-kit's extraction rules, in up to three passes. The timing repair cannot do
-this, because it stops at the worst end, ``in_ready``, a port path that reads
-about 60 ps worse there than at sign-off. In one layout this took three paths
-from the store's ``move_tag`` into the parser's input registers from 2.5 ps
-short at sign-off, through a string of BUFx2 on a 200 um wire, to a pass.
+kit's extraction rules, in up to three passes. In one layout this took
+three paths from the store's ``move_tag`` into the parser's input registers
+from 2.5 ps short at sign-off, through a string of BUFx2 on a 200 um wire, to
+a pass.
+
+The layout tool times a port budget given against a reference register with
+that register's late arrival at one end of the path and its early arrival at
+the other, where sign-off takes one arrival at both ends. The flow's earlier
+stages still read the budgets so, and saw ``in_ready`` about 60 ps worse than
+sign-off does, which left its cells to shrink in one layout (a BUFx2 of the
+regular flavor at the port) and the path 39 ps short in flat timing. The ECO
+stage therefore sets the port budgets as sign-off reads them, as the flat
+check does, sizes the cells of the port paths, and repairs the hold ends that
+still miss. Last, it runs the rule check on its own result and routes the
+wires of the trunk nets that the check names again, trunks first, for up to
+three rounds.
 
 ``fabric_clk`` enters at the middle of the north edge and clocks only the
 fabric halves of the spill and fill FIFOs, just below it, so its tree is built
@@ -484,9 +518,9 @@ Lane macros    4 head banks (``fakeregfile_128x64``) and 60 ps       39 ps      
                8 window macros (``fakeram_256x64``) in                           that feed them sit near the mean, so 60 ps clears
                every lane                                                        hold at the slow corner and most of it at the
                                                                                  fast one. Paths into the macros lose the same time.
-Store macros   4 ``fakeram7_256x256`` of the context     35 ps       23 ps       One level of the top's tree. They hang on the
-               store                                                             early nets above the leaves that also clock the
-                                                                                 store's transfer control.
+Store macros   4 ``fakeram7_256x256`` of the context     35 ps       23 ps       One level of the top's tree. They share an early
+               store                                                             branch with the store's transfer control, whose
+                                                                                 paths into the lanes need the same time.
 ============== ========================================= =========== =========== ===================================================
 
 Hold is repaired at the fast corner, 10 ps past its limit, because flat timing
@@ -619,17 +653,20 @@ and TNS, and the worst paths through a lane pin, whether they run into a lane,
 out of one or from lane to lane. Before the clock tree is built the clocks are
 ideal.
 
-The clock check uses the functional constraints at the slow corner with the
-derates taken off, so it measures the tree itself. The sinks are every
-register clock pin and every macro clock pin, at the top and in all four
-lanes. Clock gates pass the clock on and are not sinks. Insertion delay is the
-latest arrival of the rising edge at a sink, and skew is the latest less the
-earliest over all sinks of the clock. For example, a lane register clocked at
-520 ps and a lane window macro clocked at 400 ps give 120 ps of skew even when
-every top register lies between them. The report also gives the skew over
-registers alone, since the macros are clocked early on purpose, and counts the
-hold buffers of each level (the repair names them ``hold`` and a number). A
-netlist without a clock tree fails the check.
+The clock check uses the functional constraints at the slow and the fast
+corner with the derates taken off, so it measures the tree itself. The sinks
+are every register clock pin and every macro clock pin, at the top and in all
+four lanes. Clock gates pass the clock on and are not sinks. Insertion delay
+is the latest arrival of the rising edge at a sink. Each macro must lie within
+20 ps of its level's register mean less its group's offset (section Macro
+clock offsets), and the skew is the latest less the earliest over every sink,
+each macro counted at its arrival plus its offset, and again over registers
+alone. For example, a lane register clocked at 460 ps and a lane window macro
+clocked at 400 ps, 60 ps early as planned, count as 460 and 460. The raw
+spread over every sink, macros as they are, is reported beside the skew and
+not judged. The report counts the hold buffers of each level (the repair
+names them ``hold`` and a number). A netlist without a clock tree fails the
+check.
 
 The SLVT share counts standard cells that have a signal pin, so taps, fill and
 decap cells are left out, and takes the flavor from the cell name (``_SL``).

@@ -14,9 +14,9 @@ The chip team receives it as a GDS, an abstract, timing views at three corners,
 netlists, parasitics and constraints, and uses them without changing the
 block. This document gives what the chip needs to place, power, route and time
 it. Figures carry the run they come from. The views in ``views/match_engine``
-were written from the layout of run make_signoff_2 and are refreshed from the
-database that closure signs off, so the outline and pins below come from the
-generated files and are regenerated with them.
+were written from the layout of commit 6853546 (the 941-row outline), and the
+outline, pins and clock figures below come from the files that ``make
+handoff`` generates from that layout, so they are regenerated with them.
 
 Hand-off
 --------
@@ -66,9 +66,8 @@ power figures rest on them too.
 Outline and placement
 ---------------------
 
-The outline is 520.02 x 260.01 um (``build/handoff/abstract.json``, from the
-make_signoff_2 layout). The top is being floorplanned again to 941 rows, about
-508 x 254 um, so take the figure from the file.
+The outline is 508.14 x 254.07 um, 129,103 um2 (``build/handoff/abstract.json``,
+layout of commit 6853546).
 
 The block must be placed in R0 with its origin on a multiple of 0.768 um in x
 and of 2.16 um in y. In x that keeps its M5 and M7 tracks on the chip's own
@@ -99,39 +98,39 @@ The layout tool writes the abstract with every layer blocked whole, and
 Pin map
 ~~~~~~~
 
-The table is ``build/handoff/pin_map.rst`` of the make_signoff_2 layout.
+The table is ``build/handoff/pin_map.rst`` of the layout of commit 6853546.
 Positions are the pin centres along the edge, in um from the south-west
 corner, and each pin is 0.024 um wide on M4 and M5 and 0.032 um on M7.
 
-==================== ===== ================ ===================
-Edge                 Layer Ports (pins)     Along the edge (um)
-==================== ===== ================ ===================
-west (x = 0)         M4    in_data (64)     126.060 to 133.452
-west (x = 0)         M4    in_tag (6)       126.732 to 132.588
-west (x = 0)         M4    in_bytes (4)     128.364 to 128.652
-west (x = 0)         M4    in_ready (1)     128.844
-west (x = 0)         M4    in_valid (1)     129.804
-west (x = 0)         M4    in_config (1)    129.996
-west (x = 0)         M4    in_last (1)      132.492
-east (x = 520.02)    M4    out_data (128)   55.500 to 169.068
-east (x = 520.02)    M4    out_valid (1)    132.876
-east (x = 520.02)    M4    out_ready (1)    132.972
-north (y = 260.01)   M5    spill_data (128) 217.644 to 310.764
-north (y = 260.01)   M5    spill_header (1) 221.484
-north (y = 260.01)   M5    spill_ready (1)  221.580
-north (y = 260.01)   M5    fill_last (1)    221.964
-north (y = 260.01)   M5    spill_valid (1)  222.060
-north (y = 260.01)   M5    fill_ready (1)   222.444
-north (y = 260.01)   M5    fill_valid (1)   222.540
-north (y = 260.01)   M5    fill_data (128)  280.620 to 307.692
-north (y = 260.01)   M7    fabric_clk (1)   259.984
-south (y = 0)        M5    scan_out (104)   206.988 to 313.068
-south (y = 0)        M5    scan_in (104)    208.908 to 311.148
-south (y = 0)        M5    core_rst_n (1)   214.668
-south (y = 0)        M5    fabric_rst_n (1) 219.564
-south (y = 0)        M5    scan_en (1)      288.492
-south (y = 0)        M7    core_clk (1)     259.984
-==================== ===== ================ ===================
+================== ===== ================ ===================
+Edge               Layer Ports (pins)     Along the edge (um)
+================== ===== ================ ===================
+west (x = 0)       M4    in_data (64)     121.260 to 133.452
+west (x = 0)       M4    in_tag (6)       124.620 to 129.708
+west (x = 0)       M4    in_bytes (4)     125.100 to 125.484
+west (x = 0)       M4    in_valid (1)     126.252
+west (x = 0)       M4    in_ready (1)     126.348
+west (x = 0)       M4    in_config (1)    126.636
+west (x = 0)       M4    in_last (1)      129.804
+east (x = 508.14)  M4    out_data (128)   83.724 to 164.748
+east (x = 508.14)  M4    out_valid (1)    126.348
+east (x = 508.14)  M4    out_ready (1)    126.444
+north (y = 254.07) M5    spill_data (128) 209.100 to 341.388
+north (y = 254.07) M5    fill_data (128)  264.876 to 299.916
+north (y = 254.07) M5    fill_valid (1)   312.492
+north (y = 254.07) M5    fill_ready (1)   312.588
+north (y = 254.07) M5    fill_last (1)    312.780
+north (y = 254.07) M5    spill_header (1) 342.924
+north (y = 254.07) M5    spill_ready (1)  343.692
+north (y = 254.07) M5    spill_valid (1)  344.844
+north (y = 254.07) M7    fabric_clk (1)   254.096
+south (y = 0)      M5    scan_out (104)   200.940 to 307.116
+south (y = 0)      M5    scan_in (104)    202.860 to 305.196
+south (y = 0)      M5    scan_en (1)      284.076
+south (y = 0)      M5    core_rst_n (1)   299.436
+south (y = 0)      M5    fabric_rst_n (1) 307.212
+south (y = 0)      M7    core_clk (1)     254.096
+================== ===== ================ ===================
 
 Clocks
 ------
@@ -147,7 +146,7 @@ fabric_clk  1,250 ps  38 ps setup, 8 ps hold north fabric side of the spill and 
 The clocks are asynchronous to each other. Both trees are built inside the
 block from its clock pins, so the chip delivers each clock to one pin. Its
 insertion delay, from the pin to the block's own registers, is given below
-midway between early and late arrival (views of the make_signoff_2 layout,
+as the mean over the top's registers (views of the layout of commit 6853546,
 ``build/match_engine/flow/views/clock_CORNER.txt``). The lanes' registers and
 macros are inside the timing view's clock tree paths
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pin), which
@@ -156,22 +155,23 @@ the table also gives at the smallest input slew.
 =========== ======= ========================= ======= ===================================
 Clock       Corner  Top's registers, spread   Mean    View's clock tree paths
 =========== ======= ========================= ======= ===================================
-core_clk    slow    373.0 to 441.9 ps         405.0   317.6 to 490.8 ps
-core_clk    typical 285.0 to 330.1 ps         307.1   243.1 to 380.6 ps
-core_clk    fast    234.6 to 268.6 ps         251.7   201.7 to 319.7 ps
-fabric_clk  slow    94.8 to 104.2 ps          100.6   91.1 to 108.6 ps
-fabric_clk  typical 70.5 to 78.1 ps           75.4    68.2 to 81.1 ps
-fabric_clk  fast    57.3 to 64.3 ps           61.8    55.7 to 66.4 ps
+core_clk    slow    384.9 to 468.7 ps         428.4   364.7 to 485.0 ps
+core_clk    typical 292.2 to 353.2 ps         323.6   281.5 to 365.3 ps
+core_clk    fast    239.5 to 286.4 ps         264.1   234.8 to 299.2 ps
+fabric_clk  slow    89.4 to 96.1 ps           93.3    85.5 to 100.3 ps
+fabric_clk  typical 66.6 to 72.9 ps           70.2    64.1 to 75.6 ps
+fabric_clk  fast    53.8 to 60.3 ps           57.6    52.1 to 62.3 ps
 =========== ======= ========================= ======= ===================================
 
 The chip must clock the registers that exchange data with the block at the
 block's mean arrival after its own arrival at the block's pin, because every
 port budget below is measured from a register at that mean. For example, at
-the slow corner a chip register that drives ``in_tag`` is clocked about 405 ps
+the slow corner a chip register that drives ``in_tag`` is clocked about 428 ps
 after the clock edge reaches ``core_clk``. Inside the block the top's registers
-spread over 68.9 ps at the slow corner, and through the lanes the skew is
-159.9 ps over every sink and 107.7 ps over registers alone (make_signoff_2),
-which is over the specification's 100 ps and open.
+spread over 83.8 ps at the slow corner, and through the lanes the skew is
+91.6 ps over registers, each macro counted at its planned early offset, and the
+raw spread over every sink 105.7 ps (flat skew check, layout of commit
+6853546). The chip balances against the block's mean, not its spread.
 
 Port budgets
 ------------
@@ -185,13 +185,13 @@ and 1.05 on every cell and net (0.90 and 1.10 on the typical-only macros).
 ===================================================== ===== ========== ======= =======================
 Ports                                                 Dir   Clock      Outside In the standalone SDC
 ===================================================== ===== ========== ======= =======================
-in_valid, in_data, in_tag, in_bytes, in_last,         in    core_clk   360 ps  765.0 max, 251.6 min
+in_valid, in_data, in_tag, in_bytes, in_last,         in    core_clk   360 ps  788.4 max, 264.1 min
 in_config
-in_ready                                              out   core_clk   360 ps  -45.0 max, -251.6 min
-out_valid, out_data                                   out   core_clk   410 ps  5.0 max, -251.6 min
-out_ready                                             in    core_clk   410 ps  815.0 max, 251.6 min
-spill_valid, spill_data, spill_header, fill_ready     out   fabric_clk 625 ps  524.5 max, -61.8 min
-spill_ready, fill_valid, fill_data, fill_last         in    fabric_clk 625 ps  725.5 max, 61.8 min
+in_ready                                              out   core_clk   360 ps  -68.4 max, -264.1 min
+out_valid, out_data                                   out   core_clk   410 ps  -18.4 max, -264.1 min
+out_ready                                             in    core_clk   410 ps  838.4 max, 264.1 min
+spill_valid, spill_data, spill_header, fill_ready     out   fabric_clk 625 ps  531.6 max, -57.5 min
+spill_ready, fill_valid, fill_data, fill_last         in    fabric_clk 625 ps  718.4 max, 57.5 min
 scan_in, scan_out of chains 0 to 99, 100 to 103       both  core_clk,  360 ps, as the data ports
                                                             fabric_clk 625 ps
 ===================================================== ===== ========== ======= =======================
@@ -199,13 +199,14 @@ scan_in, scan_out of chains 0 to 99, 100 to 103       both  core_clk,  360 ps, a
 The standalone SDC (``match_engine.func.sdc``) states each budget as a number
 against the clock edge at the block's pin, so it needs neither the netlist's
 register names nor a procedure. It adds the reference register's arrival,
-midway between early and late, to every budget: the slow corner's (405.0 ps
-for ``core_clk``) to maximum delays and the fast corner's (251.6 ps) to minimum
-ones. It therefore times setup at the slow corner and hold at the fast corner
-as sign-off does. Timed alone on its netlist and parasitics with this file the
-block reads +1.4 ps of setup at the slow corner and +10.4 ps of hold at the
-fast one in the integration trial, against sign-off's +2.2 and +6.6 ps
-(make_signoff_2). At other corners its numbers are too tight.
+midway between early and late, to every budget: the slow corner's (428.4 ps
+for ``core_clk``) to maximum delays and the fast corner's (264.1 ps) to minimum
+ones (layout of commit 6853546). It therefore times setup at the slow corner
+and hold at the fast corner as sign-off does. Timed alone on its netlist and
+parasitics with the file of make_signoff_2's layout, the block read +1.4 ps of
+setup at the slow corner and +10.4 ps of hold at the fast one in the
+integration trial, against sign-off's +2.2 and +6.6 ps. At other corners its
+numbers are too tight. The trial has not been run again on the new outline.
 
 From the inputs to in_ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,12 +318,13 @@ Reserved M7 tracks
 The chip's buses cross the block on M7, on the reserved tracks. They are the
 tracks of the M7 grid (first track 0.016 um from the block's west edge, pitch
 0.064 um) with indices 3, 7, 11 and so on, at x = 0.208 um plus multiples of
-0.256 um from the west edge: 2,031 tracks over the 520.02 um outline. The
+0.256 um from the west edge: 1,985 tracks over the 508.14 um outline. The
 block keeps every shape off them by at least the M7 spacing from a wire of the
 track's width, and ``make handoff`` checks that on the routed layout
-(``reserved_tracks.rpt``: 0 of 2,031 blocked, make_signoff_2). The abstract
-opens each of them over the whole height (``abstract.json``: 2,031 of 2,031
-open). A bus wire must be 0.032 um wide on the track's centre line, and it
+(``reserved_tracks.rpt``: 0 of 1,985 blocked, layout of commit 6853546). The
+abstract opens each of them over the whole height (``abstract.json``: 1,985 of
+1,985 open). The last slot runs 0.02 um past the east edge and is open up to
+it. A bus wire must be 0.032 um wide on the track's centre line, and it
 enters M7 outside the outline, since every layer below is blocked over the
 block.
 

@@ -210,14 +210,80 @@ router's markers or sign-off's DRC count. Area is the die.
      - 0
      - 0
      - 920.83 x 660.96
+   * - lane_outline_1
+     - lane
+     - routed (flow)
+     - +5.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 155.79 x 119.88
+   * - signoff_lane_2
+     - lane
+     - sign-off
+     - +26.8
+     - 0
+     - +9.55
+     - 0
+     - 0 (sign-off)
+     - 155.79 x 119.88
+   * - top_outline_1
+     - top
+     - placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 508.14 x 254.07
+   * - flat_inready_1
+     - engine, flat
+     - routed
+     - -12.5 (flat)
+     - -61.3 (flat)
+     - +10.1 (flat)
+     - \-
+     - \-
+     - 508.14 x 254.07
+   * - clock_skew_1
+     - engine, flat
+     - routed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 508.14 x 254.07
+   * - rule_check_1
+     - both
+     - routed
+     - \-
+     - \-
+     - \-
+     - 1 edge
+     - 0
+     - 508.14 x 254.07
+   * - signoff_top_3
+     - top
+     - sign-off
+     - -11.0
+     - -26.5
+     - +12.4
+     - 1 edge
+     - 0 (sign-off)
+     - 508.14 x 254.07
 
 integration_trial_1 places the block's hand-off views in a small chip; its
 figures are the chip's paths through the block's timing view.
 
-The latest figures of both levels are those of make_signoff_2, built from a
-clean checkout (lane on commit 4b82191, top on commit 39f2365), in which both
-levels are signed off. signoff_top_2, make_signoff_1, signoff_top_1 and
-top_route_1 hold the earlier layouts of the top.
+The latest figures of both levels are those of signoff_lane_2 and
+signoff_top_3, whole sign-off runs on working builds of the outlines that the
+specification now bounds (lane of commits 4e474c1 and ec5bf3b, top of commit
+6853546). The lane is signed off there and the top is not (setup on two port
+paths and the slew limit at one pin). make_signoff_2 holds the last clean
+build in one ``make signoff``, on the earlier outline, and signoff_top_2,
+make_signoff_1, signoff_top_1 and top_route_1 the earlier layouts of the top.
 
 The testbench and sign-off's function checks run in CI with ``signoff run
 --only lock,design,bench``, ``--only mutants`` and ``--only coverage`` on both

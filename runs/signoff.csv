@@ -9,19 +9,19 @@ match_engine,bench_latency_spread_cycles,0
 match_engine,bench_port_held_cycles,9342
 match_engine,bench_rehash_drops,1304
 match_engine,bench_restore_cycles,1318
-match_engine,cell_area_um2,6840.45
-match_engine,core_area_um2,133530
-match_engine,die_area_um2,135210
+match_engine,cell_area_um2,6950.02
+match_engine,core_area_um2,127461
+match_engine,die_area_um2,129103
 match_engine,excepted_endpoints,1628
 match_engine,exceptions,18
-match_engine,hold_slack_ns,0.006592
+match_engine,hold_slack_ns,0.0124
 match_engine,max_delays_ns,2.159
 match_engine,period_ns,0.909
-match_engine,power_mw,422.4
-match_engine,setup_slack_ns,0.002176
+match_engine,power_mw,423.347
+match_engine,setup_slack_ns,-0.010993
 match_engine,synth_cells,34592
 match_engine,timed_endpoints,39420
-match_engine,wire_length_um,765223
+match_engine,wire_length_um,794230
 match_lane,bench_backlog_end_cycles,58
 match_lane,bench_backlog_port_cycles,69
 match_lane,bench_cycles,35589
@@ -32,15 +32,15 @@ match_lane,bench_latency_spread_cycles,0
 match_lane,bench_port_held_cycles,9342
 match_lane,bench_rehash_drops,1304
 match_lane,bench_restore_cycles,1318
-match_lane,cell_area_um2,5297.25
-match_lane,core_area_um2,18090.9
-match_lane,die_area_um2,18384.8
+match_lane,cell_area_um2,5258.8
+match_lane,core_area_um2,18379.5
+match_lane,die_area_um2,18676.1
 match_lane,excepted_endpoints,0
 match_lane,exceptions,2
-match_lane,hold_slack_ns,0.008877
+match_lane,hold_slack_ns,0.00955
 match_lane,period_ns,0.909
-match_lane,power_mw,91.1772
-match_lane,setup_slack_ns,0.02641
-match_lane,synth_cells,25905
+match_lane,power_mw,91.3842
+match_lane,setup_slack_ns,0.026802
+match_lane,synth_cells,26124
 match_lane,timed_endpoints,32256
-match_lane,wire_length_um,343718
+match_lane,wire_length_um,332665
