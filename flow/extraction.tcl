@@ -12,3 +12,13 @@ proc extract_with_cuts {} {
   close $handle
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 }
+
+# The same parasitics handed to the timer at every corner that is loaded, by
+# way of a SPEF: the extraction alone reaches no timing
+proc extract_for_timing {spef} {
+  extract_with_cuts
+  write_spef $spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
+  }
+}

@@ -2,8 +2,8 @@
 
 $(eval $(call flow_stage,match_engine,$(TOP_FLOW),6_global_route,global_route,$(TOP_FLOW)/5_clock.odb $(TOP_FENCES) scripts/port_budgets.tcl,$(TOP_SDC),$(TOP_NETLIST)))
 $(eval $(call flow_stage,match_engine,$(TOP_FLOW),6_route,route,$(TOP_FLOW)/6_global_route.odb scripts/port_budgets.tcl,$(TOP_SDC),$(TOP_NETLIST)))
-$(eval $(call flow_stage,match_engine,$(TOP_FLOW),6_eco,eco,$(TOP_FLOW)/6_route.odb tools/pnr_eco.tcl scripts/rule_check.py scripts/port_budgets.tcl,$(TOP_SDC),$(TOP_NETLIST)))
-$(eval $(call flow_stage,match_engine,$(TOP_FLOW),6_final,final,$(TOP_FLOW)/6_eco.odb scripts/port_budgets.tcl,$(TOP_SDC),$(TOP_NETLIST)))
+$(eval $(call flow_stage,match_engine,$(TOP_FLOW),6_eco,eco,$(TOP_FLOW)/6_route.odb tools/pnr_eco.tcl scripts/rule_check.py scripts/port_budgets.tcl flow/extraction.tcl,$(TOP_SDC),$(TOP_NETLIST)))
+$(eval $(call flow_stage,match_engine,$(TOP_FLOW),6_final,final,$(TOP_FLOW)/6_eco.odb scripts/port_budgets.tcl flow/extraction.tcl,$(TOP_SDC),$(TOP_NETLIST)))
 $(eval $(call flow_rule_check,match_engine,$(TOP_FLOW),6_final,$(TOP_MACRO_LEF)))
 
 # GDS, with the routed lane's own merged in

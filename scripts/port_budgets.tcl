@@ -79,6 +79,19 @@ proc port_budgets::apply {outside} {
 
   foreach call $held {
     lassign $call command words
+    # With several corners loaded, one plain delay would carry one corner's
+    # arrival into every corner: the fast corner's early arrival made every
+    # input path miss hold at the slow corner by the gap between the corners,
+    # and hold repair padded out_ready's paths with about 300 ps of buffers.
+    # An input's budget counts from the reference as sign-off's does at each
+    # corner (the launch side's own arrival), so it keeps its reference pin
+    # there. An output's keeps the plain delay, whose corner mixing only makes
+    # the fast corner's setup and the slow corner's hold read better than they
+    # are, where neither binds.
+    if {$command eq "set_input_delay" && [sta::multi_corner]} {
+      ::set_input_delay {*}$words
+      continue
+    }
     set options {}
     set positional {}
     set clock ""

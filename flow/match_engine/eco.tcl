@@ -14,7 +14,8 @@ load_stage_corners 6_route
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
 route_nets_on [trunk_nets $clock_ports] $dfm_trunk_layers
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+source $::env(FLOW_DIR)/extraction.tcl
+extract_for_timing $build_dir/6_eco.spef
 port_budgets::apply {}
 
 # Slews and loads on the routed wires
