@@ -20,6 +20,9 @@ CELL_LEF := $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.l
 TECH_LEF := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
 SEQ_LIBERTY := $(foreach vt,LVT RVT SLVT,$(KIT_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
+# Layout tool settings of one level alone, sourced by its setup.tcl
+LEVEL_HOOKS_match_engine := tools/pnr_top.tcl
+
 # Environment of a stage session
 # $(1) level, $(2) build folder, $(3) SDC, $(4) netlist
 flow_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow SCRIPTS_DIR=$(CURDIR)/scripts \
@@ -30,7 +33,7 @@ flow_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow SCRIPTS_DIR=$(CU
 # $(1) level, $(2) build folder, $(3) stage, $(4) script, $(5) inputs, $(6) SDC, $(7) netlist
 define flow_stage
 $(2)/$(3).sha256: FORCE $(5) $(2)/dfm/rules.tcl
-	$$(call content_stamp,$(5) flow/$(1)/setup.tcl flow/$(1)/$(4).tcl $(FLOW_COMMON) $(6) $(2)/dfm/rules.tcl,$$(PNR_VERSION))
+	$$(call content_stamp,$(5) flow/$(1)/setup.tcl flow/$(1)/$(4).tcl $(FLOW_COMMON) $(LEVEL_HOOKS_$(1)) $(6) $(2)/dfm/rules.tcl,$$(PNR_VERSION))
 
 $(2)/$(3).odb: $(2)/$(3).sha256
 	$$(call pnr_stage,$$(call flow_env,$(1),$(2),$(6),$(7)),flow/$(1)/$(4).tcl,$(2)/$(3).log)

@@ -1,6 +1,7 @@
 # Top level settings
 
 set design match_engine
+source [file join [file dirname $::env(PNR_HOOKS)] pnr_top.tcl]
 set cell_flavors {LVT RVT SLVT}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
