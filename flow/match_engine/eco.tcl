@@ -25,16 +25,63 @@ port_budgets::apply {}
 # first, so that only new and resized cells move, and only their nets are
 # routed again. The scan enable trees are repaired too.
 set block [ord::get_db_block]
-set masters [dict create]
-set statuses [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set statuses [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+
+# A round of changes: every placed cell is locked before it, and after it the
+# new and resized cells are legalized and their nets routed again
+proc eco_begin {} {
+  set ::masters [dict create]
+  set ::statuses [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::masters [$inst getName] [[$inst getMaster] getName]
+    dict set ::statuses [$inst getName] [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
+  global_route -start_incremental
 }
-global_route -start_incremental
+
+proc eco_finish {} {
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::masters $name]} {
+      lappend changed $inst
+    } elseif {[dict get $::masters $name] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      lappend changed $inst
+    }
+  }
+  puts "eco: [llength $changed] cells added or resized"
+  legalize
+
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: wires of [dict size $nets] nets routed again"
+  global_route -end_incremental
+  dict for {name status} $::statuses {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus $status
+    }
+  }
+  route_nets_first [trunk_nets $::clock_ports] -output_drc $::build_dir/6_eco.drc.rpt -verbose 1 \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M5
+}
+
+eco_begin
 source [file join [file dirname $::env(PNR_HOOKS)] pnr_eco.tcl]
 repair_limits_only
 repair_design_with_scan -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin \
@@ -80,44 +127,27 @@ unset_dont_use $hold_cells
 repair_hold_misses $hold_margin
 set_dont_use $dont_use_cells
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    lappend changed $inst
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-    lappend changed $inst
-  }
-}
-puts "eco: [llength $changed] cells added or resized"
-legalize
+eco_finish
 
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
+# Limits once more, on the wires just routed
+# The buffers that the limit repair adds are routed only in the round above,
+# and one of them drove 303 um of new wire to three loads 194 um apart, which
+# sign-off read at 461 ps of slew against 320 ps (load_slew36715 in the
+# layout of commit 760fbcf). The wires are extracted again, and while
+# any pin is over its limit, the limit repair runs on them for another round.
+set limit_rounds 2
+for {set round 1} {$round <= $limit_rounds} {incr round} {
+  extract_for_timing $build_dir/6_eco.spef
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "eco: $misses pins over a slew or load limit after [expr {$round - 1}] more rounds"
+  if {$misses == 0} {
+    break
   }
+  eco_begin
+  repair_design_with_scan -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin \
+    -max_wire_length $eco_wire_length
+  eco_finish
 }
-foreach net [dict values $nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: wires of [dict size $nets] nets routed again"
-global_route -end_incremental
-dict for {name status} $statuses {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus $status
-  }
-}
-
-route_nets_first [trunk_nets $clock_ports] -output_drc $build_dir/6_eco.drc.rpt -verbose 1 \
-  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M5
 
 # Trunk wire off its layers
 # The router still left a few trunk nets with an M5 piece beside a buffer,
@@ -147,7 +177,7 @@ proc trunk_nets_off_layers {round} {
   return [lsearch -all -inline -not -exact $names ""]
 }
 
-set trunk_reroute_rounds 3
+set trunk_reroute_rounds 6
 for {set round 1} {$round <= $trunk_reroute_rounds} {incr round} {
   set names [trunk_nets_off_layers $round]
   puts "eco: [llength $names] trunk nets with wire off their layers after round [expr {$round - 1}]"
