@@ -34,13 +34,13 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_256x256]
 # midway between early and late. Maximum delays take the slow corner's arrival and minimum delays the fast
 # corner's, so this file times setup at the slow corner and hold at the fast one as sign-off does, and reads
 # too tight at the other corners. Clock arrival at that register (ps):
-#   core_clk, slow: 398.0 to 458.8 at u_store.dir_slot[94]$_DFFE_PP_/CLK
-#   core_clk, fast: 245.9 to 282.2 at u_store.dir_position[639]$_DFFE_PP_/CLK
-#   fabric_clk, slow: 84.5 to 102.2 at u_spill_fill.u_fill_fifo.memory[6][74]$_DFFE_PP_/CLK
-#   fabric_clk, fast: 52.8 to 62.3 at u_spill_fill.u_fill_fifo.memory[1][71]$_DFFE_PP_/CLK
+#   core_clk, slow: 399.9 to 461.2 at u_store.dir_position[26]$_DFFE_PP_/CLK
+#   core_clk, fast: 247.7 to 284.1 at u_spill_fill.u_spill_fifo.memory[6][56]$_DFFE_PP_/CLK
+#   fabric_clk, slow: 84.0 to 101.2 at u_spill_fill.u_fill_fifo.memory[1][51]$_DFFE_PP_/CLK
+#   fabric_clk, fast: 53.0 to 62.5 at u_spill_fill.port_data[31]$_DFFE_PP_/CLK
 
 # Core ports, scan chains 0 to 99 among them
-set_input_delay -clock core_clk -max 3428.4 \
+set_input_delay -clock core_clk -max 3430.6 \
     [get_ports {in_* out_* scan_en scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] \
      scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] \
      scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] \
@@ -70,7 +70,7 @@ set_input_delay -clock core_clk -max 3428.4 \
      scan_in[92] scan_out[92] scan_in[93] scan_out[93] scan_in[94] scan_out[94] scan_in[95] \
      scan_out[95] scan_in[96] scan_out[96] scan_in[97] scan_out[97] scan_in[98] scan_out[98] \
      scan_in[99] scan_out[99]} -filter {direction == input}]
-set_input_delay -clock core_clk -min 264.1 \
+set_input_delay -clock core_clk -min 265.9 \
     [get_ports {in_* out_* scan_en scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] \
      scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] \
      scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] \
@@ -100,7 +100,7 @@ set_input_delay -clock core_clk -min 264.1 \
      scan_in[92] scan_out[92] scan_in[93] scan_out[93] scan_in[94] scan_out[94] scan_in[95] \
      scan_out[95] scan_in[96] scan_out[96] scan_in[97] scan_out[97] scan_in[98] scan_out[98] \
      scan_in[99] scan_out[99]} -filter {direction == input}]
-set_output_delay -clock core_clk -max 2571.6 \
+set_output_delay -clock core_clk -max 2569.4 \
     [get_ports {in_* out_* scan_en scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] \
      scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] \
      scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] \
@@ -130,7 +130,7 @@ set_output_delay -clock core_clk -max 2571.6 \
      scan_in[92] scan_out[92] scan_in[93] scan_out[93] scan_in[94] scan_out[94] scan_in[95] \
      scan_out[95] scan_in[96] scan_out[96] scan_in[97] scan_out[97] scan_in[98] scan_out[98] \
      scan_in[99] scan_out[99]} -filter {direction == output}]
-set_output_delay -clock core_clk -min -264.1 \
+set_output_delay -clock core_clk -min -265.9 \
     [get_ports {in_* out_* scan_en scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] \
      scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] \
      scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] \
@@ -162,16 +162,16 @@ set_output_delay -clock core_clk -min -264.1 \
      scan_in[99] scan_out[99]} -filter {direction == output}]
 
 # Fabric ports, scan chains 100 to 103 among them
-set_input_delay -clock fabric_clk -max 3093.3 \
+set_input_delay -clock fabric_clk -max 3092.6 \
     [get_ports {spill_* fill_* scan_in[100] scan_out[100] scan_in[101] scan_out[101] scan_in[102] scan_out[102] \
      scan_in[103] scan_out[103]} -filter {direction == input}]
-set_input_delay -clock fabric_clk -min 57.5 \
+set_input_delay -clock fabric_clk -min 57.8 \
     [get_ports {spill_* fill_* scan_in[100] scan_out[100] scan_in[101] scan_out[101] scan_in[102] scan_out[102] \
      scan_in[103] scan_out[103]} -filter {direction == input}]
-set_output_delay -clock fabric_clk -max 2906.7 \
+set_output_delay -clock fabric_clk -max 2907.4 \
     [get_ports {spill_* fill_* scan_in[100] scan_out[100] scan_in[101] scan_out[101] scan_in[102] scan_out[102] \
      scan_in[103] scan_out[103]} -filter {direction == output}]
-set_output_delay -clock fabric_clk -min -57.5 \
+set_output_delay -clock fabric_clk -min -57.8 \
     [get_ports {spill_* fill_* scan_in[100] scan_out[100] scan_in[101] scan_out[101] scan_in[102] scan_out[102] \
      scan_in[103] scan_out[103]} -filter {direction == output}]
 
