@@ -359,12 +359,14 @@ def budget(command, args, arrivals):
         if side in args:
             at = args.index(side) + 1
             value = float(args[at])
-            # One arrival a corner, midway between early and late, for inputs and
-            # outputs alike, so that a path from an input straight to an output keeps
-            # the whole window between its two budgets, as it does at sign-off, where
-            # both budgets name the same register.
-            corner = "slow" if side == "-max" else "fast"
-            shift = (float(times[f"{corner}_early"]) + float(times[f"{corner}_late"])) / 2
+            # Sign-off counts a maximum delay from the reference register's late
+            # arrival and a minimum delay from its early one, at inputs and outputs
+            # alike, so a path from an input straight to an output keeps the whole
+            # window between its two budgets. The midpoint of the two, used before,
+            # kept that window but read register-to-output paths 30.7 ps tighter and
+            # input-to-register paths 30.7 ps looser than sign-off.
+            corner, edge = ("slow", "late") if side == "-max" else ("fast", "early")
+            shift = float(times[f"{corner}_{edge}"])
             args[at] = f"{value + shift if command == 'set_input_delay' else value - shift:.1f}"
     return args
 
@@ -423,10 +425,10 @@ def write_constraints(source, arrivals, header, frame_note):
 def frame_lines(arrivals):
     lines = [
         "# Port budgets count from the clock edge at the block's own clock pin. The block's sign-off measures them from",
-        "# the clock at a register near its clock tree's mean arrival, so each budget here adds that register's arrival,",
-        "# midway between early and late. Maximum delays take the slow corner's arrival and minimum delays the fast",
-        "# corner's, so this file times setup at the slow corner and hold at the fast one as sign-off does, and reads",
-        "# too tight at the other corners. Clock arrival at that register (ps):",
+        "# the clock at a register near its clock tree's mean arrival, so each budget here adds that register's arrival.",
+        "# Maximum delays take the slow corner's late arrival and minimum delays the fast corner's early one, so this",
+        "# file times setup at the slow corner and hold at the fast one as sign-off does, and reads too tight at the",
+        "# other corners. Clock arrival at that register (ps):",
     ]
     for clock, times in sorted(arrivals.items()):
         for corner in ("slow", "fast"):
