@@ -158,8 +158,8 @@ routed both levels.
    * - F1
      - A skid register at the west port takes a stream's first data beat two cycles after its OPEN_SEGMENT write, while its lane opens about 1,360 cycles later, so its tokens leave about 1,410 cycles after the beat was taken (limit 64, spread 0). A beat in the first cycle after a core reset is taken the same way, with a latency of at least 177.
      - high
-     - ``in_ready`` keeps its compare with ``in_tag``, with no register at the port. The 66 ps by which the path missed in flat timing came from the flat check's reading of the port budgets, which now follows sign-off's, and the integration notes give the path and its budget.
-     - flat timing of ``in_tag`` to ``in_ready`` in both modes at the slow and fast corners (run record flat_inready_1); bench: switch and resets runs, latency 48 with spread 0
+     - ``in_ready`` keeps its compare with ``in_tag``, with no register at the port. The 66 ps by which the path missed in flat timing came from the flat check's reading of the port budgets, which now follows sign-off's. The last 11 ps came from the layout tool rebuilding the compare's gates, which the acceptance logic shares, into a slower form; the top's repairs now keep the logic as synthesis built it. The integration notes give the path and its budget.
+     - flat timing of ``in_tag`` to ``in_ready`` in both modes at the slow and fast corners (run records flat_inready_1 and top_ports_1: +6.7 ps flat, +7.2 ps at sign-off); bench: switch and resets runs, latency 48 with spread 0
    * - F2
      - With a skid register, lane 0 on literals and ``out_ready`` low for 100 cycles, stream 0's beats keep flowing into staging, the caught-up condition never holds, and latency stays at 69 cycles for the rest of the segment.
      - high

@@ -14,7 +14,7 @@ The chip team receives it as a GDS, an abstract, timing views at three corners,
 netlists, parasitics and constraints, and uses them without changing the
 block. This document gives what the chip needs to place, power, route and time
 it. Figures carry the run they come from. The views in ``views/match_engine``
-were written from the layout of commit 6853546 (the 941-row outline), and the
+were written from the layout of commit 7300077 (the 941-row outline), and the
 outline, pins and clock figures below come from the files that ``make
 handoff`` generates from that layout, so they are regenerated with them.
 
@@ -67,7 +67,7 @@ Outline and placement
 ---------------------
 
 The outline is 508.14 x 254.07 um, 129,103 um2 (``build/handoff/abstract.json``,
-layout of commit 6853546).
+layout of commit 7300077).
 
 The block must be placed in R0 with its origin on a multiple of 0.768 um in x
 and of 2.16 um in y. In x that keeps its M5 and M7 tracks on the chip's own
@@ -98,7 +98,7 @@ The layout tool writes the abstract with every layer blocked whole, and
 Pin map
 ~~~~~~~
 
-The table is ``build/handoff/pin_map.rst`` of the layout of commit 6853546.
+The table is ``build/handoff/pin_map.rst`` of the layout of commit 7300077.
 Positions are the pin centres along the edge, in um from the south-west
 corner, and each pin is 0.024 um wide on M4 and M5 and 0.032 um on M7.
 
@@ -146,7 +146,7 @@ fabric_clk  1,250 ps  38 ps setup, 8 ps hold north fabric side of the spill and 
 The clocks are asynchronous to each other. Both trees are built inside the
 block from its clock pins, so the chip delivers each clock to one pin. Its
 insertion delay, from the pin to the block's own registers, is given below
-as the mean over the top's registers (views of the layout of commit 6853546,
+as the mean over the top's registers (views of the layout of commit 7300077,
 ``build/match_engine/flow/views/clock_CORNER.txt``). The lanes' registers and
 macros are inside the timing view's clock tree paths
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pin), which
@@ -155,23 +155,25 @@ the table also gives at the smallest input slew.
 =========== ======= ========================= ======= ===================================
 Clock       Corner  Top's registers, spread   Mean    View's clock tree paths
 =========== ======= ========================= ======= ===================================
-core_clk    slow    384.9 to 468.7 ps         428.4   364.7 to 485.0 ps
-core_clk    typical 292.2 to 353.2 ps         323.6   281.5 to 365.3 ps
-core_clk    fast    239.5 to 286.4 ps         264.1   234.8 to 299.2 ps
-fabric_clk  slow    89.4 to 96.1 ps           93.3    85.5 to 100.3 ps
-fabric_clk  typical 66.6 to 72.9 ps           70.2    64.1 to 75.6 ps
-fabric_clk  fast    53.8 to 60.3 ps           57.6    52.1 to 62.3 ps
+core_clk    slow    397.1 to 466.0 ps         430.6   369.7 to 489.1 ps
+core_clk    typical 302.9 to 349.8 ps         325.7   285.4 to 369.0 ps
+core_clk    fast    249.6 to 283.6 ps         265.9   238.3 to 302.5 ps
+fabric_clk  slow    88.1 to 99.8 ps           92.6    84.3 to 103.5 ps
+fabric_clk  typical 65.1 to 75.3 ps           70.1    62.8 to 77.8 ps
+fabric_clk  fast    52.3 to 62.4 ps           57.7    50.6 to 64.2 ps
 =========== ======= ========================= ======= ===================================
 
 The chip must clock the registers that exchange data with the block at the
 block's mean arrival after its own arrival at the block's pin, because every
 port budget below is measured from a register at that mean. For example, at
-the slow corner a chip register that drives ``in_tag`` is clocked about 428 ps
+the slow corner a chip register that drives ``in_tag`` is clocked about 431 ps
 after the clock edge reaches ``core_clk``. Inside the block the top's registers
-spread over 83.8 ps at the slow corner, and through the lanes the skew is
-91.6 ps over registers, each macro counted at its planned early offset, and the
-raw spread over every sink 105.7 ps (flat skew check, layout of commit
-6853546). The chip balances against the block's mean, not its spread.
+spread over 68.9 ps at the slow corner. Through the lanes the skew of
+``core_clk`` is 83.4 ps over every sink, each macro counted at its planned
+offset, and also 83.4 ps over registers alone, with an insertion delay of
+495.1 ps. The raw spread over every sink, with the macros as they are, is
+104.8 ps. At the fast corner the skew is 46.2 ps (flat skew check, layout of
+commit 7300077). The chip balances against the block's mean, not its spread.
 
 Port budgets
 ------------
@@ -185,28 +187,33 @@ and 1.05 on every cell and net (0.90 and 1.10 on the typical-only macros).
 ===================================================== ===== ========== ======= =======================
 Ports                                                 Dir   Clock      Outside In the standalone SDC
 ===================================================== ===== ========== ======= =======================
-in_valid, in_data, in_tag, in_bytes, in_last,         in    core_clk   360 ps  788.4 max, 264.1 min
+in_valid, in_data, in_tag, in_bytes, in_last,         in    core_clk   360 ps  821.2 max, 247.7 min
 in_config
-in_ready                                              out   core_clk   360 ps  -68.4 max, -264.1 min
-out_valid, out_data                                   out   core_clk   410 ps  -18.4 max, -264.1 min
-out_ready                                             in    core_clk   410 ps  838.4 max, 264.1 min
-spill_valid, spill_data, spill_header, fill_ready     out   fabric_clk 625 ps  531.6 max, -57.5 min
-spill_ready, fill_valid, fill_data, fill_last         in    fabric_clk 625 ps  718.4 max, 57.5 min
+in_ready                                              out   core_clk   360 ps  -101.2 max, -247.7 min
+out_valid, out_data                                   out   core_clk   410 ps  -51.2 max, -247.7 min
+out_ready                                             in    core_clk   410 ps  871.2 max, 247.7 min
+spill_valid, spill_data, spill_header, fill_ready     out   fabric_clk 625 ps  523.8 max, -53.0 min
+spill_ready, fill_valid, fill_data, fill_last         in    fabric_clk 625 ps  726.2 max, 53.0 min
 scan_in, scan_out of chains 0 to 99, 100 to 103       both  core_clk,  360 ps, as the data ports
                                                             fabric_clk 625 ps
 ===================================================== ===== ========== ======= =======================
 
 The standalone SDC (``match_engine.func.sdc``) states each budget as a number
 against the clock edge at the block's pin, so it needs neither the netlist's
-register names nor a procedure. It adds the reference register's arrival,
-midway between early and late, to every budget: the slow corner's (428.4 ps
-for ``core_clk``) to maximum delays and the fast corner's (264.1 ps) to minimum
-ones (layout of commit 6853546). It therefore times setup at the slow corner
-and hold at the fast corner as sign-off does. Timed alone on its netlist and
-parasitics with the file of make_signoff_2's layout, the block read +1.4 ps of
-setup at the slow corner and +10.4 ps of hold at the fast one in the
-integration trial, against sign-off's +2.2 and +6.6 ps. At other corners its
-numbers are too tight. The trial has not been run again on the new outline.
+register names nor a procedure. It adds the reference register's arrival to
+every budget, as sign-off counts it: the slow corner's late arrival (461.2 ps
+for ``core_clk``) to maximum delays and the fast corner's early arrival
+(247.7 ps) to minimum ones (layout of commit 7300077). It therefore times
+setup at the slow corner and hold at the fast corner as sign-off does, and
+reads too tight at the other corners.
+
+Timed alone with this file (run record integration_trial_2), the block reads
++6.7 ps on ``in_tag`` to ``in_ready``, +3.8 ps on ``out_valid`` and +9.2 ps
+into the parser's input registers at the slow corner, and +3.9 ps of hold at
+the fast corner (``fill_data`` into the fill FIFO). On the same layout
+sign-off reads +7.2 ps of setup and +9.1 ps of hold, and the engine timed flat
++6.7 ps and +10.1 ps. The file is on the safe side of sign-off by 5.2 ps on
+hold; that difference has not been traced to a path of sign-off's report.
 
 From the inputs to in_ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -216,20 +223,21 @@ combinational function of ``in_tag``, ``in_config``, ``in_bytes`` and
 ``in_last``, besides flops of the parser. The two 360 ps budgets leave
 909 - 360 - 360 - 27 = 162 ps inside the block for that path (Top level
 design document, sections Port handshake and Sizes). In the slow view, at the smallest slew and load,
-the arcs to ``in_ready`` take up to 149 ps from ``in_tag``, 134 ps from
-``in_bytes``, 113 ps from ``in_last`` and 105 ps from ``in_config``. From the
-clock, ``in_ready`` leaves the block 899 ps after the edge at ``core_clk`` at
-the slow corner (536 ps at the earliest), 666 ps at the typical corner and 535 ps at the
-fast one. The latest of these comes through the parser's port gating, which
-includes the synchronized core reset. In the standalone SDC an ``in_tag`` that
-arrives at 765 ps must give ``in_ready`` by 909 + 45 - 27 = 927 ps, and this is
-the block's worst path (+1.4 ps alone, +2.2 ps at sign-off).
+the arcs to ``in_ready`` take up to 145 ps from ``in_tag``, 132 ps from
+``in_bytes``, 90 ps from ``in_last`` and 105 ps from ``in_config``. From the
+clock, ``in_ready`` leaves the block 831 ps after the edge at ``core_clk`` at
+the slow corner (550 ps at the earliest), 607 ps at the typical corner and
+483 ps at the fast one. The latest of these comes through the parser's port
+gating, which includes the synchronized core reset. In the standalone SDC an
+``in_tag`` that arrives at 821.2 ps must give ``in_ready`` by
+909 + 101.2 - 27 = 983.2 ps. This is the block's worst path at sign-off
+(+7.2 ps).
 
 The chip must therefore present ``in_tag`` and the other inputs early in the
 cycle and take ``in_ready`` late. The hold side of the inputs is large: the
-slow view asks ``in_tag`` to stay for 286 ps after the edge at the pin, 225 ps
-at the typical corner and 192 ps at the fast one, because the block's registers
-are clocked that much later.
+slow view asks ``in_tag`` to stay for up to 346 ps after the edge at the pin,
+272 ps at the typical corner and 227 ps at the fast one, because the block's
+registers are clocked that much later.
 
 Resets
 ------
@@ -289,10 +297,16 @@ Power
 
 The supply pins are the block's M9 straps, 2 um wide on a 12.5 um pitch, VDD
 first at x = 3.205 um from the west edge and VSS 6.25 um east of each VDD
-strap, 42 VDD and 41 VSS straps from y = 1.071 to 258.939 um. The chip joins
-them at M9, and the plan feeds them at bumps on a 50 um pitch for each rail,
-four straps of a rail between bumps. Under M9 the block has its own M8 bus
-straps and via stacks down to the top's M5 straps and the lanes' M5 straps.
+strap. There are 41 VDD straps from y = 1.071 to 252.999 um and 40 VSS straps
+from y = 1.071 to 253.218 um (abstract of the layout of commit 7300077). The
+chip joins them at M9, and the plan feeds them at bumps on a 50 um pitch for
+each rail, four straps of a rail between bumps. Under M9 the block has its own
+M8 bus straps and via stacks down to the top's M5 straps and the lanes' M5
+straps.
+
+The power and drop figures below are still those of make_signoff_2, which ran
+on an earlier layout of the top, and will be refreshed from sign-off on the
+current one.
 
 ============================================== ======================== ==============
 Figure                                         Value                    Run
@@ -321,16 +335,16 @@ tracks of the M7 grid (first track 0.016 um from the block's west edge, pitch
 0.256 um from the west edge: 1,985 tracks over the 508.14 um outline. The
 block keeps every shape off them by at least the M7 spacing from a wire of the
 track's width, and ``make handoff`` checks that on the routed layout
-(``reserved_tracks.rpt``: 0 of 1,985 blocked, layout of commit 6853546). The
+(``reserved_tracks.rpt``: 0 of 1,985 blocked, layout of commit 7300077). The
 abstract opens each of them over the whole height (``abstract.json``: 1,985 of
 1,985 open). The last slot runs 0.02 um past the east edge and is open up to
 it. A bus wire must be 0.032 um wide on the track's centre line, and it
 enters M7 outside the outline, since every layer below is blocked over the
 block.
 
-In the integration trial (see below) eight nets from registers south of the
-block to registers north of it routed straight across on reserved tracks, with
-no router marker.
+In both integration trials (see below) eight nets from registers south of
+the block to registers north of it routed straight across on reserved tracks,
+with no router marker.
 
 Manufacturability rules
 -----------------------
@@ -344,30 +358,39 @@ top. ``dfm_rules.py`` reads the installed kit and writes those settings, and
 hand-off gives their command lines at chip level. There the padding count
 applies to the chip's own cells, the trunk count to the clock ports given to
 it, and the reserved-track count lists the chip's own shapes on those tracks,
-which over the block are its bus wires. In the integration trial it counted
-27 such shapes, whose examples are bus and clock wires.
+which over the block are its bus wires. In the first integration trial it
+counted 27 such shapes, whose examples are bus and clock wires.
 
 Integration trial
 -----------------
 
 ``make integration-trial`` (outside CI) reads the hand-off as the chip team
-will. It places the abstract in a chip of 920.832 x 660.960 um with 200 um
-around it, joins its supplies at M9, routes the bus above and registers to
-``in_tag``, ``in_ready`` and ``out_data[3:0]``, and times each path at every
-corner through the timing view and through the block's own netlists and
-parasitics. Its record is the run record integration_trial_1. The two agree
-within 0.7 ps on every path at every corner, once the timing views carry the
-block's derates on their delay arcs, and with the chip's registers clocked at
-the block's reference arrival every path meets (the least is 18.9 ps of hold
-from the block to ``in_ready``'s register at the fast corner).
+will. It places the abstract in a chip with 200 um around it, joins its
+supplies at M9, routes the bus above and registers to ``in_tag``, ``in_ready``
+and ``out_data[3:0]``, and times each path at every corner through the timing
+view and through the block's own netlists and parasitics. The first trial ran
+on the layout of make_signoff_2, in a chip of 920.832 x 660.960 um, and its
+record is the run record integration_trial_1. The two agree within 0.7 ps on
+every path at every corner, once the timing views carry the block's derates on
+their delay arcs, and with the chip's registers clocked at the block's
+reference arrival every path meets (the least is 18.9 ps of hold from the
+block to ``in_ready``'s register at the fast corner). The second trial, on the
+layout of commit 7300077 in a chip of 909.312 x 656.640 um (run record
+integration_trial_2), joined all 81 supply pins at M9, routed the bus across
+on reserved tracks with no marker, and found view and flat block within
+0.5 ps on every path at every corner. One chip path misses there:
+``out_data`` into a chip register at the fast corner, by 3.6 ps of hold. The
+trial checks hold at the late arrival of the block's reference, 39.1 ps after
+the early one, while the block's budget of 0 ps counts from the early arrival,
+as sign-off does, and the block meets it. A chip that clocks the registers
+that capture ``out_data`` later than the block's reference early arrival must
+pad those paths by that much on its side.
 
 Open items
 ----------
 
 What is still open on the block stands in ``signoff/pending``, with its figure:
-flat setup through ``in_ready`` when the engine is timed flat, clock skew
-through the hierarchy, the rule check of the routed levels and the lane's
-utilization. For the chip, two more are open. The specification gives no
-figure for the chip's share of the static drop. The views, the outline and the
-pin map will change with the new floorplan of the top, and must be written
-again from the database that closure signs off.
+the rule check of the routed top, which still finds one clock trunk piece off
+its layers, and a run of the whole sign-off in one call from a clean checkout.
+For the chip, one more is open: the specification gives no figure for the
+chip's share of the static drop.
