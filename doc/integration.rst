@@ -304,18 +304,14 @@ each rail, four straps of a rail between bumps. Under M9 the block has its own
 M8 bus straps and via stacks down to the top's M5 straps and the lanes' M5
 straps.
 
-The power and drop figures below are still those of make_signoff_2, which ran
-on an earlier layout of the top, and will be refreshed from sign-off on the
-current one.
-
 ============================================== ======================== ==============
 Figure                                         Value                    Run
 ============================================== ======================== ==============
-Power on sign-off's workload                   422.4 mW                 make_signoff_2
-Current per rail at 0.7 V                      about 600 mA             make_signoff_2
-Current per bump, 50 bumps a rail              about 12 mA              make_signoff_2
-Static drop of the top, VDD and VSS            1.44%, 1.45% of 2%       make_signoff_2
-Static drop of the lane                        0.93% of 1%              make_signoff_2
+Power on sign-off's workload                   423.3 mW                 make_signoff_3
+Current per rail at 0.7 V                      about 605 mA             make_signoff_3
+Current per bump, 50 bumps a rail              about 12 mA              make_signoff_3
+Static drop of the top, VDD and VSS            1.57%, 1.65% of 2%       make_signoff_3
+Static drop of the lane                        0.74% of 1%              make_signoff_3
 ============================================== ======================== ==============
 
 Of the 3% of static drop per rail that the specification allows, the block
@@ -323,7 +319,7 @@ spends all of it below its M9 straps, 2% in the top and 1% in each lane, and
 sign-off measures it from the M9 straps. Whatever the chip loses between its
 bumps and the M9 straps is the chip's own share, on top of the 3%. The
 specification gives no figure for that share, so it must be agreed. Nearly all
-of the power is the macros' (405.1 mW), whose views are typical only, so these
+of the power is the macros' (405.9 mW), whose views are typical only, so these
 figures are estimates.
 
 Reserved M7 tracks

@@ -273,17 +273,44 @@ router's markers or sign-off's DRC count. Area is the die.
      - 1 edge
      - 0 (sign-off)
      - 508.14 x 254.07
+   * - top_ports_1
+     - top
+     - routed
+     - +7.2
+     - 0
+     - +9.1
+     - 3 edges
+     - 0
+     - 508.14 x 254.07
+   * - rule_check_2
+     - top
+     - routed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 508.14 x 254.07
+   * - make_signoff_3
+     - both
+     - sign-off
+     - +7.2 (top), +26.8 (lane)
+     - 0
+     - +9.1 (top), +9.55 (lane)
+     - 3 edges
+     - 0 (sign-off)
+     - 508.14 x 254.07
 
-integration_trial_1 places the block's hand-off views in a small chip; its
+integration_trial_1 and integration_trial_2 place the block's hand-off views
+in a small chip, on make_signoff_2's layout and on the release layout; their
 figures are the chip's paths through the block's timing view.
 
-The latest figures of both levels are those of signoff_lane_2 and
-signoff_top_3, whole sign-off runs on working builds of the outlines that the
-specification now bounds (lane of commits 4e474c1 and ec5bf3b, top of commit
-6853546). The lane is signed off there and the top is not (setup on two port
-paths and the slew limit at one pin). make_signoff_2 holds the last clean
-build in one ``make signoff``, on the earlier outline, and signoff_top_2,
-make_signoff_1, signoff_top_1 and top_route_1 the earlier layouts of the top.
+The latest figures of both levels are those of make_signoff_3, ``make
+signoff`` in one call from a clean checkout of commit 5e5d4ba (release 1.0), in
+which both levels ended in SIGNOFF PASS. signoff_lane_2 and signoff_top_3 hold
+the first whole sign-off runs of the 941-row outline, on working builds, and
+make_signoff_2, signoff_top_2, make_signoff_1, signoff_top_1 and top_route_1
+the earlier layouts of the top.
 
 The testbench and sign-off's function checks run in CI with ``signoff run
 --only lock,design,bench``, ``--only mutants`` and ``--only coverage`` on both

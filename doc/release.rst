@@ -1,0 +1,97 @@
+Release 1.0
+===========
+
+Release 1.0 of match_engine is commit 5e5d4ba. It was built from a clean
+checkout of that commit and judged by ``make signoff`` in one call (run record
+make_signoff_3). The integration notes (Integrating match_engine) tell the chip team
+how to place, power, route and time the block.
+
+Views
+-----
+
+``make handoff`` writes the views from the routed databases into
+``build/handoff``. The abstract, the timing views and the stand-alone
+constraints are also committed in ``views/match_engine``, and sign-off's
+rebuilt check holds them equal to the ones that ``make handoff`` writes.
+
+=============================== ============ ===================================================
+View                            Committed    Source
+=============================== ============ ===================================================
+match_engine.gds                no           routed top with the lanes' GDS merged in
+match_engine.lef                yes          abstract of the routed top, reserved M7 tracks open
+match_engine_slow.lib           yes          timing view, SS 0.63 V 100 C, slow corner alone
+match_engine_typical.lib        yes          timing view, TT 0.70 V 25 C, typical corner alone
+match_engine_fast.lib           yes          timing view, FF 0.77 V 0 C, fast corner alone
+match_engine.func.sdc           yes          stand-alone constraints, functional mode
+match_engine.scan_shift.sdc     yes          stand-alone constraints, scan shift mode
+match_engine.v, match_lane.v    no           routed netlists of the top and the lane
+match_*_CORNER.spef             no           parasitics of each level, one file a corner
+dfm_rules.py, rule_check.py     no           manufacturability rule scripts, with a README
+=============================== ============ ===================================================
+
+The tools that built them, with their versions and the step each one runs,
+are listed in tools/README.rst. The kit is ASAP7 with the platform of the
+layout flow under ``$FLOW_HOME``.
+
+Results
+-------
+
+Both levels ended in SIGNOFF PASS in that run, the lane with 28 checks and
+the top with 30, with both die-area goals met. The project's own checks passed
+but for the manufacturability rule check of the routed top (see Known
+limitations).
+
+=============================== ===================================================
+Figure                          make_signoff_3
+=============================== ===================================================
+Clock                           core_clk 909 ps (1.1 GHz), fabric_clk 1,250 ps
+Setup, hold slack (lane)        +26.8 ps, +9.55 ps
+Setup, hold slack (top)         +7.2 ps (``in_tag`` to ``in_ready``), +9.1 ps
+Flat setup, hold (engine)       +6.7 ps at the slow corner, +10.1 ps at the fast one
+Clock skew, insertion           83.4 ps (slow), 46.2 ps (fast), 495.1 ps
+Outline                         508.14 x 254.07 um, lane 155.79 x 119.88 um
+Static drop                     lane 0.74% of 1%, top 1.57% and 1.65% of 2%
+Power on the workload           423.3 mW (estimate, macros typical-only)
+Throughput, latency             1.0 byte a cycle a lane, 48 cycles with spread 0
+Restore of a 4 KB tail          1,318 to 1,369 cycles
+DRC, LVS                        clean at both levels
+=============================== ===================================================
+
+The README's targets table gives every figure of the run against its limit.
+
+Known limitations
+-----------------
+
+Release 1.0 goes on with the items below. The design is not signed off on
+the first, and the others are limits of the views or of what was checked.
+
+* The project's manufacturability rule check finds one clock trunk wire piece
+  off its layers at the top: an M5 jog of 0.108 um from the via stack on the
+  input pin of ``clkbuf_2_0__f_clock_tap_west_inner_net`` up to the M6 track
+  of its net, the nearest free one, between an M5 strap of each supply. The
+  ECO stage's six reroute rounds leave it each time. The lane reads zero, and
+  the padded-cell and reserved-track counts are zero at both levels
+  (``signoff/pending``).
+* Every memory of the design (the top's four 256x256 store macros and each
+  lane's register files and window macros) has a typical-only view in the kit.
+  Their delays and checks carry 10% each way at every corner, and every timing
+  and power figure that passes through them is an estimate.
+* The chip's registers that capture ``out_data`` must be clocked no later
+  than the block's reference register's early arrival, or the chip pads those
+  paths: the integration trial clocked one at the late arrival, 39.1 ps after
+  it at the fast corner, and it missed hold by 3.6 ps (run record
+  integration_trial_2).
+* Timed alone with the stand-alone constraints, the block reads its worst hold
+  5.2 ps on the safe side of sign-off. That difference has not been traced.
+* The specification gives no figure for the chip's share of the static drop.
+* The integration trial checked no DRC deck, LVS, antennas or drop of the
+  chip, timed the fabric clock's ports and the scan shift mode only on the
+  block alone, and clocked the chip's registers by latencies rather than a
+  built tree.
+* Some mutants survive the bench: 4 of 30 in the lane's draw and 2 of 20 in
+  the top's control draw. Each changes no port, for a reason given in the
+  testbench notes (section Surviving mutants), and the check's own proof does
+  not settle them within its time.
+* The top's routed timing repair takes 48 rounds, most of them on pins near
+  the slew limit with the flow's 10% margin, so its routing stage takes about
+  45 minutes on eight threads.
