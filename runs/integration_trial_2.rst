@@ -3,7 +3,10 @@ Integration trial on the 941-row outline
 
 ``make handoff`` wrote the block's hand-off from the routed top of commit
 7300077 (508.14 x 254.07 um), and ``make integration-trial TOOL_THREADS=3``
-read it back as a chip would, in 1.5 minutes. The trial is the one of
+read it back as a chip would, in 1.5 minutes. After the release run
+(make_signoff_3) the same target ran in that run's clean checkout of commit
+5e5d4ba, whose top is the same to the byte, in 1 minute 55 seconds, and its
+summary was the same as the one below to the last figure. The trial is the one of
 integration_trial_1: the abstract placed at (200.448, 200.880) um in a chip of
 909.312 x 656.640 um, the supplies joined at M9, a bus of eight nets routed
 across the block on the reserved M7 tracks, and chip registers wired to
