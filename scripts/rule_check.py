@@ -112,6 +112,7 @@ def trunk_wire_off_layers(block, tech, ports, rules):
     count = 0
     examples = []
     offending = []
+    pieces = []
     # Pin access may reach this far past the outline of a cell that the net
     # connects: two M2 pitches, enough for the landing of a via stack.
     reach = round(PIN_ACCESS_REACH_UM * block.getDbUnitsPerMicron())
@@ -134,7 +135,9 @@ def trunk_wire_off_layers(block, tech, ports, rules):
                 examples.append(f"{net.getName()} on {layer.getName()}")
             if net.getName() not in offending:
                 offending.append(net.getName())
-    return count, len(nets), len(trunks), examples, offending
+                # Centre of the net's first piece, in database units
+                pieces.append((net.getName(), (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
+    return count, len(nets), len(trunks), examples, pieces
 
 
 def padded_neighbours(block, rules):
@@ -243,7 +246,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--clock", nargs="+", required=True)
     parser.add_argument("--report")
-    parser.add_argument("--trunk-nets", help="file that gets the trunk nets with wire off their layers")
+    parser.add_argument("--trunk-nets", help="file that gets the trunk nets with wire off their layers, "
+                        "one a line, with the centre of the first such piece in database units")
     args = parser.parse_args()
 
     with open(args.rules) as handle:
@@ -255,7 +259,7 @@ def main():
         block, tech, args.clock, rules)
     if args.trunk_nets:
         with open(args.trunk_nets, "w") as handle:
-            handle.write("".join(f"{name}\n" for name in trunk_offending))
+            handle.write("".join(f"{name} {x} {y}\n" for name, x, y in trunk_offending))
     padded, padded_total, padded_examples = padded_neighbours(block, rules)
     reserved, reserved_tracks, reserved_shapes, reserved_examples = reserved_track_shapes(block, tech, rules)
 

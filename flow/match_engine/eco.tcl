@@ -154,7 +154,14 @@ for {set round 1} {$round <= $limit_rounds} {incr round} {
 # where the M6 track it took lay just past the reach of the pin (five nets,
 # the worst 0.006 um over). The rule check names them, and their wires are
 # taken out and routed again, trunks first, for a few rounds.
-proc trunk_nets_off_layers {round} {
+# One net kept its piece through every round of the layout of commit 5e5d4ba:
+# an M5 jog of 0.108 um into the input pin of a trunk buffer that stood
+# between the M5 supply straps, where no M6 track reaches the pin through one
+# via stack. A net that keeps its piece for a second round has the cell
+# nearest to the piece moved by two sites, so that its pin gets another
+# access point, and the nets of every cell that legalization moved are
+# routed again with it.
+proc trunk_pieces_off_layers {round} {
   set def $::build_dir/6_eco.trunks$round.def
   set list $::build_dir/6_eco.trunks$round.nets
   file delete $list
@@ -171,27 +178,129 @@ proc trunk_nets_off_layers {round} {
     error "eco: the rule check wrote no list of trunk nets: $output"
   }
   set handle [open $list]
-  set names [split [string trim [read $handle]] \n]
+  set pieces {}
+  foreach line [split [string trim [read $handle]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 3 || ![string is integer [lindex $line 1]] || ![string is integer [lindex $line 2]]} {
+      error "eco: unparsed line in the rule check's list of trunk nets: $line"
+    }
+    lappend pieces $line
+  }
   close $handle
   file delete $def
-  return [lsearch -all -inline -not -exact $names ""]
+  return $pieces
+}
+
+# The standard cell of the net nearest to the point x, y
+proc nearest_cell {net x y} {
+  set best NULL
+  set best_distance {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isCore]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+    set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+    set distance [expr {hypot($dx, $dy)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Moves a cell by the given number of sites and legalizes; returns the nets
+# of every cell that moved, or an empty list where the cell did not move
+proc nudge_cell {inst sites} {
+  set locations [dict create]
+  foreach other [$::block getInsts] {
+    dict set locations [$other getName] [$other getLocation]
+  }
+  lassign [$inst getLocation] x y
+  set site [[[$inst getMaster] getSite] getWidth]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $sites * $site}] $y
+  legalize
+  if {[$inst getLocation] eq [list $x $y]} {
+    return {}
+  }
+  set nets [dict create]
+  foreach other [$::block getInsts] {
+    if {[$other getLocation] ne [dict get $locations [$other getName]]} {
+      puts "eco: [$other getName] moved from [dict get $locations [$other getName]] to [$other getLocation]"
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return [dict values $nets]
 }
 
 set trunk_reroute_rounds 6
+set previous {}
 for {set round 1} {$round <= $trunk_reroute_rounds} {incr round} {
-  set names [trunk_nets_off_layers $round]
-  puts "eco: [llength $names] trunk nets with wire off their layers after round [expr {$round - 1}]"
-  if {[llength $names] == 0} {
+  set pieces [trunk_pieces_off_layers $round]
+  puts "eco: [llength $pieces] trunk nets with wire off their layers after round [expr {$round - 1}]"
+  if {[llength $pieces] == 0} {
     break
   }
-  foreach name $names {
+  set nets [dict create]
+  set stuck {}
+  foreach piece $pieces {
+    lassign $piece name x y
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL"} {
+      error "eco: the rule check names a net that the layout lacks: $name"
+    }
+    dict set nets $name $net
+    if {$name in $previous} {
+      lappend stuck [list $net $x $y]
+    }
+  }
+  if {[llength $stuck] > 0} {
+    global_route -start_incremental
+    foreach item $stuck {
+      lassign $item net x y
+      set inst [nearest_cell $net $x $y]
+      if {$inst eq "NULL"} {
+        error "eco: no standard cell on [$net getName]"
+      }
+      set moved [nudge_cell $inst 2]
+      if {[llength $moved] == 0} {
+        set moved [nudge_cell $inst -2]
+      }
+      if {[llength $moved] == 0} {
+        puts "eco: [$inst getName] on [$net getName] could not be moved"
+      }
+      foreach other $moved {
+        dict set nets [$other getName] $other
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  puts "eco: wires of [dict size $nets] nets routed again"
+  if {[llength $stuck] > 0} {
+    global_route -end_incremental
+  }
   route_nets_first [trunk_nets $clock_ports] -output_drc $build_dir/6_eco.drc.rpt -verbose 1 \
     -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M5
+  set previous [lmap piece $pieces {lindex $piece 0}]
+}
+if {$round > $trunk_reroute_rounds} {
+  set pieces [trunk_pieces_off_layers final]
+  puts "eco: [llength $pieces] trunk nets with wire off their layers after round $trunk_reroute_rounds"
 }
 global_connect
 check_supplies
