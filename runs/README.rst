@@ -291,6 +291,15 @@ router's markers or sign-off's DRC count. Area is the die.
      - \-
      - 0
      - 508.14 x 254.07
+   * - rule_check_3
+     - top
+     - routed
+     - +7.6
+     - 0
+     - +10.4
+     - 3 edges
+     - 0
+     - 508.14 x 254.07
    * - make_signoff_3
      - both
      - sign-off

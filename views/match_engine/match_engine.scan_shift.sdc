@@ -34,13 +34,13 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_256x256]
 # Maximum delays take the slow corner's late arrival and minimum delays the fast corner's early one, so this
 # file times setup at the slow corner and hold at the fast one as sign-off does, and reads too tight at the
 # other corners. Clock arrival at that register (ps):
-#   core_clk, slow: 399.9 to 461.2 at u_store.dir_position[26]$_DFFE_PP_/CLK
-#   core_clk, fast: 247.7 to 284.1 at u_spill_fill.u_spill_fifo.memory[6][56]$_DFFE_PP_/CLK
+#   core_clk, slow: 399.8 to 461.4 at u_store.dir_history[731]$_DFFE_PP_/CLK
+#   core_clk, fast: 247.7 to 284.1 at u_store.dir_position[871]$_DFFE_PP_/CLK
 #   fabric_clk, slow: 84.0 to 101.2 at u_spill_fill.u_fill_fifo.memory[1][51]$_DFFE_PP_/CLK
 #   fabric_clk, fast: 53.0 to 62.5 at u_spill_fill.port_data[31]$_DFFE_PP_/CLK
 
 # Core ports, scan chains 0 to 99 among them
-set_input_delay -clock core_clk -max 3461.2 \
+set_input_delay -clock core_clk -max 3461.4 \
     [get_ports {in_* out_* scan_en scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] \
      scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] \
      scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] \
@@ -100,7 +100,7 @@ set_input_delay -clock core_clk -min 247.7 \
      scan_in[92] scan_out[92] scan_in[93] scan_out[93] scan_in[94] scan_out[94] scan_in[95] \
      scan_out[95] scan_in[96] scan_out[96] scan_in[97] scan_out[97] scan_in[98] scan_out[98] \
      scan_in[99] scan_out[99]} -filter {direction == input}]
-set_output_delay -clock core_clk -max 2538.8 \
+set_output_delay -clock core_clk -max 2538.6 \
     [get_ports {in_* out_* scan_en scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] \
      scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] \
      scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] \
