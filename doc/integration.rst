@@ -14,9 +14,10 @@ The chip team receives it as a GDS, an abstract, timing views at three corners,
 netlists, parasitics and constraints, and uses them without changing the
 block. This document gives what the chip needs to place, power, route and time
 it. Figures carry the run they come from. The views in ``views/match_engine``
-were written from the layout of commit 7300077 (the 941-row outline), and the
-outline, pins and clock figures below come from the files that ``make
-handoff`` generates from that layout, so they are regenerated with them.
+were written from the layout of commit bcfd9d5 (release 1.1, the 941-row
+outline), and the outline, pins and clock figures below come from the files
+that ``make handoff`` generates from that layout, so they are regenerated with
+them.
 
 Hand-off
 --------
@@ -67,7 +68,7 @@ Outline and placement
 ---------------------
 
 The outline is 508.14 x 254.07 um, 129,103 um2 (``build/handoff/abstract.json``,
-layout of commit 7300077).
+layout of commit bcfd9d5 of release 1.1).
 
 The block must be placed in R0 with its origin on a multiple of 0.768 um in x
 and of 2.16 um in y. In x that keeps its M5 and M7 tracks on the chip's own
@@ -98,9 +99,10 @@ The layout tool writes the abstract with every layer blocked whole, and
 Pin map
 ~~~~~~~
 
-The table is ``build/handoff/pin_map.rst`` of the layout of commit 7300077.
-Positions are the pin centres along the edge, in um from the south-west
-corner, and each pin is 0.024 um wide on M4 and M5 and 0.032 um on M7.
+The table is ``build/handoff/pin_map.rst`` of the layout of commit bcfd9d5
+(release 1.1). Positions are the pin centres along the edge, in um from the
+south-west corner, and each pin is 0.024 um wide on M4 and M5 and 0.032 um on
+M7.
 
 ================== ===== ================ ===================
 Edge               Layer Ports (pins)     Along the edge (um)
@@ -145,10 +147,10 @@ fabric_clk  1,250 ps  38 ps setup, 8 ps hold north fabric side of the spill and 
 
 The clocks are asynchronous to each other. Both trees are built inside the
 block from its clock pins, so the chip delivers each clock to one pin. Its
-insertion delay, from the pin to the block's own registers, is given below
-as the mean over the top's registers (views of the layout of commit 7300077,
-``build/match_engine/flow/views/clock_CORNER.txt``). The lanes' registers and
-macros are inside the timing view's clock tree paths
+insertion delay, from the pin to the block's own registers, is given below as
+the mean over the top's registers (views of the layout of commit bcfd9d5 of
+release 1.1, ``build/match_engine/flow/views/clock_CORNER.txt``). The lanes'
+registers and macros are inside the timing view's clock tree paths
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pin), which
 the table also gives at the smallest input slew.
 
@@ -172,8 +174,9 @@ spread over 68.9 ps at the slow corner. Through the lanes the skew of
 ``core_clk`` is 83.4 ps over every sink, each macro counted at its planned
 offset, and also 83.4 ps over registers alone, with an insertion delay of
 495.1 ps. The raw spread over every sink, with the macros as they are, is
-104.8 ps. At the fast corner the skew is 46.2 ps (flat skew check, layout of
-commit 7300077). The chip balances against the block's mean, not its spread.
+104.7 ps. At the fast corner the skew is 46.2 ps (flat skew check, layout of
+commit bcfd9d5 of release 1.1). The chip balances against the block's mean,
+not its spread.
 
 Port budgets
 ------------
@@ -187,11 +190,11 @@ and 1.05 on every cell and net (0.90 and 1.10 on the typical-only macros).
 ===================================================== ===== ========== ======= =======================
 Ports                                                 Dir   Clock      Outside In the standalone SDC
 ===================================================== ===== ========== ======= =======================
-in_valid, in_data, in_tag, in_bytes, in_last,         in    core_clk   360 ps  821.2 max, 247.7 min
+in_valid, in_data, in_tag, in_bytes, in_last,         in    core_clk   360 ps  821.4 max, 247.7 min
 in_config
-in_ready                                              out   core_clk   360 ps  -101.2 max, -247.7 min
-out_valid, out_data                                   out   core_clk   410 ps  -51.2 max, -247.7 min
-out_ready                                             in    core_clk   410 ps  871.2 max, 247.7 min
+in_ready                                              out   core_clk   360 ps  -101.4 max, -247.7 min
+out_valid, out_data                                   out   core_clk   410 ps  -51.4 max, -247.7 min
+out_ready                                             in    core_clk   410 ps  871.4 max, 247.7 min
 spill_valid, spill_data, spill_header, fill_ready     out   fabric_clk 625 ps  523.8 max, -53.0 min
 spill_ready, fill_valid, fill_data, fill_last         in    fabric_clk 625 ps  726.2 max, 53.0 min
 scan_in, scan_out of chains 0 to 99, 100 to 103       both  core_clk,  360 ps, as the data ports
@@ -201,18 +204,18 @@ scan_in, scan_out of chains 0 to 99, 100 to 103       both  core_clk,  360 ps, a
 The standalone SDC (``match_engine.func.sdc``) states each budget as a number
 against the clock edge at the block's pin, so it needs neither the netlist's
 register names nor a procedure. It adds the reference register's arrival to
-every budget, as sign-off counts it: the slow corner's late arrival (461.2 ps
+every budget, as sign-off counts it: the slow corner's late arrival (461.4 ps
 for ``core_clk``) to maximum delays and the fast corner's early arrival
-(247.7 ps) to minimum ones (layout of commit 7300077). It therefore times
-setup at the slow corner and hold at the fast corner as sign-off does, and
-reads too tight at the other corners.
+(247.7 ps) to minimum ones (layout of commit bcfd9d5 of release 1.1). It
+therefore times setup at the slow corner and hold at the fast corner as
+sign-off does, and reads too tight at the other corners.
 
-Timed alone with this file (run record integration_trial_2), the block reads
-+6.7 ps on ``in_tag`` to ``in_ready``, +3.8 ps on ``out_valid`` and +9.2 ps
+Timed alone with this file (run record integration_trial_3), the block reads
++6.7 ps on ``in_tag`` to ``in_ready``, +3.6 ps on ``out_valid`` and +9.2 ps
 into the parser's input registers at the slow corner, and +3.9 ps of hold at
 the fast corner (``fill_data`` into the fill FIFO). On the same layout
-sign-off reads +7.2 ps of setup and +9.1 ps of hold, and the engine timed flat
-+6.7 ps and +10.1 ps. The file is on the safe side of sign-off by 5.2 ps on
+sign-off reads +7.2 ps of setup and +8.9 ps of hold, and the engine timed flat
++6.7 ps and +10.1 ps. The file is on the safe side of sign-off by 5.0 ps on
 hold; that difference has not been traced to a path of sign-off's report.
 
 From the inputs to in_ready
@@ -229,8 +232,8 @@ clock, ``in_ready`` leaves the block 831 ps after the edge at ``core_clk`` at
 the slow corner (550 ps at the earliest), 607 ps at the typical corner and
 483 ps at the fast one. The latest of these comes through the parser's port
 gating, which includes the synchronized core reset. In the standalone SDC an
-``in_tag`` that arrives at 821.2 ps must give ``in_ready`` by
-909 + 101.2 - 27 = 983.2 ps. This is the block's worst path at sign-off
+``in_tag`` that arrives at 821.4 ps must give ``in_ready`` by
+909 + 101.4 - 27 = 983.4 ps. This is the block's worst path at sign-off
 (+7.2 ps).
 
 The chip must therefore present ``in_tag`` and the other inputs early in the
@@ -298,20 +301,20 @@ Power
 The supply pins are the block's M9 straps, 2 um wide on a 12.5 um pitch, VDD
 first at x = 3.205 um from the west edge and VSS 6.25 um east of each VDD
 strap. There are 41 VDD straps from y = 1.071 to 252.999 um and 40 VSS straps
-from y = 1.071 to 253.218 um (abstract of the layout of commit 7300077). The
-chip joins them at M9, and the plan feeds them at bumps on a 50 um pitch for
-each rail, four straps of a rail between bumps. Under M9 the block has its own
-M8 bus straps and via stacks down to the top's M5 straps and the lanes' M5
-straps.
+from y = 1.071 to 253.218 um (abstract of the layout of commit bcfd9d5 of
+release 1.1). The chip joins them at M9, and the plan feeds them at bumps on a
+50 um pitch for each rail, four straps of a rail between bumps. Under M9 the
+block has its own M8 bus straps and via stacks down to the top's M5 straps and
+the lanes' M5 straps.
 
 ============================================== ======================== ==============
 Figure                                         Value                    Run
 ============================================== ======================== ==============
-Power on sign-off's workload                   423.3 mW                 make_signoff_3
-Current per rail at 0.7 V                      about 605 mA             make_signoff_3
-Current per bump, 50 bumps a rail              about 12 mA              make_signoff_3
-Static drop of the top, VDD and VSS            1.57%, 1.65% of 2%       make_signoff_3
-Static drop of the lane                        0.74% of 1%              make_signoff_3
+Power on sign-off's workload                   423.3 mW                 make_signoff_4
+Current per rail at 0.7 V                      about 605 mA             make_signoff_4
+Current per bump, 50 bumps a rail              about 12 mA              make_signoff_4
+Static drop of the top, VDD and VSS            1.57%, 1.65% of 2%       make_signoff_4
+Static drop of the lane                        0.74% of 1%              make_signoff_4
 ============================================== ======================== ==============
 
 Of the 3% of static drop per rail that the specification allows, the block
@@ -331,14 +334,14 @@ tracks of the M7 grid (first track 0.016 um from the block's west edge, pitch
 0.256 um from the west edge: 1,985 tracks over the 508.14 um outline. The
 block keeps every shape off them by at least the M7 spacing from a wire of the
 track's width, and ``make handoff`` checks that on the routed layout
-(``reserved_tracks.rpt``: 0 of 1,985 blocked, layout of commit 7300077). The
-abstract opens each of them over the whole height (``abstract.json``: 1,985 of
-1,985 open). The last slot runs 0.02 um past the east edge and is open up to
-it. A bus wire must be 0.032 um wide on the track's centre line, and it
-enters M7 outside the outline, since every layer below is blocked over the
-block.
+(``reserved_tracks.rpt``: 0 of 1,985 blocked, layout of commit bcfd9d5 of
+release 1.1). The abstract opens each of them over the whole height
+(``abstract.json``: 1,985 of 1,985 open). The last slot runs 0.02 um past the
+east edge and is open up to it. A bus wire must be 0.032 um wide on the
+track's centre line, and it enters M7 outside the outline, since every layer
+below is blocked over the block.
 
-In both integration trials (see below) eight nets from registers south of
+In all three integration trials (see below) eight nets from registers south of
 the block to registers north of it routed straight across on reserved tracks,
 with no router marker.
 
@@ -373,20 +376,22 @@ reference arrival every path meets (the least is 18.9 ps of hold from the
 block to ``in_ready``'s register at the fast corner). The second trial, on the
 layout of commit 7300077 in a chip of 909.312 x 656.640 um (run record
 integration_trial_2), joined all 81 supply pins at M9, routed the bus across
-on reserved tracks with no marker, and found view and flat block within
-0.5 ps on every path at every corner. One chip path misses there:
-``out_data`` into a chip register at the fast corner, by 3.6 ps of hold. The
-trial checks hold at the late arrival of the block's reference, 39.1 ps after
-the early one, while the block's budget of 0 ps counts from the early arrival,
-as sign-off does, and the block meets it. A chip that clocks the registers
-that capture ``out_data`` later than the block's reference early arrival must
-pad those paths by that much on its side.
+on reserved tracks with no marker, and found view and flat block within 0.5 ps
+on every path at every corner. One chip path misses there: ``out_data`` into a
+chip register at the fast corner, by 3.6 ps of hold. The third trial, on the
+layout of commit bcfd9d5 (release 1.1) in the same chip (run record
+integration_trial_3), had the same outcome: all 81 supply pins joined, the bus
+on reserved tracks with no marker, view and flat block within 0.5 ps, and the
+same miss of 3.6 ps on ``out_data``'s hold at the fast corner. The trial
+checks hold at the late arrival of the block's reference, 39.1 ps after the
+early one, while the block's budget of 0 ps counts from the early arrival, as
+sign-off does, and the block meets it. A chip that clocks the registers that
+capture ``out_data`` later than the block's reference early arrival must pad
+those paths by that much on its side.
 
 Open items
 ----------
 
-What is still open on the block stands in ``signoff/pending``, with its figure:
-the rule check of the routed top, which still finds one clock trunk piece off
-its layers, and a run of the whole sign-off in one call from a clean checkout.
-For the chip, one more is open: the specification gives no figure for the
-chip's share of the static drop.
+Nothing of the block stands open in ``signoff/pending`` at release 1.1. For
+the chip, one item is open: the specification gives no figure for the chip's
+share of the static drop.
