@@ -416,6 +416,14 @@ buffers therefore take only sites at least 0.15 um clear of a strap, and after
 each legalization every clock buffer left under a strap column moves to the
 nearest free site clear of it, inside its own fence, and stays there.
 
+After routing, the ECO stage runs the rule check and routes again, trunks
+first, every trunk net that still has wire off its layers. A net that keeps
+its piece into a second round gets a two-site move of the cell nearest to the
+piece, so that its pin gets another access point. The nets of every cell that
+the legalizer moved are then routed again. In release 1.0 one buffer between
+an M5 strap of each supply kept an M5 jog through six rounds. With the move,
+it went after one round (run records rule_check_2 and rule_check_3).
+
 Every branch, whether a tap or a lane pin buffer, is then balanced to one
 target. A lane counts as its pin arrival plus its registers' mean clock
 arrival from the pin, which the lane's views give for each corner (the mean

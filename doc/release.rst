@@ -1,10 +1,24 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of match_engine is commit 5e5d4ba. It was built from a clean
-checkout of that commit and judged by ``make signoff`` in one call (run record
-make_signoff_3). The integration notes (Integrating match_engine) tell the chip team
-how to place, power, route and time the block.
+Release 1.1 of match_engine is commit bcfd9d5. It was built from a clean
+checkout of that commit and judged by ``make signoff`` in one call, with
+``--record`` (run record make_signoff_4). Sign-off's release bars
+(``--release``, under which nothing may stay open) were run on the lane of the
+same layout, which passed them, and not on the top. The integration notes (Integrating match_engine)
+tell the chip team how to place, power, route and time the block.
+
+Changes since release 1.0
+-------------------------
+
+Release 1.0 (commit 5e5d4ba, run record make_signoff_3) left one item open:
+the manufacturability rule check of the routed top found one clock trunk wire
+piece off its layers. Release 1.1 changes only the top's ECO stage. A trunk
+net that keeps such a piece into a second reroute round has the cell nearest
+to the piece moved by two sites, and its nets are routed again (run record
+rule_check_3). In this layout one clock buffer moved by 0.108 um, and the
+committed views were written again from the new layout. The RTL, the lane and
+every other stage are unchanged.
 
 Views
 -----
@@ -36,17 +50,16 @@ layout flow under ``$FLOW_HOME``.
 Results
 -------
 
-Both levels ended in SIGNOFF PASS in that run, the lane with 28 checks and
-the top with 30, with both die-area goals met. The project's own checks passed
-but for the manufacturability rule check of the routed top (see Known
-limitations).
+Both levels ended in SIGNOFF PASS in that run, the lane
+with 28 checks and the top with 30, with both die-area goals met, and every
+project check passed, the rule check of both routed levels among them.
 
 =============================== ===================================================
-Figure                          make_signoff_3
+Figure                          make_signoff_4
 =============================== ===================================================
 Clock                           core_clk 909 ps (1.1 GHz), fabric_clk 1,250 ps
 Setup, hold slack (lane)        +26.8 ps, +9.55 ps
-Setup, hold slack (top)         +7.2 ps (``in_tag`` to ``in_ready``), +9.1 ps
+Setup, hold slack (top)         +7.2 ps (``in_tag`` to ``in_ready``), +8.9 ps
 Flat setup, hold (engine)       +6.7 ps at the slow corner, +10.1 ps at the fast one
 Clock skew, insertion           83.4 ps (slow), 46.2 ps (fast), 495.1 ps
 Outline                         508.14 x 254.07 um, lane 155.79 x 119.88 um
@@ -62,16 +75,9 @@ The README's targets table gives every figure of the run against its limit.
 Known limitations
 -----------------
 
-Release 1.0 goes on with the items below. The design is not signed off on
-the first, and the others are limits of the views or of what was checked.
+Nothing is open in ``signoff/pending``. The items below are limits of the
+views or of what was checked.
 
-* The project's manufacturability rule check finds one clock trunk wire piece
-  off its layers at the top: an M5 jog of 0.108 um from the via stack on the
-  input pin of ``clkbuf_2_0__f_clock_tap_west_inner_net`` up to the M6 track
-  of its net, the nearest free one, between an M5 strap of each supply. The
-  ECO stage's six reroute rounds leave it each time. The lane reads zero, and
-  the padded-cell and reserved-track counts are zero at both levels
-  (``signoff/pending``).
 * Every memory of the design (the top's four 256x256 store macros and each
   lane's register files and window macros) has a typical-only view in the kit.
   Their delays and checks carry 10% each way at every corner, and every timing
@@ -79,10 +85,10 @@ the first, and the others are limits of the views or of what was checked.
 * The chip's registers that capture ``out_data`` must be clocked no later
   than the block's reference register's early arrival, or the chip pads those
   paths: the integration trial clocked one at the late arrival, 39.1 ps after
-  it at the fast corner, and it missed hold by 3.6 ps (run record
-  integration_trial_2).
+  it at the fast corner, and it missed hold by 3.6 ps (run records
+  integration_trial_2 and, on the layout of release 1.1, integration_trial_3).
 * Timed alone with the stand-alone constraints, the block reads its worst hold
-  5.2 ps on the safe side of sign-off. That difference has not been traced.
+  5.0 ps on the safe side of sign-off (integration_trial_3). That difference has not been traced.
 * The specification gives no figure for the chip's share of the static drop.
 * The integration trial checked no DRC deck, LVS, antennas or drop of the
   chip, timed the fabric clock's ports and the scan shift mode only on the

@@ -309,14 +309,25 @@ router's markers or sign-off's DRC count. Area is the die.
      - 3 edges
      - 0 (sign-off)
      - 508.14 x 254.07
+   * - make_signoff_4
+     - both
+     - sign-off
+     - +7.2 (top), +26.8 (lane)
+     - 0
+     - +8.9 (top), +9.55 (lane)
+     - 3 edges
+     - 0 (sign-off)
+     - 508.14 x 254.07
 
-integration_trial_1 and integration_trial_2 place the block's hand-off views
-in a small chip, on make_signoff_2's layout and on the release layout; their
-figures are the chip's paths through the block's timing view.
+integration_trial_1, integration_trial_2 and integration_trial_3 place the
+block's hand-off views in a small chip, on make_signoff_2's layout and on the
+layouts of releases 1.0 and 1.1. Their figures are the chip's paths through
+the block's timing view.
 
-The latest figures of both levels are those of make_signoff_3, ``make
-signoff`` in one call from a clean checkout of commit 5e5d4ba (release 1.0), in
-which both levels ended in SIGNOFF PASS. signoff_lane_2 and signoff_top_3 hold
+The latest figures of both levels are those of make_signoff_4, ``make
+signoff`` in one call from a clean checkout of commit bcfd9d5 (release 1.1), in
+which both levels ended in SIGNOFF PASS and every project check passed.
+make_signoff_3 is the same run on release 1.0. signoff_lane_2 and signoff_top_3 hold
 the first whole sign-off runs of the 941-row outline, on working builds, and
 make_signoff_2, signoff_top_2, make_signoff_1, signoff_top_1 and top_route_1
 the earlier layouts of the top.
