@@ -4,8 +4,10 @@ Release 1.1
 Release 1.1 of match_engine is commit bcfd9d5. It was built from a clean
 checkout of that commit and judged by ``make signoff`` in one call, with
 ``--record`` (run record make_signoff_4). Sign-off's release bars
-(``--release``, under which nothing may stay open) were run on the lane of the
-same layout, which passed them, and not on the top. The integration notes (Integrating match_engine)
+(``--release``, under which nothing may stay open and every figure is compared
+with that record) passed on both levels in a second clean build, ``make
+signoff`` in one call from a checkout of commit 9911bf0, which changes only
+records, documents and the routed picture (run record make_signoff_5). The integration notes (Integrating match_engine)
 tell the chip team how to place, power, route and time the block.
 
 Changes since release 1.0

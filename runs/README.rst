@@ -318,6 +318,15 @@ router's markers or sign-off's DRC count. Area is the die.
      - 3 edges
      - 0 (sign-off)
      - 508.14 x 254.07
+   * - make_signoff_5
+     - both
+     - sign-off
+     - +7.2 (top), +26.8 (lane)
+     - 0
+     - +8.9 (top), +9.55 (lane)
+     - 3 edges
+     - 0 (sign-off)
+     - 508.14 x 254.07
 
 integration_trial_1, integration_trial_2 and integration_trial_3 place the
 block's hand-off views in a small chip, on make_signoff_2's layout and on the
@@ -327,7 +336,11 @@ the block's timing view.
 The latest figures of both levels are those of make_signoff_4, ``make
 signoff`` in one call from a clean checkout of commit bcfd9d5 (release 1.1), in
 which both levels ended in SIGNOFF PASS and every project check passed.
-make_signoff_3 is the same run on release 1.0. signoff_lane_2 and signoff_top_3 hold
+make_signoff_5 is the same call with sign-off's release bars, from a clean
+checkout of commit 9911bf0 (release 1.1 with later records and documents) on a
+newly started machine; both levels passed them, with every figure compared
+with the record that make_signoff_4 wrote. make_signoff_3 is the same run on
+release 1.0. signoff_lane_2 and signoff_top_3 hold
 the first whole sign-off runs of the 941-row outline, on working builds, and
 make_signoff_2, signoff_top_2, make_signoff_1, signoff_top_1 and top_route_1
 the earlier layouts of the top.
