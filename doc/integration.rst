@@ -264,15 +264,12 @@ stream context, while the fabric side first closes the command in flight: it
 pads a cut spill to its 256 beats and takes and drops the rest of a fill up to
 ``fill_last``, so chip memory never sees a short command. A fabric reset alone
 resets the chip-memory side and empties the FIFOs, and the core then sends the
-unconfirmed spill and the cut fill or sync again from their headers (Interface
-document, section Resets).
+unconfirmed spill and the cut fill or sync again from their headers.
 
-A transfer is accepted in the first cycle in which the synchronized reset is
-released, which is on the second edge of the domain's clock after the reset
-pin rises. ``in_ready`` is then high for a configuration beat, and the spill
-and fill handshakes work at once. A data beat that opens a segment waits for
-its lane, and the lanes take their first segment 128 core cycles after the
-core reset ends, once their hash banks are cleared.
+The ports take a transfer again a few edges after the reset pin rises, and a
+data beat that opens a segment waits longer, while the lanes clear their hash
+banks. The interface specification (Resets) gives both edges and the rest of
+the reset behaviour.
 
 Scan
 ----

@@ -13,7 +13,12 @@ Ports of match_engine
 
 All core ports are timed to ``core_clk`` and the spill and fill ports to
 ``fabric_clk``. A transfer takes place at a rising edge where valid and ready
-are both high.
+are both high. Once valid is high, valid and the beat stay unchanged until the
+transfer, on every port and from either side. The exceptions are the resets
+(see Resets). While a domain is in reset, the engine drops a beat that it offers
+on the domain's ports and that has not been taken, and a source may withdraw its
+own. A core reset also makes the spill port drop a beat that chip memory has not
+taken, and offer a zero beat in place of a spill's data beat.
 
 ============== ===== ======= =========================================================
 Port           Dir   Width   Meaning
@@ -65,7 +70,8 @@ never forward past the end of the segment that is being compressed.
 
 A beat with ``in_config`` high is a configuration write. ``in_data[7:0]`` is the
 register address and ``in_data[63:32]`` the value. ``in_tag`` names the stream
-for per-stream registers. ``in_bytes`` and ``in_last`` are ignored.
+for per-stream registers. ``in_data[31:8]``, ``in_bytes`` and ``in_last`` are
+ignored.
 
 Configuration registers
 -----------------------
@@ -113,7 +119,7 @@ Kind    Name         Fields
 ======= ============ ======================================================
 0       none         the slot is empty; all other bits are 0
 1       literal      bits 7:0 the byte; bits 23:8 are 0
-2       match        bits 17:12 the length, 3 to 32; bits 11:0 the distance minus 1
+2       match        bits 17:12 the length, 3 to 32; bits 11:0 the distance minus 1; bits 23:18 are 0
 3       end          bit 23 set for an internal flush; bits 11:0 the inserts dropped by the restore that started the segment, saturating at 4095; other bits 0
 ======= ============ ======================================================
 
@@ -153,7 +159,7 @@ The hash of position p is::
 with the bank in ``h[1:0]`` and the row in ``h[8:2]``. Each of the 512 buckets
 holds four 16-bit position stamps, slot 0 the newest. Inserting p shifts the
 bucket: slot 3 is lost, slots 0 to 2 move down, and p goes into slot 0. Banks
-are cleared to stamp 0 by the lane in the first 128 cycles after a core reset,
+are cleared to stamp 0 by the lane after a core reset, before its first segment,
 and are never cleared again: a new stream finds the stamps of the streams that
 used the lane before it. A stamp is only a hint, so old content costs
 compression and never correctness.
@@ -204,9 +210,9 @@ and 11 for j from 24 to 31. Bytes p+1 and p+2 count as present for the insert
 when ``due(p+2) <= due(p) + 23``. With a source that keeps a lane busy every byte
 up to p+31 is present, and only the segment end limits a match.
 
-These rules hold while the lane's token FIFO has room (see back-pressure below).
-When entry is held, a position enters later than 23 cycles after it was due, and
-the bytes present are those that have arrived by its compare stage.
+These rules hold until ``out_ready`` holds back an egress beat. From that edge
+until the lane has caught up (see Back-pressure), a byte due after that edge takes
+part only if it has arrived by its compare stage.
 
 Restore and rehash
 ~~~~~~~~~~~~~~~~~~
@@ -236,7 +242,19 @@ byte of the same segment; the first byte of a segment is due at ``a + i``. A
 token leaves at a fixed offset from the due cycle of its first byte, 48 cycles
 by design, and the same for every token of every lane while the lane has no
 backlog and ``out_ready`` is high. The end token leaves at the same offset after
-the cycle in which the last byte of its segment was due plus one.
+the cycle in which the last byte of its segment was due plus one. An ``in_last``
+beat without bytes accepted at edge ``a`` counts as a byte due at
+``max(a, due(q - 1) + 1)``, or at ``a`` for an empty segment, and the end token
+leaves 48 cycles after that.
+
+The end token of an internal flush leaves 48 cycles after the later of the cycle
+in which the placement decides the flush and the last byte's due cycle plus one.
+The placement decides at the edge at which the new segment's opener is first
+offered, for a data beat, or accepted, for an OPEN_SEGMENT write (see Stream
+placement). When the opener has to wait at that edge, because its stream is
+moving out of a lane (rule 1), another placement is in progress, or the beat
+accepted before it still waits in the parser for room in its lane, the decision
+waits too and comes at the edge at which that wait ends.
 
 The first beat of a segment is accepted only once its lane can take its bytes at
 once, so the wait for a lane switch, a restore or the end of the previous
@@ -458,12 +476,12 @@ the spill that is not confirmed, if there is one, and then the fill or sync
 whose answer had not arrived in full. A slot that a cut fill had partly written
 is written again from its first word.
 
-After either reset ends, a transfer is accepted in the first cycle in which the
-synchronized reset is released: ``in_ready`` is high for a configuration beat,
-and ``fill_ready`` and the spill port's handshake work at once. A data beat that
-opens a segment waits for its lane like any segment start, and a lane takes its
-first start item 128 cycles after the core reset ends, once its banks are
-cleared.
+After a reset, a transfer can take place at the third rising edge of the
+domain's clock after the reset pin rises. At that edge ``in_ready`` is high for a
+configuration beat, and ``fill_ready`` and the spill port's handshake work. A
+data beat that opens a segment is accepted no earlier than edge 137 after
+``core_rst_n`` rises, and at that edge when it has been offered since edge 123
+or earlier.
 
 Restart of the spill port
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -494,7 +512,10 @@ cut spill or the last ``fill_last`` it still owed, after a core reset that fell
 with a command in flight. Without one that term drops out. Where the two columns
 differ by an edge, the phase of the two clocks decides which one it is. The
 figures hold at the clock periods of the ports table, with each synchronizer
-passing a change at the second edge of its own clock.
+passing a change at the second edge of its own clock. When a fabric reset falls
+before the latest edge of an earlier one, the earliest edge counts its 24 edges
+from the earlier fall and the latest its 25 edges from the last fall, and both
+count their 17 edges from the last rise.
 
 Only a fabric reset alone leaves the store a command to send: the unconfirmed
 spill, or the fill or sync whose answer was cut. After a short reset the core

@@ -166,10 +166,12 @@ pipeline refill to the first accepted byte           20
 total                                                about 1,330
 =================================================== =============
 
-The limit is 1,500 cycles for a stream that is in the store. A stream in chip
-memory first needs a fill of 257 beats on the fabric clock, and a spill of the
-least recently written idle slot when the store is full, so its bound is longer
-and is not a target.
+The limit is 1,500 cycles for a stream that is in the store. The time runs
+from the offer of the segment's first data beat, or its OPEN_SEGMENT write, to
+the acceptance of that beat, with no other placement in progress. A stream in
+chip memory first needs a fill of 257 beats on the fabric clock, and a spill of
+the least recently written idle slot when the store is full, so its bound is
+longer and is not a target.
 
 Clocks and modes
 ----------------
@@ -231,9 +233,9 @@ command, and the first fill after the reset gets its own data.
 A fabric reset alone resets the chip-memory side of the link and empties both
 halves of the FIFOs. The core keeps every slot and directory entry, holds the
 slot of a cut spill or fill reserved, and sends the command again from its
-header once the fabric reset has ended. A spill counts as complete only when
-the fabric side reports that its last beat has left the port, so a spill that
-a fabric reset cuts after its last beat entered the FIFO is repeated too.
+header once the fabric reset has ended. A spill is confirmed only when the
+first beat of the next answer from chip memory has crossed the link to the core
+side, and until then a fabric reset makes the store send it again.
 
 Layers, power and manufacturability rules
 -----------------------------------------
