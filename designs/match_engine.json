@@ -24,7 +24,9 @@
       "+test=backpressure",
       "+test=resets",
       "+test=store_spill",
-      "+test=backlog"
+      "+test=backlog",
+      "+test=beat_bytes",
+      "+test=reset_pairs"
     ]
   },
   "spec": "doc/interface.rst",

@@ -536,8 +536,10 @@ drops the acknowledge, and the core then goes down, counts to 15 and raises its
 request again. A reset longer than that (15 fabric cycles or more at the
 engine's clocks) would otherwise hide the request's low phase, and the core
 would wait in CORE_REQUEST for good. A low request seen before the reset
-counts only if the fabric was already down when the reset came, because the
-core may still have been up then.
+still counts if the fabric was down when the reset came, or had just gone up
+without raising the acknowledge, because the core cannot have seen the link up
+then and waits with its request high. In any other state the core may have been
+up, so the fabric waits for the request to fall again.
 
 At the ports these counts set the first header after a reset. A short fabric
 reset is timed by the core's 16 cycles with the request low, and one of 8 fabric
@@ -555,11 +557,21 @@ gate to the ready bits ahead of its select, and the others are gated at the top.
 synchronously, and the lanes take the synchronized core reset.
 
 Because the port handshakes close before any state register sees the reset, the
-logic behind them uses the synchronized reset as well: the parser's transfer
-condition includes it, and the fabric half of the link pops a spill beat, pushes
-a fill beat and counts a command only while it is high. Without this, a beat
-could leave a FIFO, or a command be counted, in the cycle the fabric reset
-asserts without a transfer at the port.
+parser's transfer condition includes the synchronized reset, and so does the
+fabric half's count of commands. Without this, a beat could be taken, or a
+command counted, in the cycle the reset asserts without a transfer at the port.
+
+The link FIFOs are different, because their words and pointers keep their values
+through a reset and are read by the other clock. A reset that asserts between
+edges must not reach their enables, or it could fall inside the capture window
+of an edge that writes a word and leave some bits old behind a valid pointer.
+Their enables therefore come from the link state alone, which the reset clears
+at the next edge. At the edge that first sees a fabric reset, a spill beat can
+still leave the FIFO into the port register, where it is dropped with the
+register, and the beat on the fill port can enter the fill FIFO although the
+port's ready is already low. That beat is the one chip memory holds, so its data
+is right. When it completes an answer, the store counts the answer as arrived
+and does not send that command again.
 
 A core reset alone clears the parser, the merge, the store's directory and slot
 table and the core half of the link. The fabric side sees the request fall,

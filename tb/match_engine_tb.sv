@@ -324,6 +324,7 @@ module match_engine_tb;
   localparam int REQUEST_SEGMENT = 0;
   localparam int REQUEST_INTERLEAVED = 1;
   localparam int REQUEST_COPY = 2;
+  localparam int REQUEST_RAGGED = 3;
   localparam int REQUESTS = 256;
 
   int   request_kind [REQUESTS];
@@ -368,6 +369,12 @@ module match_engine_tb;
     request(REQUEST_COPY, tag, source_tag, count, 1'b0, STYLE_TEXT, position);
   endtask
 
+  // Beats of 0 to 8 bytes on several streams in turn, with random bytes above in_bytes. A quarter of the
+  // beats have no bytes, a fifth have in_last, and the last beat of each stream ends its segment.
+  task automatic push_ragged(int first_tag, int streams, int beats);
+    request(REQUEST_RAGGED, first_tag, streams, beats, 1'b1, STYLE_TEXT, 0);
+  endtask
+
   always @(requests_made) begin
     while (requests_done < requests_made) begin
       int slot;
@@ -379,7 +386,13 @@ module match_engine_tb;
       streams = request_streams[slot];
       left = request_count[slot];
       position = request_position[slot];
-      beats = (request_kind[slot] == REQUEST_INTERLEAVED) ? request_count[slot] * streams : (left + 7) / 8;
+      if (request_kind[slot] == REQUEST_INTERLEAVED) begin
+        beats = request_count[slot] * streams;
+      end else if (request_kind[slot] == REQUEST_RAGGED) begin
+        beats = request_count[slot];
+      end else begin
+        beats = (left + 7) / 8;
+      end
       for (int b = 0; b < beats; b++) begin
         logic [63:0] data;
         int tag;
@@ -390,6 +403,11 @@ module match_engine_tb;
           tag = request_tag[slot] + b % streams;
           count = 8;
           last = request_last[slot] && b >= beats - streams;
+        end else if (request_kind[slot] == REQUEST_RAGGED) begin
+          tag = request_tag[slot] + b % streams;
+          count = ($urandom % 4 == 0) ? 0 : 1 + $urandom % 8;
+          last = ($urandom % 5 == 0) || (request_last[slot] && b >= beats - streams);
+          data = {$urandom, $urandom};
         end else begin
           tag = request_tag[slot];
           count = (left > 8) ? 8 : left;
@@ -1330,6 +1348,207 @@ module match_engine_tb;
     backlog_phase(1, 1, 400, SHORT_STALL, STYLE_REPEAT, 400);
   endtask
 
+  // Ragged beats taken at the port, by kind
+  int ragged_empty_last = 0;
+  int ragged_empty = 0;
+  int ragged_partial = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && in_valid && in_ready && !in_config) begin
+      if (in_bytes == 4'd0 && in_last && in_data[0]) begin
+        ragged_empty_last++;
+      end else if (in_bytes == 4'd0 && !in_last && in_data != '0) begin
+        ragged_empty++;
+      end else if (in_bytes != 4'd0 && in_bytes < 4'd8 && (in_data >> (8 * in_bytes)) != '0) begin
+        ragged_partial++;
+      end
+    end
+  end
+
+  localparam int RAGGED_MINIMUM = 20;
+
+  // An empty in_last beat with in_data 1, then beats of 0 to 8 bytes with random bytes above in_bytes
+  task automatic run_beat_bytes();
+    int flushes_before;
+    int flushes;
+    int minimum;
+    start_up();
+
+    // Empty in_last beat with byte 0 set, on a fresh stream
+    push_segment(1, 8, 1'b0, STYLE_TEXT);
+    wait_requests();
+    push_beat(1, 0, 1, 0, 1'b1, 64'h1);
+    wait_program();
+    wait_drained(20000);
+    if (u_tokens.last_end_token[1] !== 32'hc1000000) begin
+      fail($sformatf("end token of stream 1 after its empty in_last beat with in_data 1 is %08h, expected c1000000",
+                     u_tokens.last_end_token[1]));
+    end
+
+    // Four streams, one to a lane
+    push_ragged(1, 4, 1600);
+    wait_program();
+    wait_drained(40000);
+
+    // A fifth stream finds every lane open and flushes one, and five streams then share four lanes
+    flushes_before = u_tokens.flush_count;
+    push_interleaved(1, 4, 1, 1'b0, STYLE_TEXT);
+    push_ragged(5, 1, 6);
+    push_ragged(1, 5, 100);
+    wait_program();
+    wait_drained(40000);
+
+    // Coverage of the ragged phases
+    minimum = flipped("ragged_count") ? 10000 : RAGGED_MINIMUM;
+    flushes = u_tokens.flush_count - flushes_before;
+    $display("NOTE ragged beats accepted: %0d empty with in_last and in_data[0] set, %0d empty without in_last, %0d partial, %0d internal flushes",
+             ragged_empty_last, ragged_empty, ragged_partial, flushes);
+    if (ragged_empty_last < minimum || ragged_empty < minimum || ragged_partial < minimum) begin
+      fail($sformatf("the run needs %0d ragged beats of each kind with bytes set above in_bytes", minimum));
+    end
+    if (flushes < (flipped("ragged_count") ? 1000 : 1)) begin
+      fail($sformatf("%0d internal flushes while five streams shared four lanes", flushes));
+    end
+  endtask
+
+  // Reset pairs: a second reset at each fabric edge of the link's restart after a first one
+  localparam int PAIR_EDGES = 40;
+  localparam int PAIR_LIMIT = 5000;
+  localparam int PAIR_SECOND_CYCLES = 6;
+  localparam int PAIR_NEW_TAG = 12;
+
+  // Second resets that fall before the latest edge of the first, k up to 23 after a first reset of 1 cycle
+  // and up to 16 after one of 11 cycles
+  localparam int PAIR_CHAINS = 41;
+
+  int pairs_run = 0;
+  int pairs_failed = 0;
+
+  // Streams 0 to 11 send a segment each in groups of four, and the last group stays open, so the lanes
+  // hold streams 8 to 11 and the eight slots hold streams 0 to 7
+  task automatic fill_store();
+    for (int group = 0; group < 3; group++) begin
+      push_interleaved(4 * group, 4, 2, group < 2, STYLE_TEXT);
+    end
+    wait_program();
+    wait_drained(40000);
+  endtask
+
+  // The first beat of a new stream needs a lane whose stream must be checkpointed into the full store, so
+  // the store spills a slot and syncs before the beat can go in
+  task automatic pair_switch(int tag, string pair);
+    int log_from;
+    int accepted_before;
+    int waited;
+    int answer_kind;
+    pairs_run++;
+    log_from = u_memory.log_count;
+    accepted_before = accepted;
+    push_segment(tag, 8, 1'b1, STYLE_TEXT);
+    waited = 0;
+    while (accepted == accepted_before && waited < PAIR_LIMIT) begin
+      step();
+      waited++;
+    end
+    if (accepted == accepted_before) begin
+      fail($sformatf("%s: first beat of stream %0d not accepted within %0d cycles, and the spill port carried %s since the pair",
+                     pair, tag, PAIR_LIMIT, command_list(log_from)));
+      pairs_failed++;
+
+      // Only a core reset lowers the request again, so it is used to bring a stuck link back for the next pair
+      core_reset();
+      fill_store();
+      return;
+    end
+    $display("NOTE %0t: %s: first beat of stream %0d accepted after %0d cycles", $time, pair, tag, waited);
+    wait_drained(PAIR_LIMIT);
+    answer_kind = flipped("pair_sync") ? 2 : 3;
+    if (u_memory.log_count - log_from != 2 || u_memory.log_kind[log_from] != 1
+        || u_memory.log_kind[log_from + 1] != answer_kind) begin
+      fail($sformatf("%s: the switch of stream %0d carried %s on the spill port, expected a spill and a %s",
+                     pair, tag, command_list(log_from), u_memory.command_name(answer_kind)));
+    end
+  endtask
+
+  // The two clocks return to the same phase after this many core cycles
+  function automatic int phase_cycles();
+    int core_ps;
+    int fabric_ps;
+    int divisor;
+    int other;
+    core_ps = int'(core_period_ns * 1000.0);
+    fabric_ps = int'(fabric_period_ns * 1000.0);
+    divisor = core_ps;
+    other = fabric_ps;
+    while (other != 0) begin
+      int remainder;
+      remainder = divisor % other;
+      divisor = other;
+      other = remainder;
+    end
+    return fabric_ps / divisor;
+  endfunction
+
+  // Every pair starts at the same phase of the two clocks. Otherwise the edge at which the link comes up
+  // moves by one from pair to pair, and a sweep in steps of one edge can step over it.
+  task automatic align_clocks();
+    step();
+    while (core_cycle % phase_cycles() != 0) begin
+      step();
+    end
+  endtask
+
+  // The second reset's pin falls 0.3 ns after edge k of fabric_clk following the first release, or 0.3 ns
+  // after the release itself for k = 0
+  task automatic fabric_pairs(int first_cycles);
+    for (int edges = 0; edges <= PAIR_EDGES; edges++) begin
+      align_clocks();
+      fabric_reset(first_cycles);
+      repeat (edges) @(posedge fabric_clk);
+      #0.3;
+      fabric_reset(PAIR_SECOND_CYCLES);
+      step();
+      pair_switch(PAIR_NEW_TAG + edges, $sformatf("%0d-cycle fabric reset, second reset %0d edges after its release",
+                                                  first_cycles, edges));
+    end
+  endtask
+
+  // A core reset empties the store, so each pair fills it again before the switch
+  task automatic core_pairs();
+    for (int edges = 0; edges <= PAIR_EDGES; edges++) begin
+      align_clocks();
+      fork
+        core_reset();
+        begin
+          @(posedge core_rst_n);
+          repeat (edges) @(posedge fabric_clk);
+          #0.3;
+          fabric_reset(PAIR_SECOND_CYCLES);
+        end
+      join
+      step();
+      fill_store();
+      pair_switch(PAIR_NEW_TAG, $sformatf("core reset, fabric reset %0d edges after its release", edges));
+    end
+  endtask
+
+  task automatic run_reset_pairs();
+    watchdog_cycles = 1000000;
+    start_up();
+    fill_store();
+    fabric_pairs(1);
+    core_reset();
+    fill_store();
+    fabric_pairs(11);
+    core_pairs();
+    $display("NOTE %0d reset pairs, %0d with a switch that did not complete, %0d restarts measured in a chain",
+             pairs_run, pairs_failed, u_restart.chain_measured);
+    if (u_restart.chain_measured != PAIR_CHAINS) begin
+      fail($sformatf("%0d restarts after a chain of fabric resets were measured, the run needs exactly %0d",
+                     u_restart.chain_measured, PAIR_CHAINS));
+    end
+  endtask
+
   // Watchdog
   initial begin
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
@@ -1420,6 +1639,8 @@ module match_engine_tb;
         "store_spill": run_store_spill();
         "workload": run_open_segment();
         "backlog": run_backlog();
+        "beat_bytes": run_beat_bytes();
+        "reset_pairs": run_reset_pairs();
         default: fail($sformatf("unknown run '%s'", test_name));
       endcase
     end

@@ -49,6 +49,13 @@ module restart_checker (
   int   close_edges;
   int   reset_edges;
   int   cut_measured;
+
+  // A fabric reset alone that falls before the latest edge of the one before it joins that one's chain, and
+  // the earliest edge then counts from the chain's first fall
+  int   chain_edges;
+  int   chain_length;
+  int   chain_measured;
+
   int   error_count;
   string flip;
 
@@ -71,6 +78,9 @@ module restart_checker (
     close_edges = 0;
     reset_edges = 0;
     cut_measured = 0;
+    chain_edges = 0;
+    chain_length = 0;
+    chain_measured = 0;
     error_count = 0;
     flip = "";
     void'($value$plusargs("flip=%s", flip));
@@ -85,6 +95,20 @@ module restart_checker (
 
   // A reset that falls while the other domain's pin is low starts one restart of both
   always @(negedge fabric_rst_n) begin
+    logic chained;
+    logic still_owed;
+    // A core reset since the last fabric reset ends the chain. The interface leaves that case open, and this
+    // keeps the stricter bound.
+    chained = core_rst_n === 1'b1 && fabric_kind && !core_kind && !latest_passed();
+    if (!chained) begin
+      chain_edges = 0;
+      chain_length = 0;
+    end
+    chain_length++;
+
+    // A command that an earlier reset of the chain cut, and that has not been sent again, is still owed
+    still_owed = chained && open && owed;
+
     core_kind = !core_rst_n;
     if (!core_kind) begin
       close_wait = 1'b0;
@@ -92,7 +116,7 @@ module restart_checker (
     open = 1'b1;
     fabric_kind = 1'b1;
     fabric_risen = 1'b0;
-    owed = !abandoned && (spill_left > 0 || answers_owed > 0 || spill_unanswered);
+    owed = still_owed || (!abandoned && (spill_left > 0 || answers_owed > 0 || spill_unanswered));
     fall_edges = 0;
     spill_left = 0;
     answers_owed = 0;
@@ -124,14 +148,21 @@ module restart_checker (
     core_edges = 0;
   end
 
+  // Latest edge of a fabric reset alone, from the restart table of the interface
+  function automatic logic latest_passed();
+    return fabric_risen && rise_edges >= FABRIC_RISE_EDGES && fall_edges >= FABRIC_FALL_LATEST;
+  endfunction
+
   // Earliest edge of the first header, from the restart table of the interface
   function automatic logic early_now();
     logic early;
+    int   chain_earliest;
+    chain_earliest = (flip == "restart_chain" && chain_length > 1) ? FABRIC_FALL_EARLIEST + 40 : FABRIC_FALL_EARLIEST;
     early = 1'b0;
     if (fabric_kind && (!fabric_risen || rise_edges < FABRIC_RISE_EDGES)) begin
       early = 1'b1;
     end
-    if (fabric_kind && !core_kind && fall_edges < FABRIC_FALL_EARLIEST) begin
+    if (fabric_kind && !core_kind && chain_edges < chain_earliest) begin
       early = 1'b1;
     end
     if (core_kind && (!core_risen || core_edges < CORE_RISE_EARLIEST)) begin
@@ -147,6 +178,9 @@ module restart_checker (
     if (fabric_kind && core_kind) begin
       return "both resets";
     end
+    if (fabric_kind && chain_length > 1) begin
+      return $sformatf("a fabric reset of %0d edges, reset %0d of a chain", reset_edges, chain_length);
+    end
     return fabric_kind ? $sformatf("a fabric reset of %0d edges", reset_edges) : "a core reset";
   endfunction
 
@@ -156,6 +190,9 @@ module restart_checker (
     if (fabric_kind) begin
       text = fabric_risen ? $sformatf(" edge %0d after fabric_rst_n fell, %0d after it rose", fall_edges, rise_edges)
                           : $sformatf(" edge %0d after fabric_rst_n fell, before it rose", fall_edges);
+    end
+    if (fabric_kind && !core_kind && chain_length > 1) begin
+      text = {text, $sformatf(", %0d after the chain's first fall", chain_edges)};
     end
     if (core_kind) begin
       text = {text, core_risen ? $sformatf(" edge %0d after core_rst_n rose", core_edges) : " core_rst_n low"};
@@ -171,6 +208,7 @@ module restart_checker (
     int latest_rise;
 
     fall_edges++;
+    chain_edges++;
     rise_edges++;
     core_edges++;
     close_edges++;
@@ -179,6 +217,9 @@ module restart_checker (
     if (open && spill_valid === 1'b1 && spill_header === 1'b1) begin
       if (owed && fabric_kind && !core_kind) begin
         cut_measured++;
+      end
+      if (fabric_kind && !core_kind && chain_length > 1) begin
+        chain_measured++;
       end
       $display("NOTE %0t: first header after %s at%s", $time, restart_name(), edge_list());
       if (early_now()) begin

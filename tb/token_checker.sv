@@ -165,6 +165,7 @@ module token_checker (
   int   watches_done;
   int   last_end_cycle      [STREAMS];
   int   last_end_lane       [STREAMS];
+  logic [31:0] last_end_token [STREAMS];
 
   // Results
   int cycle;
@@ -201,6 +202,7 @@ module token_checker (
       announce_entry[s] = -1;
       last_end_cycle[s] = -1;
       last_end_lane[s] = -1;
+      last_end_token[s] = '0;
     end
     watches_done = 0;
     clear_all_streams();
@@ -881,6 +883,7 @@ module token_checker (
     close_watch(stream);
     last_end_cycle[stream] = cycle;
     last_end_lane[stream] = lane;
+    last_end_token[stream] = token;
     segment_lane[stream] = -1;
     lane_stream[lane] = -1;
     segment_start[stream] = decoded[stream];

@@ -437,13 +437,18 @@ module ingress_parser
         byte_kind[lane] <= command_kind;
         byte_data[lane] <= command_data;
       end else if (cut_emit[lane]) begin
-        byte_data[lane] <= {20'd0, cut_data[lane][7:0]};
+        // A beat without bytes ends its segment with a flush item whose data is 0,
+        // since the lane reads bit 0 of a flush as an internal flush and every
+        // byte lane of such a beat is above in_bytes
         if (cut_left[lane] == 4'd0) begin
           byte_kind[lane] <= FEED_FLUSH;
+          byte_data[lane] <= '0;
         end else if (cut_last[lane] && cut_final[lane]) begin
           byte_kind[lane] <= FEED_LAST;
+          byte_data[lane] <= {20'd0, cut_data[lane][7:0]};
         end else begin
           byte_kind[lane] <= FEED_BYTE;
+          byte_data[lane] <= {20'd0, cut_data[lane][7:0]};
         end
       end
     end

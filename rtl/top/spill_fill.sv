@@ -153,8 +153,12 @@ module spill_fill
       fabric_count <= 3'd0;
       // The request is watched through a long reset too. Otherwise a core that
       // has seen the acknowledge fall, counted down and raised its request
-      // again while we were held in reset would wait for us for good.
-      request_seen_low <= (fabric_state == FABRIC_DOWN) && (request_seen_low || !request_fabric);
+      // again while we were held in reset would wait for us for good. A low
+      // request seen before the reset still counts while the acknowledge has not
+      // risen, since the core cannot have seen the link up and waits with its
+      // request high.
+      request_seen_low <= ((fabric_state == FABRIC_DOWN) || !acknowledge)
+                          && (request_seen_low || !request_fabric);
     end else begin
       case (fabric_state)
         FABRIC_DOWN: begin
@@ -246,8 +250,11 @@ module spill_fill
   // the register when the link goes down is dropped: it has not been sent, and the
   // store sends its command again. While closing after a core reset, the port sends
   // zero beats until the spill in flight has its 256 data beats, and nothing is read
-  // from the FIFO.
-  assign spill_fifo_read_ready = (fabric_state == FABRIC_UP) && fabric_rst_n && (!port_valid || spill_ready);
+  // from the FIFO. The FIFO's read pointer is seen by the core, so its enable is
+  // formed from flops only and not from the reset, which asserts between edges;
+  // a beat read at the edge that first sees the reset is dropped with the
+  // register.
+  assign spill_fifo_read_ready = (fabric_state == FABRIC_UP) && (!port_valid || spill_ready);
 
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
@@ -286,9 +293,13 @@ module spill_fill
   // Fill port
   //
   // Outside FABRIC_UP every fill beat is taken and dropped, so a reply that a reset
-  // cut short is drained up to fill_last and never reaches the core.
+  // cut short is drained up to fill_last and never reaches the core. The FIFO's
+  // word and write pointer are read by the core and have no reset, so their
+  // enable is formed from the state and not from the reset, which asserts
+  // between edges. At the edge that first sees the reset, the port's ready is
+  // already low, and the FIFO may take the beat that chip memory holds there.
   assign fill_ready = (fabric_state == FABRIC_UP) ? fill_fifo_write_ready : 1'b1;
-  assign fill_fifo_write_valid = fill_valid && (fabric_state == FABRIC_UP) && fabric_rst_n;
+  assign fill_fifo_write_valid = fill_valid && (fabric_state == FABRIC_UP);
   assign fill_taken = fill_valid && fill_ready && fabric_rst_n;
 
   // Commands in flight. A fill is answered by 256 beats and a sync by one, each
