@@ -94,6 +94,9 @@ $(eval $(call flow_stage,match_lane,$(LANE_FLOW),7_route,route,$(LANE_FLOW)/6_gl
 $(eval $(call flow_stage,match_lane,$(LANE_FLOW),8_fill,fill,$(LANE_FLOW)/7_route.odb,$(LANE_SDC),$(LANE_NETLIST)))
 $(eval $(call flow_stage,match_lane,$(LANE_FLOW),9_final,final,$(LANE_FLOW)/8_fill.odb,$(LANE_SDC),$(LANE_NETLIST)))
 
+# The final stage writes the lane's netlist beside its database
+$(LANE_FLOW)/9_final.v: $(LANE_FLOW)/9_final.odb ;
+
 # GDS of the final lane, the kit's cells merged by KLayout; the macros have no
 # layout in the kit and stay empty cells
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

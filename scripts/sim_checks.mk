@@ -50,15 +50,13 @@ define expect_sim_failure
 endef
 
 # Scan shift
-# The netlists default to the last stage of the placement flow that writes
-# one. For the routed levels, set both stages to 6_final. The top's netlist
-# holds the lane as a black box, so the lane's netlist fills all four places.
-SCAN_LANE_STAGE ?= 4_place
-SCAN_TOP_STAGE ?= 5_clock
-SCAN_LANE_NETLIST ?= $(LANE_FLOW)/$(SCAN_LANE_STAGE).v
-SCAN_TOP_NETLIST ?= $(TOP_FLOW)/$(SCAN_TOP_STAGE).v
-SCAN_LANE_DEPENDS ?= $(SCAN_LANE_NETLIST:.v=.odb)
-SCAN_TOP_DEPENDS ?= $(SCAN_TOP_NETLIST:.v=.odb)
+# The netlists are the hand-off netlists of both levels, written from the final
+# databases after the top's ECO stage. The top's netlist holds the lane as a
+# black box, so the lane's netlist fills all four places.
+SCAN_LANE_NETLIST ?= $(HANDOFF)/match_lane.v
+SCAN_TOP_NETLIST ?= $(HANDOFF)/match_engine.v
+SCAN_LANE_DEPENDS ?= $(SCAN_LANE_NETLIST)
+SCAN_TOP_DEPENDS ?= $(SCAN_TOP_NETLIST)
 SCAN_LANE_CUT := 7
 SCAN_TOP_CUT := 101
 
