@@ -418,11 +418,31 @@ nearest free site clear of it, inside its own fence, and stays there.
 
 After routing, the ECO stage runs the rule check and routes again, trunks
 first, every trunk net that still has wire off its layers. A net that keeps
-its piece into a second round gets a two-site move of the cell nearest to the
-piece, so that its pin gets another access point. The nets of every cell that
-the legalizer moved are then routed again. In release 1.0 one buffer between
-an M5 strap of each supply kept an M5 jog through six rounds. With the move,
-it went after one round (run records rule_check_2 and rule_check_3).
+its piece into a second round gets the cell nearest to the piece moved, so
+that its pin gets another access point, and the nets of every cell that the
+legalizer moved are routed again. The moves are tried in turn from where the
+cell first stood: two sites along the row either way, then a row up or down,
+alone or with two sites, then two rows, then four sites. The cell is held at
+its new site while the others legalize around it, because it would otherwise
+go back to the site it left free. A move along the row cures a jog into a pin
+between the M5 straps: in release 1.0 one buffer between a strap of each
+supply kept such a jog through six rounds, and it went after one round with
+the move (run records rule_check_2 and rule_check_3). A move to another row
+cures a piece up to an M6 track that lies just past the pin's reach above or
+below the cell. The M6 pitch of 64 nm against the row height of 270 nm puts
+the tracks 14 nm further along at each row, while a move along the row leaves
+them where they were. In the first layout of release 1.2 two nets kept such a
+piece through eight rounds of moves along the row, and went after five rounds
+with the row moves (rule_check_4).
+
+The reroute rounds can move other signal nets too, since the incremental
+global route also reroutes the nets around the congestion that it meets.
+After the rounds the ECO stage therefore extracts the wires again, and while
+a pin is over its slew or load limit or a path misses setup, it repairs them
+once more and runs the rounds again. That repair also sizes up the buffers on
+port paths and the register that launches a failing path, and then repairs
+hold. A path from the store into lane 2's ``checkpoint_ready`` had no other
+move left, through ten SLVT gates and 200 um of wire (rule_check_4).
 
 Every branch, whether a tap or a lane pin buffer, is then balanced to one
 target. A lane counts as its pin arrival plus its registers' mean clock

@@ -97,28 +97,40 @@ repair_design_with_scan -slew_margin $routed_slew_margin -cap_margin $routed_sle
 # first, with no new logic or buffers, so that only resized cells move.
 set eco_setup_margin 5
 set eco_setup_buffer BUFx4f_ASAP7_75t_SL
-set sized 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-      -slack_max [sta::time_sta_ui [expr {$eco_setup_margin * 1e-12}]]] {
-    if {[get_property [get_property $path endpoint] is_port]} {
-      continue
-    }
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+set eco_setup_register SDFHx4_ASAP7_75t_SL
+proc size_up_buffers {with_ports} {
+  set sized 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max [sta::time_sta_ui [expr {$::eco_setup_margin * 1e-12}]]] {
+      if {!$with_ports && [get_property [get_property $path endpoint] is_port]} {
         continue
       }
-      set cell [get_cells -of_objects $pin]
-      if {[regexp {^BUFx[23]_ASAP7_75t_} [get_property [get_lib_cells -of_objects $cell] name]]
-          && ![regexp {^(hold|clkbuf_|clock_)} [get_full_name $cell]]} {
-        replace_cell $cell $eco_setup_buffer
-        incr sized
+      set start [get_property $path startpoint]
+      if {$with_ports && ![get_property $start is_port]} {
+        set register [get_cells -of_objects $start]
+        if {[regexp {^SDFHx[123]_ASAP7_75t_} [get_property [get_lib_cells -of_objects $register] name]]} {
+          replace_cell $register $::eco_setup_register
+          incr sized
+        }
+      }
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(BUFx[23]|HB1xp67)_ASAP7_75t_} [get_property [get_lib_cells -of_objects $cell] name]]
+            && ![regexp {^(hold|clkbuf_|clock_)} [get_full_name $cell]]} {
+          replace_cell $cell $::eco_setup_buffer
+          incr sized
+        }
       }
     }
   }
+  puts "eco: $sized buffers and registers on paths under $::eco_setup_margin ps sized up"
 }
-puts "eco: $sized buffers on paths under $eco_setup_margin ps sized up"
+size_up_buffers 0
 repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap}
 
 # Hold at the ends that still miss, now that the port budgets read as at
@@ -158,9 +170,11 @@ for {set round 1} {$round <= $limit_rounds} {incr round} {
 # an M5 jog of 0.108 um into the input pin of a trunk buffer that stood
 # between the M5 supply straps, where no M6 track reaches the pin through one
 # via stack. A net that keeps its piece for a second round has the cell
-# nearest to the piece moved by two sites, so that its pin gets another
-# access point, and the nets of every cell that legalization moved are
-# routed again with it.
+# nearest to the piece moved, so that its pin gets another access point, and
+# the nets of every cell that legalization moved are routed again with it.
+# The layout of release 1.1 needed a move of two sites along the row, but a
+# piece can also come from an M6 track that lies just past the pin's reach
+# above or below the cell, and only a move to another row changes that.
 proc trunk_pieces_off_layers {round} {
   set def $::build_dir/6_eco.trunks$round.def
   set list $::build_dir/6_eco.trunks$round.nets
@@ -214,25 +228,47 @@ proc nearest_cell {net x y} {
   return $best
 }
 
-# Moves a cell by the given number of sites and legalizes; returns the nets
-# of every cell that moved, or an empty list where the cell did not move
-proc nudge_cell {inst sites} {
+# Moves a cell by the given number of sites and rows and legalizes around it;
+# returns the nets of every cell that moved, or an empty list where the move
+# could not be made legal. The cell is held firm while the others legalize,
+# because it would otherwise go back to the site it left free.
+proc nudge_cell {inst sites rows visited} {
   set locations [dict create]
   foreach other [$::block getInsts] {
-    dict set locations [$other getName] [$other getLocation]
+    dict set locations [$other getName] [list [$other getLocation] [$other getOrient]]
   }
   lassign [$inst getLocation] x y
-  set site [[[$inst getMaster] getSite] getWidth]
+  set site [[$inst getMaster] getSite]
+  set target_y [expr {$y + $rows * [$site getHeight]}]
+  if {![dict exists $::row_orients $target_y]} {
+    return {}
+  }
+  set target [list [expr {$x + $sites * [$site getWidth]}] $target_y]
+  if {$target in $visited} {
+    return {}
+  }
   $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x + $sites * $site}] $y
-  legalize
-  if {[$inst getLocation] eq [list $x $y]} {
+  $inst setOrient [dict get $::row_orients $target_y]
+  $inst setLocation {*}$target
+  $inst setPlacementStatus FIRM
+  set failed [catch {legalize} message]
+  $inst setPlacementStatus PLACED
+  if {$failed || [$inst getLocation] ne $target} {
+    puts "eco: [$inst getName] not legal at $target"
+    foreach other [$::block getInsts] {
+      lassign [dict get $locations [$other getName]] location orient
+      if {[$other getLocation] ne $location || [$other getOrient] ne $orient} {
+        $other setOrient $orient
+        $other setLocation {*}$location
+      }
+    }
     return {}
   }
   set nets [dict create]
   foreach other [$::block getInsts] {
-    if {[$other getLocation] ne [dict get $locations [$other getName]]} {
-      puts "eco: [$other getName] moved from [dict get $locations [$other getName]] to [$other getLocation]"
+    set location [lindex [dict get $locations [$other getName]] 0]
+    if {[$other getLocation] ne $location} {
+      puts "eco: [$other getName] moved from $location to [$other getLocation]"
       foreach iterm [$other getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -244,63 +280,126 @@ proc nudge_cell {inst sites} {
   return [dict values $nets]
 }
 
-set trunk_reroute_rounds 6
-set previous {}
-for {set round 1} {$round <= $trunk_reroute_rounds} {incr round} {
-  set pieces [trunk_pieces_off_layers $round]
-  puts "eco: [llength $pieces] trunk nets with wire off their layers after round [expr {$round - 1}]"
-  if {[llength $pieces] == 0} {
+set row_orients [dict create]
+foreach row [$block getRows] {
+  dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+# Moves tried in turn on a cell whose net keeps its piece, from where the cell
+# first stood. A row up or down matters most: the M6 tracks keep their place
+# against the rows only every few rows, so the track that the pin reaches
+# changes with the row, while a move along the row leaves it where it was.
+set nudges {{2 0} {-2 0} {0 1} {0 -1} {2 1} {-2 1} {2 -1} {-2 -1} {0 2} {0 -2} {4 0} {-4 0}}
+set visited_locations [dict create]
+
+set trunk_reroute_rounds 8
+proc trunk_rounds {} {
+  global block clock_ports build_dir nudges visited_locations trunk_reroute_rounds
+  set previous {}
+  for {set round 1} {$round <= $trunk_reroute_rounds} {incr round} {
+    set pieces [trunk_pieces_off_layers $round]
+    puts "eco: [llength $pieces] trunk nets with wire off their layers after round [expr {$round - 1}]"
+    if {[llength $pieces] == 0} {
+      break
+    }
+    set nets [dict create]
+    set stuck {}
+    foreach piece $pieces {
+      lassign $piece name x y
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: the rule check names a net that the layout lacks: $name"
+      }
+      dict set nets $name $net
+      if {$name in $previous} {
+        lappend stuck [list $net $x $y]
+      }
+    }
+    if {[llength $stuck] > 0} {
+      global_route -start_incremental
+      foreach item $stuck {
+        lassign $item net x y
+        set inst [nearest_cell $net $x $y]
+        if {$inst eq "NULL"} {
+          error "eco: no standard cell on [$net getName]"
+        }
+        set name [$inst getName]
+        if {![dict exists $visited_locations $name]} {
+          dict set visited_locations $name [list [list [$inst getLocation]] [$inst getLocation]]
+        }
+        lassign [dict get $visited_locations $name] visited origin
+        set moved {}
+        foreach nudge $nudges {
+          lassign [$inst getLocation] x y
+          set site [[$inst getMaster] getSite]
+          lassign $nudge sites rows
+          set sites [expr {$sites + ([lindex $origin 0] - $x) / [$site getWidth]}]
+          set rows [expr {$rows + ([lindex $origin 1] - $y) / [$site getHeight]}]
+          set moved [nudge_cell $inst $sites $rows $visited]
+          if {[llength $moved] > 0} {
+            break
+          }
+        }
+        if {[llength $moved] == 0} {
+          puts "eco: $name on [$net getName] could not be moved"
+        }
+        lappend visited [$inst getLocation]
+        dict set visited_locations $name [list $visited $origin]
+        foreach other $moved {
+          dict set nets [$other getName] $other
+        }
+      }
+    }
+    foreach net [dict values $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: wires of [dict size $nets] nets routed again"
+    if {[llength $stuck] > 0} {
+      global_route -end_incremental
+    }
+    route_nets_first [trunk_nets $clock_ports] -output_drc $build_dir/6_eco.drc.rpt -verbose 1 \
+      -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M5
+    set previous [lmap piece $pieces {lindex $piece 0}]
+  }
+  if {$round > $trunk_reroute_rounds} {
+    set pieces [trunk_pieces_off_layers final]
+    puts "eco: [llength $pieces] trunk nets with wire off their layers after round $trunk_reroute_rounds"
+  }
+}
+trunk_rounds
+
+# Limits and setup after the trunk rounds
+# A trunk round's incremental global route also moves the nets around any
+# congestion that it meets, and in the first layout of release 1.2 one of them
+# came back with 200 um of wire, 64 ps over the slew limit (_12752_), while a
+# scan output's path lost 5 ps. The wires are extracted again, and while a pin
+# is over its limit or a path misses, the repairs run once more, the buffers of
+# port paths included, and the trunk rounds after them. That pass also sizes up
+# the register that launches a failing path: in the same layout the store's
+# engine_state[1] reached u_lane2/checkpoint_ready 3.5 ps late through ten
+# SLVT gates and 200 um of wire, where setup repair had no move left, and its
+# SDFHx4 gained 15 ps.
+set final_passes 2
+for {set pass 1} {$pass <= $final_passes} {incr pass} {
+  extract_for_timing $build_dir/6_eco.spef
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set worst [sta::worst_slack -max]
+  puts "eco: $misses pins over a slew or load limit and worst setup slack [format %.1f $worst] after the trunk rounds"
+  if {$misses == 0 && $worst >= 0} {
     break
   }
-  set nets [dict create]
-  set stuck {}
-  foreach piece $pieces {
-    lassign $piece name x y
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: the rule check names a net that the layout lacks: $name"
-    }
-    dict set nets $name $net
-    if {$name in $previous} {
-      lappend stuck [list $net $x $y]
-    }
-  }
-  if {[llength $stuck] > 0} {
-    global_route -start_incremental
-    foreach item $stuck {
-      lassign $item net x y
-      set inst [nearest_cell $net $x $y]
-      if {$inst eq "NULL"} {
-        error "eco: no standard cell on [$net getName]"
-      }
-      set moved [nudge_cell $inst 2]
-      if {[llength $moved] == 0} {
-        set moved [nudge_cell $inst -2]
-      }
-      if {[llength $moved] == 0} {
-        puts "eco: [$inst getName] on [$net getName] could not be moved"
-      }
-      foreach other $moved {
-        dict set nets [$other getName] $other
-      }
-    }
-  }
-  foreach net [dict values $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: wires of [dict size $nets] nets routed again"
-  if {[llength $stuck] > 0} {
-    global_route -end_incremental
-  }
-  route_nets_first [trunk_nets $clock_ports] -output_drc $build_dir/6_eco.drc.rpt -verbose 1 \
-    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M5
-  set previous [lmap piece $pieces {lindex $piece 0}]
-}
-if {$round > $trunk_reroute_rounds} {
-  set pieces [trunk_pieces_off_layers final]
-  puts "eco: [llength $pieces] trunk nets with wire off their layers after round $trunk_reroute_rounds"
+  eco_begin
+  repair_design_with_scan -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin \
+    -max_wire_length $eco_wire_length
+  size_up_buffers 1
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap}
+  unset_dont_use $hold_cells
+  repair_hold_misses $hold_margin
+  set_dont_use $dont_use_cells
+  eco_finish
+  trunk_rounds
 }
 global_connect
 check_supplies

@@ -34,13 +34,13 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_256x256]
 # Maximum delays take the slow corner's late arrival and minimum delays the fast corner's early one, so this
 # file times setup at the slow corner and hold at the fast one as sign-off does, and reads too tight at the
 # other corners. Clock arrival at that register (ps):
-#   core_clk, slow: 399.8 to 461.4 at u_store.dir_history[731]$_DFFE_PP_/CLK
-#   core_clk, fast: 247.7 to 284.1 at u_store.dir_position[871]$_DFFE_PP_/CLK
-#   fabric_clk, slow: 84.0 to 101.2 at u_spill_fill.u_fill_fifo.memory[1][51]$_DFFE_PP_/CLK
-#   fabric_clk, fast: 53.0 to 62.5 at u_spill_fill.port_data[31]$_DFFE_PP_/CLK
+#   core_clk, slow: 403.2 to 465.0 at u_restore_reg_west.restore_data[94]$_DFF_P_/CLK
+#   core_clk, fast: 250.0 to 286.0 at u_store.dir_position[237]$_DFFE_PP_/CLK
+#   fabric_clk, slow: 88.8 to 107.2 at u_spill_fill.u_fill_fifo.memory[7][18]$_DFFE_PP_/CLK
+#   fabric_clk, fast: 55.7 to 65.7 at u_spill_fill.u_fill_fifo.memory[0][78]$_DFFE_PP_/CLK
 
 # Core ports, scan chains 0 to 99 among them
-set_input_delay -clock core_clk -max 3461.4 \
+set_input_delay -clock core_clk -max 3465.0 \
     [get_ports {in_* out_* scan_en scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] \
      scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] \
      scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] \
@@ -70,7 +70,7 @@ set_input_delay -clock core_clk -max 3461.4 \
      scan_in[92] scan_out[92] scan_in[93] scan_out[93] scan_in[94] scan_out[94] scan_in[95] \
      scan_out[95] scan_in[96] scan_out[96] scan_in[97] scan_out[97] scan_in[98] scan_out[98] \
      scan_in[99] scan_out[99]} -filter {direction == input}]
-set_input_delay -clock core_clk -min 247.7 \
+set_input_delay -clock core_clk -min 250.0 \
     [get_ports {in_* out_* scan_en scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] \
      scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] \
      scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] \
@@ -100,7 +100,7 @@ set_input_delay -clock core_clk -min 247.7 \
      scan_in[92] scan_out[92] scan_in[93] scan_out[93] scan_in[94] scan_out[94] scan_in[95] \
      scan_out[95] scan_in[96] scan_out[96] scan_in[97] scan_out[97] scan_in[98] scan_out[98] \
      scan_in[99] scan_out[99]} -filter {direction == input}]
-set_output_delay -clock core_clk -max 2538.6 \
+set_output_delay -clock core_clk -max 2535.0 \
     [get_ports {in_* out_* scan_en scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] \
      scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] \
      scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] \
@@ -130,7 +130,7 @@ set_output_delay -clock core_clk -max 2538.6 \
      scan_in[92] scan_out[92] scan_in[93] scan_out[93] scan_in[94] scan_out[94] scan_in[95] \
      scan_out[95] scan_in[96] scan_out[96] scan_in[97] scan_out[97] scan_in[98] scan_out[98] \
      scan_in[99] scan_out[99]} -filter {direction == output}]
-set_output_delay -clock core_clk -min -247.7 \
+set_output_delay -clock core_clk -min -250.0 \
     [get_ports {in_* out_* scan_en scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] \
      scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] \
      scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] \
@@ -162,16 +162,16 @@ set_output_delay -clock core_clk -min -247.7 \
      scan_in[99] scan_out[99]} -filter {direction == output}]
 
 # Fabric ports, scan chains 100 to 103 among them
-set_input_delay -clock fabric_clk -max 3101.2 \
+set_input_delay -clock fabric_clk -max 3107.2 \
     [get_ports {spill_* fill_* scan_in[100] scan_out[100] scan_in[101] scan_out[101] scan_in[102] scan_out[102] \
      scan_in[103] scan_out[103]} -filter {direction == input}]
-set_input_delay -clock fabric_clk -min 53.0 \
+set_input_delay -clock fabric_clk -min 55.7 \
     [get_ports {spill_* fill_* scan_in[100] scan_out[100] scan_in[101] scan_out[101] scan_in[102] scan_out[102] \
      scan_in[103] scan_out[103]} -filter {direction == input}]
-set_output_delay -clock fabric_clk -max 2898.8 \
+set_output_delay -clock fabric_clk -max 2892.8 \
     [get_ports {spill_* fill_* scan_in[100] scan_out[100] scan_in[101] scan_out[101] scan_in[102] scan_out[102] \
      scan_in[103] scan_out[103]} -filter {direction == output}]
-set_output_delay -clock fabric_clk -min -53.0 \
+set_output_delay -clock fabric_clk -min -55.7 \
     [get_ports {spill_* fill_* scan_in[100] scan_out[100] scan_in[101] scan_out[101] scan_in[102] scan_out[102] \
      scan_in[103] scan_out[103]} -filter {direction == output}]
 
