@@ -24,9 +24,7 @@
       "+test=backpressure",
       "+test=resets",
       "+test=store_spill",
-      "+test=backlog",
-      "+test=beat_bytes",
-      "+test=reset_pairs"
+      "+test=backlog"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,7 +1,7 @@
 # Testbench of match_engine: every run in Verilator, or in the four-state simulator
 
 BENCH_RUNS ?= workload restores paced interleave store_full config_mid distances spill_fill backpressure resets \
-	store_spill backlog beat_bytes reset_pairs
+	store_spill backlog
 BENCH_DIR := $(BUILD)/tb
 BENCH_THREADS ?= 2
 BENCH_PERIOD_NS := 0.909

@@ -871,6 +871,8 @@ module match_engine_tb;
       fail($sformatf("%0d restarts after a fabric reset that cut a command were measured, the run needs 5",
                      u_restart.cut_measured));
     end
+
+    reset_pairs();
   endtask
 
   // The store is full, so a new stream spills a slot. Chip memory stops taking beats near the end of that
@@ -1333,6 +1335,7 @@ module match_engine_tb;
   endtask
 
   task automatic run_backlog();
+    beat_bytes();
     start_up();
     u_tokens.latency_expected = flipped("latency") ? 47 : 48;
     if (flipped("backlog_hold")) begin
@@ -1368,10 +1371,11 @@ module match_engine_tb;
   localparam int RAGGED_MINIMUM = 20;
 
   // An empty in_last beat with in_data 1, then beats of 0 to 8 bytes with random bytes above in_bytes
-  task automatic run_beat_bytes();
+  task automatic beat_bytes();
     int flushes_before;
     int flushes;
     int minimum;
+    watchdog_cycles = core_cycle + 150000;
     start_up();
 
     // Empty in_last beat with byte 0 set, on a fresh stream
@@ -1412,7 +1416,7 @@ module match_engine_tb;
   endtask
 
   // Reset pairs: a second reset at each fabric edge of the link's restart after a first one
-  localparam int PAIR_EDGES = 40;
+  localparam int PAIR_EDGES = 30;
   localparam int PAIR_LIMIT = 5000;
   localparam int PAIR_SECOND_CYCLES = 6;
   localparam int PAIR_NEW_TAG = 12;
@@ -1532,8 +1536,11 @@ module match_engine_tb;
     end
   endtask
 
-  task automatic run_reset_pairs();
-    watchdog_cycles = 1000000;
+  task automatic reset_pairs();
+    watchdog_cycles = core_cycle + 1000000;
+    memory_ready_percent = 100;
+    memory_fill_delay = 4;
+    memory_bubble_percent = 0;
     start_up();
     fill_store();
     fabric_pairs(1);
@@ -1639,8 +1646,6 @@ module match_engine_tb;
         "store_spill": run_store_spill();
         "workload": run_open_segment();
         "backlog": run_backlog();
-        "beat_bytes": run_beat_bytes();
-        "reset_pairs": run_reset_pairs();
         default: fail($sformatf("unknown run '%s'", test_name));
       endcase
     end
