@@ -27,28 +27,32 @@ window, so no run shows this one.
 Runs
 ----
 
-Two runs were added to the testbench (testbench notes, Runs) and played on
-the RTL of release 1.1 (commit a9bd319, with the new testbench) and on the
-mended RTL of commit 406eb9b, in Verilator at 909 ps:
+Two phases were added to the testbench (testbench notes, Runs): ragged beats,
+with random bytes above ``in_bytes``, at the start of ``backlog``, and 93
+pairs of resets across the link's restart at the end of ``resets``. They
+first ran as two runs of their own, but sign-off allows twelve runs. Both runs
+were played in Verilator at 909 ps on the RTL of release 1.1 (commit a9bd319,
+with the testbench of commit 3914571) and on the mended RTL of commit 3914571:
 
-=============== ============================================= ==================================
-Run             Release 1.1                                   Commit 406eb9b
-=============== ============================================= ==================================
-beat_bytes      BENCH FAIL 1739 errors (bench 4, tokens 1735) BENCH PASS, 3.1 s
-reset_pairs     BENCH FAIL 4 errors (bench 4)                 BENCH PASS, 29.8 s
-=============== ============================================= ==================================
+=============== ================================================ ==========================
+Run             Release 1.1                                      Commit 3914571
+=============== ================================================ ==========================
+backlog         BENCH FAIL 1739 errors (bench 4, tokens 1735)    BENCH PASS
+resets          BENCH FAIL 4 errors (bench 4)                    BENCH PASS
+=============== ================================================ ==========================
 
 The first errors on release 1.1::
 
     ERROR cycle 208: flush end token of stream 1 at position 8, but 8 bytes and 1 segment ends already accepted
     ERROR 18319000: end token of stream 1 after its empty in_last beat with in_data 1 is c1800000, expected c1000000
-    ERROR 50025000: 1-cycle fabric reset, second reset 17 edges after its release: first beat of stream 29 not accepted within 5000 cycles, and the spill port carried nothing since the pair
-    ERROR 142065000: 11-cycle fabric reset, second reset 10 edges after its release: first beat of stream 22 not accepted within 5000 cycles, and the spill port carried nothing since the pair
-    ERROR 354834000: core reset, fabric reset 16 edges after its release: first beat of stream 12 not accepted within 5000 cycles, and the spill port carried nothing since the pair
+    ERROR 113655000: 1-cycle fabric reset, second reset 17 edges after its release: first beat of stream 29 not accepted within 5000 cycles, and the spill port carried nothing since the pair
+    ERROR 182970000: 11-cycle fabric reset, second reset 10 edges after its release: first beat of stream 22 not accepted within 5000 cycles, and the spill port carried nothing since the pair
+    ERROR 373018000: core reset, fabric reset 16 edges after its release: first beat of stream 12 not accepted within 5000 cycles, and the spill port carried nothing since the pair
+    ERROR 490455000: 39 restarts after a chain of fabric resets were measured, the run needs exactly 41
 
-On the mended RTL ``reset_pairs`` prints ``123 reset pairs, 0 with a switch
-that did not complete, 41 restarts measured in a chain``, and every one of the
-fourteen runs passes (62 s in all). The restart checker applies the interface
+On the mended RTL ``resets`` prints ``93 reset pairs, 0 with a switch that
+did not complete, 41 restarts measured in a chain`` and runs about 510,000
+cycles, and all twelve runs pass. The restart checker applies the interface
 specification's rule for a fabric reset that falls before the latest edge of
 an earlier one. Before that rule it flagged 28 of the pairs with a header at
 edge 23 after the second fall, which is 25 to 44 edges after the first. Flips
