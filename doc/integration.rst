@@ -14,10 +14,9 @@ The chip team receives it as a GDS, an abstract, timing views at three corners,
 netlists, parasitics and constraints, and uses them without changing the
 block. This document gives what the chip needs to place, power, route and time
 it. Figures carry the run they come from. The views in ``views/match_engine``
-were written from the layout of commit bcfd9d5 (release 1.1, the 941-row
-outline), and the outline, pins and clock figures below come from the files
-that ``make handoff`` generates from that layout, so they are regenerated with
-them.
+were written from the layout of commit 3914571 (the 941-row outline), and the
+outline, pins and clock figures below come from the files that ``make
+handoff`` generates from that layout, so they are regenerated with them.
 
 Hand-off
 --------
@@ -68,7 +67,7 @@ Outline and placement
 ---------------------
 
 The outline is 508.14 x 254.07 um, 129,103 um2 (``build/handoff/abstract.json``,
-layout of commit bcfd9d5 of release 1.1).
+layout of commit 3914571).
 
 The block must be placed in R0 with its origin on a multiple of 0.768 um in x
 and of 2.16 um in y. In x that keeps its M5 and M7 tracks on the chip's own
@@ -99,38 +98,37 @@ The layout tool writes the abstract with every layer blocked whole, and
 Pin map
 ~~~~~~~
 
-The table is ``build/handoff/pin_map.rst`` of the layout of commit bcfd9d5
-(release 1.1). Positions are the pin centres along the edge, in um from the
-south-west corner, and each pin is 0.024 um wide on M4 and M5 and 0.032 um on
-M7.
+The table is ``build/handoff/pin_map.rst`` of the layout of commit 3914571.
+Positions are the pin centres along the edge, in um from the south-west
+corner, and each pin is 0.024 um wide on M4 and M5 and 0.032 um on M7.
 
 ================== ===== ================ ===================
 Edge               Layer Ports (pins)     Along the edge (um)
 ================== ===== ================ ===================
-west (x = 0)       M4    in_data (64)     121.260 to 133.452
-west (x = 0)       M4    in_tag (6)       124.620 to 129.708
-west (x = 0)       M4    in_bytes (4)     125.100 to 125.484
-west (x = 0)       M4    in_valid (1)     126.252
-west (x = 0)       M4    in_ready (1)     126.348
-west (x = 0)       M4    in_config (1)    126.636
-west (x = 0)       M4    in_last (1)      129.804
-east (x = 508.14)  M4    out_data (128)   83.724 to 164.748
-east (x = 508.14)  M4    out_valid (1)    126.348
-east (x = 508.14)  M4    out_ready (1)    126.444
-north (y = 254.07) M5    spill_data (128) 209.100 to 341.388
-north (y = 254.07) M5    fill_data (128)  264.876 to 299.916
-north (y = 254.07) M5    fill_valid (1)   312.492
-north (y = 254.07) M5    fill_ready (1)   312.588
-north (y = 254.07) M5    fill_last (1)    312.780
-north (y = 254.07) M5    spill_header (1) 342.924
-north (y = 254.07) M5    spill_ready (1)  343.692
-north (y = 254.07) M5    spill_valid (1)  344.844
+west (x = 0)       M4    in_data (64)     121.164 to 133.644
+west (x = 0)       M4    in_tag (6)       125.676 to 129.804
+west (x = 0)       M4    in_config (1)    126.540
+west (x = 0)       M4    in_valid (1)     126.636
+west (x = 0)       M4    in_ready (1)     127.116
+west (x = 0)       M4    in_bytes (4)     129.996 to 130.380
+west (x = 0)       M4    in_last (1)      130.476
+east (x = 508.14)  M4    out_data (128)   86.412 to 163.212
+east (x = 508.14)  M4    out_valid (1)    126.060
+east (x = 508.14)  M4    out_ready (1)    126.156
+north (y = 254.07) M5    spill_data (128) 207.660 to 305.100
+north (y = 254.07) M5    spill_header (1) 210.732
+north (y = 254.07) M5    spill_ready (1)  211.116
+north (y = 254.07) M5    spill_valid (1)  211.212
+north (y = 254.07) M5    fill_last (1)    212.748
+north (y = 254.07) M5    fill_ready (1)   212.844
+north (y = 254.07) M5    fill_valid (1)   215.724
+north (y = 254.07) M5    fill_data (128)  247.980 to 294.540
 north (y = 254.07) M7    fabric_clk (1)   254.096
 south (y = 0)      M5    scan_out (104)   200.940 to 307.116
 south (y = 0)      M5    scan_in (104)    202.860 to 305.196
-south (y = 0)      M5    scan_en (1)      284.076
-south (y = 0)      M5    core_rst_n (1)   299.436
-south (y = 0)      M5    fabric_rst_n (1) 307.212
+south (y = 0)      M5    core_rst_n (1)   208.620
+south (y = 0)      M5    fabric_rst_n (1) 208.716
+south (y = 0)      M5    scan_en (1)      284.748
 south (y = 0)      M7    core_clk (1)     254.096
 ================== ===== ================ ===================
 
@@ -148,35 +146,35 @@ fabric_clk  1,250 ps  38 ps setup, 8 ps hold north fabric side of the spill and 
 The clocks are asynchronous to each other. Both trees are built inside the
 block from its clock pins, so the chip delivers each clock to one pin. Its
 insertion delay, from the pin to the block's own registers, is given below as
-the mean over the top's registers (views of the layout of commit bcfd9d5 of
-release 1.1, ``build/match_engine/flow/views/clock_CORNER.txt``). The lanes'
-registers and macros are inside the timing view's clock tree paths
-(``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pin), which
-the table also gives at the smallest input slew.
+the mean over the top's registers (views of the layout of commit 3914571,
+``build/match_engine/flow/views/clock_CORNER.txt``). The lanes' registers and
+macros are inside the timing view's clock tree paths (``min_clock_tree_path``
+and ``max_clock_tree_path`` of the clock pin), which the table also gives at
+the smallest input slew.
 
 =========== ======= ========================= ======= ===================================
 Clock       Corner  Top's registers, spread   Mean    View's clock tree paths
 =========== ======= ========================= ======= ===================================
-core_clk    slow    397.1 to 466.0 ps         430.6   369.7 to 489.1 ps
-core_clk    typical 302.9 to 349.8 ps         325.7   285.4 to 369.0 ps
-core_clk    fast    249.6 to 283.6 ps         265.9   238.3 to 302.5 ps
-fabric_clk  slow    88.1 to 99.8 ps           92.6    84.3 to 103.5 ps
-fabric_clk  typical 65.1 to 75.3 ps           70.1    62.8 to 77.8 ps
-fabric_clk  fast    52.3 to 62.4 ps           57.7    50.6 to 64.2 ps
+core_clk    slow    405.8 to 462.1 ps         434.1   351.2 to 472.4 ps
+core_clk    typical 304.4 to 345.6 ps         328.2   270.3 to 358.0 ps
+core_clk    fast    246.5 to 278.7 ps         268.0   224.8 to 295.3 ps
+fabric_clk  slow    94.2 to 100.9 ps          98.0    90.9 to 105.2 ps
+fabric_clk  typical 70.2 to 77.6 ps           73.8    68.0 to 79.5 ps
+fabric_clk  fast    57.0 to 64.0 ps           60.7    55.5 to 65.6 ps
 =========== ======= ========================= ======= ===================================
 
 The chip must clock the registers that exchange data with the block at the
 block's mean arrival after its own arrival at the block's pin, because every
 port budget below is measured from a register at that mean. For example, at
-the slow corner a chip register that drives ``in_tag`` is clocked about 431 ps
+the slow corner a chip register that drives ``in_tag`` is clocked about 434 ps
 after the clock edge reaches ``core_clk``. Inside the block the top's registers
-spread over 68.9 ps at the slow corner. Through the lanes the skew of
-``core_clk`` is 83.4 ps over every sink, each macro counted at its planned
-offset, and also 83.4 ps over registers alone, with an insertion delay of
-495.1 ps. The raw spread over every sink, with the macros as they are, is
-104.7 ps. At the fast corner the skew is 46.2 ps (flat skew check, layout of
-commit bcfd9d5 of release 1.1). The chip balances against the block's mean,
-not its spread.
+spread over 56.3 ps at the slow corner. Through the lanes the skew of
+``core_clk`` is 60.7 ps over every sink, each macro counted at its planned
+offset, and also 60.7 ps over registers alone, with an insertion delay of
+478.5 ps. The raw spread over every sink, with the macros as they are, is
+107.2 ps. At the fast corner the skew is 42.6 ps (flat skew check of ``make
+layout-checks``, layout of commit 3914571, run record integration_trial_4).
+The chip balances against the block's mean, not its spread.
 
 Port budgets
 ------------
@@ -190,13 +188,13 @@ and 1.05 on every cell and net (0.90 and 1.10 on the typical-only macros).
 ===================================================== ===== ========== ======= =======================
 Ports                                                 Dir   Clock      Outside In the standalone SDC
 ===================================================== ===== ========== ======= =======================
-in_valid, in_data, in_tag, in_bytes, in_last,         in    core_clk   360 ps  821.4 max, 247.7 min
+in_valid, in_data, in_tag, in_bytes, in_last,         in    core_clk   360 ps  825.0 max, 250.0 min
 in_config
-in_ready                                              out   core_clk   360 ps  -101.4 max, -247.7 min
-out_valid, out_data                                   out   core_clk   410 ps  -51.4 max, -247.7 min
-out_ready                                             in    core_clk   410 ps  871.4 max, 247.7 min
-spill_valid, spill_data, spill_header, fill_ready     out   fabric_clk 625 ps  523.8 max, -53.0 min
-spill_ready, fill_valid, fill_data, fill_last         in    fabric_clk 625 ps  726.2 max, 53.0 min
+in_ready                                              out   core_clk   360 ps  -105.0 max, -250.0 min
+out_valid, out_data                                   out   core_clk   410 ps  -55.0 max, -250.0 min
+out_ready                                             in    core_clk   410 ps  875.0 max, 250.0 min
+spill_valid, spill_data, spill_header, fill_ready     out   fabric_clk 625 ps  517.8 max, -55.7 min
+spill_ready, fill_valid, fill_data, fill_last         in    fabric_clk 625 ps  732.2 max, 55.7 min
 scan_in, scan_out of chains 0 to 99, 100 to 103       both  core_clk,  360 ps, as the data ports
                                                             fabric_clk 625 ps
 ===================================================== ===== ========== ======= =======================
@@ -204,19 +202,24 @@ scan_in, scan_out of chains 0 to 99, 100 to 103       both  core_clk,  360 ps, a
 The standalone SDC (``match_engine.func.sdc``) states each budget as a number
 against the clock edge at the block's pin, so it needs neither the netlist's
 register names nor a procedure. It adds the reference register's arrival to
-every budget, as sign-off counts it: the slow corner's late arrival (461.4 ps
+every budget, as sign-off counts it: the slow corner's late arrival (465.0 ps
 for ``core_clk``) to maximum delays and the fast corner's early arrival
-(247.7 ps) to minimum ones (layout of commit bcfd9d5 of release 1.1). It
-therefore times setup at the slow corner and hold at the fast corner as
-sign-off does, and reads too tight at the other corners.
+(250.0 ps) to minimum ones (layout of commit 3914571). It therefore times
+setup at the slow corner and hold at the fast corner as sign-off does, and
+reads too tight at the other corners.
 
-Timed alone with this file (run record integration_trial_3), the block reads
-+6.7 ps on ``in_tag`` to ``in_ready``, +3.6 ps on ``out_valid`` and +9.2 ps
-into the parser's input registers at the slow corner, and +3.9 ps of hold at
-the fast corner (``fill_data`` into the fill FIFO). On the same layout
-sign-off reads +7.2 ps of setup and +8.9 ps of hold, and the engine timed flat
-+6.7 ps and +10.1 ps. The file is on the safe side of sign-off by 5.0 ps on
-hold; that difference has not been traced to a path of sign-off's report.
+Timed alone with this file (run record integration_trial_4), the block reads
++2.2 ps on ``in_tag`` to ``in_ready`` at the slow corner, its worst setup, and
++5.1 ps of hold at the fast corner (``fill_data`` into the fill FIFO).
+``out_valid`` and the parser's input registers are not among the five worst
+endpoints of that report, the fifth of which reads +8.95 ps. On the same
+layout the engine timed flat reads +2.2 ps of setup and +10.1 ps of hold, so
+the file is on the safe side of the flat timing by 5.0 ps on hold. That
+difference has not been traced to a path.
+
+Sign-off reads +2.7 ps of setup and +10.3 ps of hold on this layout
+(make_signoff_6), so the file is on the safe side of sign-off by 5.2 ps on
+hold.
 
 From the inputs to in_ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -226,20 +229,20 @@ combinational function of ``in_tag``, ``in_config``, ``in_bytes`` and
 ``in_last``, besides flops of the parser. The two 360 ps budgets leave
 909 - 360 - 360 - 27 = 162 ps inside the block for that path (Top level
 design document, sections Port handshake and Sizes). In the slow view, at the smallest slew and load,
-the arcs to ``in_ready`` take up to 145 ps from ``in_tag``, 132 ps from
-``in_bytes``, 90 ps from ``in_last`` and 105 ps from ``in_config``. From the
-clock, ``in_ready`` leaves the block 831 ps after the edge at ``core_clk`` at
-the slow corner (550 ps at the earliest), 607 ps at the typical corner and
-483 ps at the fast one. The latest of these comes through the parser's port
+the arcs to ``in_ready`` take up to 149 ps from ``in_tag``, 150 ps from
+``in_bytes``, 146 ps from ``in_last`` and 120 ps from ``in_config``. From the
+clock, ``in_ready`` leaves the block 920 ps after the edge at ``core_clk`` at
+the slow corner (573 ps at the earliest), 681 ps at the typical corner and
+547 ps at the fast one. The latest of these comes through the parser's port
 gating, which includes the synchronized core reset. In the standalone SDC an
-``in_tag`` that arrives at 821.4 ps must give ``in_ready`` by
-909 + 101.4 - 27 = 983.4 ps. This is the block's worst path at sign-off
-(+7.2 ps).
+``in_tag`` that arrives at 825.0 ps must give ``in_ready`` by
+909 + 105.0 - 27 = 987.0 ps. This is the block's worst path, alone and in the
+flat timing of the engine.
 
 The chip must therefore present ``in_tag`` and the other inputs early in the
 cycle and take ``in_ready`` late. The hold side of the inputs is large: the
-slow view asks ``in_tag`` to stay for up to 346 ps after the edge at the pin,
-272 ps at the typical corner and 227 ps at the fast one, because the block's
+slow view asks ``in_tag`` to stay for up to 337 ps after the edge at the pin,
+269 ps at the typical corner and 227 ps at the fast one, because the block's
 registers are clocked that much later.
 
 Resets
@@ -275,14 +278,15 @@ Scan
 ----
 
 Full scan uses 104 chains of at most 400 flops, with ``scan_en`` shared by
-all of them.
+all of them. The flop counts below are those of the hand-off netlists of the
+layout of commit 3914571.
 
 =========== ========== ========================== ============================
 Chains      Clock      Registers                  Flops a chain
 =========== ========== ========================== ============================
 0 to 79     core_clk   lane i takes 20i to 20i+19 371 or 372
-80 to 99    core_clk   the top                    363 to 367
-100 to 103  fabric_clk the top                    268 or 269
+80 to 99    core_clk   the top                    365 or 366
+100 to 103  fabric_clk the top                    301 or 302
 =========== ========== ========================== ============================
 
 In shift mode both clock pins run at 100 MHz with ``scan_en`` high, and
@@ -298,20 +302,20 @@ Power
 The supply pins are the block's M9 straps, 2 um wide on a 12.5 um pitch, VDD
 first at x = 3.205 um from the west edge and VSS 6.25 um east of each VDD
 strap. There are 41 VDD straps from y = 1.071 to 252.999 um and 40 VSS straps
-from y = 1.071 to 253.218 um (abstract of the layout of commit bcfd9d5 of
-release 1.1). The chip joins them at M9, and the plan feeds them at bumps on a
-50 um pitch for each rail, four straps of a rail between bumps. Under M9 the
-block has its own M8 bus straps and via stacks down to the top's M5 straps and
-the lanes' M5 straps.
+from y = 1.071 to 253.218 um (abstract of the layout of commit 3914571). The
+chip joins them at M9, and the plan feeds them at bumps on a 50 um pitch for
+each rail, four straps of a rail between bumps. Under M9 the block has its own
+M8 bus straps and via stacks down to the top's M5 straps and the lanes' M5
+straps.
 
 ============================================== ======================== ==============
 Figure                                         Value                    Run
 ============================================== ======================== ==============
-Power on sign-off's workload                   423.3 mW                 make_signoff_4
-Current per rail at 0.7 V                      about 605 mA             make_signoff_4
-Current per bump, 50 bumps a rail              about 12 mA              make_signoff_4
-Static drop of the top, VDD and VSS            1.57%, 1.65% of 2%       make_signoff_4
-Static drop of the lane                        0.74% of 1%              make_signoff_4
+Power on sign-off's workload                   423.4 mW                 make_signoff_6
+Current per rail at 0.7 V                      about 605 mA             make_signoff_6
+Current per bump, 50 bumps a rail              about 12 mA              make_signoff_6
+Static drop of the top, VDD and VSS            1.57%, 1.65% of 2%       make_signoff_6
+Static drop of the lane                        0.74% of 1%              make_signoff_6
 ============================================== ======================== ==============
 
 Of the 3% of static drop per rail that the specification allows, the block
@@ -319,7 +323,7 @@ spends all of it below its M9 straps, 2% in the top and 1% in each lane, and
 sign-off measures it from the M9 straps. Whatever the chip loses between its
 bumps and the M9 straps is the chip's own share, on top of the 3%. The
 specification gives no figure for that share, so it must be agreed. Nearly all
-of the power is the macros' (405.9 mW), whose views are typical only, so these
+of the power is the macros' and the lanes' (405.9 mW in make_signoff_6), whose views are typical only, so these
 figures are estimates.
 
 Reserved M7 tracks
@@ -331,14 +335,13 @@ tracks of the M7 grid (first track 0.016 um from the block's west edge, pitch
 0.256 um from the west edge: 1,985 tracks over the 508.14 um outline. The
 block keeps every shape off them by at least the M7 spacing from a wire of the
 track's width, and ``make handoff`` checks that on the routed layout
-(``reserved_tracks.rpt``: 0 of 1,985 blocked, layout of commit bcfd9d5 of
-release 1.1). The abstract opens each of them over the whole height
-(``abstract.json``: 1,985 of 1,985 open). The last slot runs 0.02 um past the
-east edge and is open up to it. A bus wire must be 0.032 um wide on the
-track's centre line, and it enters M7 outside the outline, since every layer
-below is blocked over the block.
+(``reserved_tracks.rpt``: 0 of 1,985 blocked, layout of commit 3914571). The
+abstract opens each of them over the whole height (``abstract.json``: 1,985 of
+1,985 open). The last slot runs 0.02 um past the east edge and is open up to
+it. A bus wire must be 0.032 um wide on the track's centre line, and it enters
+M7 outside the outline, since every layer below is blocked over the block.
 
-In all three integration trials (see below) eight nets from registers south of
+In all four integration trials (see below) eight nets from registers south of
 the block to registers north of it routed straight across on reserved tracks,
 with no router marker.
 
@@ -379,16 +382,23 @@ chip register at the fast corner, by 3.6 ps of hold. The third trial, on the
 layout of commit bcfd9d5 (release 1.1) in the same chip (run record
 integration_trial_3), had the same outcome: all 81 supply pins joined, the bus
 on reserved tracks with no marker, view and flat block within 0.5 ps, and the
-same miss of 3.6 ps on ``out_data``'s hold at the fast corner. The trial
-checks hold at the late arrival of the block's reference, 39.1 ps after the
-early one, while the block's budget of 0 ps counts from the early arrival, as
-sign-off does, and the block meets it. A chip that clocks the registers that
-capture ``out_data`` later than the block's reference early arrival must pad
-those paths by that much on its side.
+same miss of 3.6 ps on ``out_data``'s hold at the fast corner. The fourth, on
+the layout of commit 3914571 in the same chip (run record
+integration_trial_4), again joined all 81 supply pins and routed the bus on
+reserved tracks with no marker, and found view and flat block within 0.7 ps on
+every path at every corner. There ``out_data``'s hold misses at the fast and
+typical corners, mainly because ``out_data`` now leaves the block earlier. The
+trial checks hold at the late arrival of the block's reference, 38.7 ps after
+the early one at the fast corner, while the block's budget of 0 ps counts from
+the early arrival, as sign-off does, and the block meets it. A chip that
+clocks the registers that capture ``out_data`` later than the block's
+reference early arrival must pad those paths on its side. Clocked at the late
+arrival, as in the trial, they need 9.6 ps at the fast corner and 2.0 ps at
+the typical one.
 
 Open items
 ----------
 
-Nothing of the block stands open in ``signoff/pending`` at release 1.1. For
-the chip, one item is open: the specification gives no figure for the chip's
-share of the static drop.
+Nothing of the block stands open in ``signoff/pending``. For the chip, one
+item is open: the specification gives no figure for the chip's share of the
+static drop.
