@@ -327,19 +327,59 @@ router's markers or sign-off's DRC count. Area is the die.
      - 3 edges
      - 0 (sign-off)
      - 508.14 x 254.07
+   * - function_2
+     - top
+     - testbench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - rule_check_4
+     - top
+     - routed
+     - +6.8
+     - 0
+     - +10.8
+     - \-
+     - 0
+     - 508.14 x 254.07
+   * - make_signoff_6
+     - both
+     - sign-off
+     - +2.7 (top), +26.8 (lane)
+     - 0
+     - +10.3 (top), +9.55 (lane)
+     - \-
+     - 0 (sign-off)
+     - 508.14 x 254.07
+   * - integration_trial_4
+     - chip trial
+     - routed, timed at three corners
+     - +234.0 (chip)
+     - 0 (chip)
+     - -9.6 (chip)
+     - 0
+     - 0
+     - 909.31 x 656.64
 
-integration_trial_1, integration_trial_2 and integration_trial_3 place the
-block's hand-off views in a small chip, on make_signoff_2's layout and on the
-layouts of releases 1.0 and 1.1. Their figures are the chip's paths through
-the block's timing view.
+integration_trial_1 to integration_trial_4 place the block's hand-off views
+in a small chip, on make_signoff_2's layout, on the layouts of releases 1.0
+and 1.1 and on the layout of commit 3914571. Their figures are the chip's
+paths through the block's timing view. From integration_trial_2 on, the
+chip's ``out_data`` capture misses hold at the fast corner, because the trial
+clocks it at the late arrival of the block's reference while the block's
+budget counts from the early one.
 
-The latest figures of both levels are those of make_signoff_4, ``make
-signoff`` in one call from a clean checkout of commit bcfd9d5 (release 1.1), in
-which both levels ended in SIGNOFF PASS and every project check passed.
-make_signoff_5 is the same call with sign-off's release bars, from a clean
-checkout of commit 9911bf0 (release 1.1 with later records and documents) on a
-newly started machine; both levels passed them, with every figure compared
-with the record that make_signoff_4 wrote. make_signoff_3 is the same run on
+The latest figures of both levels are those of make_signoff_6, ``make
+signoff`` in one call from a clean checkout of commit 3914571 (release 1.2),
+in which both levels ended in SIGNOFF PASS and every project check passed.
+make_signoff_4 is the same call on release 1.1 (commit bcfd9d5), and
+make_signoff_5 the same with sign-off's release bars, from a clean checkout
+of commit 9911bf0 (release 1.1 with later records and documents) on a newly
+started machine; both levels passed them, with every figure compared with the
+record that make_signoff_4 wrote. make_signoff_3 is the same run on
 release 1.0. signoff_lane_2 and signoff_top_3 hold
 the first whole sign-off runs of the 941-row outline, on working builds, and
 make_signoff_2, signoff_top_2, make_signoff_1, signoff_top_1 and top_route_1

@@ -9,19 +9,19 @@ match_engine,bench_latency_spread_cycles,0
 match_engine,bench_port_held_cycles,9342
 match_engine,bench_rehash_drops,1304
 match_engine,bench_restore_cycles,1318
-match_engine,cell_area_um2,6872.92
+match_engine,cell_area_um2,6784.42
 match_engine,core_area_um2,127461
 match_engine,die_area_um2,129103
 match_engine,excepted_endpoints,1628
 match_engine,exceptions,18
-match_engine,hold_slack_ns,0.008908
+match_engine,hold_slack_ns,0.010321
 match_engine,max_delays_ns,2.159
 match_engine,period_ns,0.909
-match_engine,power_mw,423.336
-match_engine,setup_slack_ns,0.007237
-match_engine,synth_cells,34592
+match_engine,power_mw,423.434
+match_engine,setup_slack_ns,0.002707
+match_engine,synth_cells,34566
 match_engine,timed_endpoints,39420
-match_engine,wire_length_um,794316
+match_engine,wire_length_um,783573
 match_lane,bench_backlog_end_cycles,58
 match_lane,bench_backlog_port_cycles,69
 match_lane,bench_cycles,35589
