@@ -3,8 +3,13 @@ Release 1.2
 
 Release 1.2 of match_engine is commit 3914571. It was built from a clean
 checkout of that commit and judged by ``make signoff`` in one call, with
-``--record`` (run record make_signoff_6). The integration notes (Integrating
-match_engine) tell the chip team how to place, power, route and time the block.
+``--record`` (run record make_signoff_6). Sign-off's release bars
+(``--release``, under which nothing may stay open and every figure is compared
+with that record) passed on both levels in a second clean build, ``make
+signoff`` in one call from a checkout of commit a41de19, which changes only
+records, documents and the routed picture (run record make_signoff_7). The
+integration notes (Integrating match_engine) tell the chip team how to place,
+power, route and time the block.
 
 Changes since release 1.1
 -------------------------

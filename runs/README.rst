@@ -354,6 +354,15 @@ router's markers or sign-off's DRC count. Area is the die.
      - \-
      - 0 (sign-off)
      - 508.14 x 254.07
+   * - make_signoff_7
+     - both
+     - sign-off
+     - +2.7 (top), +26.8 (lane)
+     - 0
+     - +10.3 (top), +9.55 (lane)
+     - \-
+     - 0 (sign-off)
+     - 508.14 x 254.07
    * - integration_trial_4
      - chip trial
      - routed, timed at three corners
@@ -375,6 +384,9 @@ budget counts from the early one.
 The latest figures of both levels are those of make_signoff_6, ``make
 signoff`` in one call from a clean checkout of commit 3914571 (release 1.2),
 in which both levels ended in SIGNOFF PASS and every project check passed.
+make_signoff_7 is the same call with sign-off's release bars, from a clean
+checkout of commit a41de19 (release 1.2 with later records and documents),
+with every figure compared with the record that make_signoff_6 wrote.
 make_signoff_4 is the same call on release 1.1 (commit bcfd9d5), and
 make_signoff_5 the same with sign-off's release bars, from a clean checkout
 of commit 9911bf0 (release 1.1 with later records and documents) on a newly
