@@ -473,8 +473,12 @@ halves of the spill and fill FIFOs, so no beat of a cut fill is later taken as
 data of the repeated one. The core keeps every slot and directory entry. Once
 the fabric reset has ended, the store sends again, each from its header, first
 the spill that is not confirmed, if there is one, and then the fill or sync
-whose answer had not arrived in full. A slot that a cut fill had partly written
-is written again from its first word.
+whose answer had not arrived in full. A beat that chip memory still offers on
+the fill port at the edge that first sees the fabric reset can enter the engine
+there, although ``fill_ready`` is low. An answer that this beat ends can then
+count as arrived, and a spill that it would confirm as an answer's first beat
+can count as confirmed. Such a command is not sent again. A slot that a cut
+fill had partly written is written again from its first word.
 
 After a reset, a transfer can take place at the third rising edge of the
 domain's clock after the reset pin rises. At that edge ``in_ready`` is high for a

@@ -570,8 +570,9 @@ at the next edge. At the edge that first sees a fabric reset, a spill beat can
 still leave the FIFO into the port register, where it is dropped with the
 register, and the beat on the fill port can enter the fill FIFO although the
 port's ready is already low. That beat is the one chip memory holds, so its data
-is right. When it completes an answer, the store counts the answer as arrived
-and does not send that command again.
+is right. If the store pops it before ``link_up`` falls, it takes the beat as
+any other fill beat, and the interface specification (Resets) states which
+commands are then not sent again. Otherwise the core's clear drops it.
 
 A core reset alone clears the parser, the merge, the store's directory and slot
 table and the core half of the link. The fabric side sees the request fall,
