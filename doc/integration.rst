@@ -267,7 +267,8 @@ stream context, while the fabric side first closes the command in flight: it
 pads a cut spill to its 256 beats and takes and drops the rest of a fill up to
 ``fill_last``, so chip memory never sees a short command. A fabric reset alone
 resets the chip-memory side and empties the FIFOs, and the core then sends the
-unconfirmed spill and the cut fill or sync again from their headers.
+commands that the reset cut again from their headers, as the interface
+specification (Resets) lists them.
 
 The ports take a transfer again a few edges after the reset pin rises, and a
 data beat that opens a segment waits longer, while the lanes clear their hash
